@@ -1,0 +1,24 @@
+// Simulation model of fakeram7_128x64
+
+module fakeram7_128x64 (
+  input  logic             clk,
+  input  logic             ce_in,
+  input  logic             we_in,
+  input  logic [6:0]       addr_in,
+  input  logic [63:0]     wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] mem [128];
+
+  // A write cycle returns the old word; a disabled cycle holds the output.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
