@@ -1,0 +1,284 @@
+Lutetium-TPC specification
+==========================
+
+Lutetium-TPC is the tile prefetch coalescer of a phone display processor. Each
+of the display's eight layers asks it for scanline spans of a tiled or
+compressed surface. It turns those requests into 64-byte reads on one 256-bit
+AXI4 read port and returns every layer's data in request order. The block is
+built in ASAP7 for a 1.06 GHz core clock (943 ps) as two levels: the top level
+``tpc_top`` and the slice partition ``tpc_slice``, which is hardened once and
+placed four times. Slice k serves layers 2k and 2k+1.
+
+The ports and registers, and the outcome wherever requests meet, are in the
+interface specification (doc/interface.rst). This document describes how the
+block is built. The floorplan is derived in doc/floorplan.rst, the slice port
+budgets in doc/budgets.rst, and the PLL views in doc/pll.rst.
+
+Data flow
+---------
+
+A span request enters a slice at its south edge. The layer's walker maps it to
+line addresses and passes them to the row-window tracker, which merges lines
+that the slice already has outstanding. A new line leaves the slice at its
+north edge as a line request. The top arbitrates the four slices, looks the line
+up in its in-flight table, and either joins an outstanding read, queues a replay
+from its staging buffer or issues a new AXI read. Read data returns on the north
+edge, is written to the staging buffer and multicast in the same cycle to every
+slice that asked for the line. Each slice writes the beat into its reorder
+buffer and drains it in request order onto the layer's response port.
+
+Full load is one AXI read beat of 32 bytes in every core cycle, 33.9 GB/s at
+1.06 GHz, with all eight layers reading distinct surfaces. A line is one burst
+of two beats, so full load is one line request every two cycles at the top. A
+memory round trip of 100 cycles keeps a tracker entry alive for about 115
+cycles, so full load needs about 57 lines outstanding over the four slices.
+Four slices of 32 tracker entries hold 128, which covers a round trip of up to
+256 cycles. One slice alone cannot reach full load.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Storage
+     - Function
+   * - Slice control
+     - flops
+     - Descriptor shadows of the two layers, written over the configuration
+       port. Layer request input registers and ``req_ready``. Sleep handshake.
+   * - Layer walker (two)
+     - flops
+     - Copies the layer's descriptor when it takes a span, and emits up to one
+       line a cycle. A compressed span first looks up each superblock's header
+       in the header cache; a miss requests the header line through the tracker
+       and stalls only that layer.
+   * - Header cache
+     - tags ``fakeram7_128x64``, headers ``fakeram_256x128``, valid bits in
+       flops
+     - Two ways of 128 sets, shared by both layers. A tag word holds both ways'
+       29-bit tags. The tag read, the two-way compare and the hit select take
+       one cycle; the header row ``{set, way}`` is read in the next. A fill
+       installs the four headers of a header line in four consecutive sets,
+       writing both ways of each set from a fresh read of it, since the tag SRAM
+       has no write mask.
+   * - Row-window tracker
+     - flops, ``TRACKER_ENTRIES``
+     - Holds every line that the slice has asked for and not yet received. A
+       new line is compared with all entries in one cycle and merged or
+       allocated in the next; a request in the following cycle for the same
+       line sees the allocation through a bypass. An entry records the line, its
+       kind, the in-flight index from the top's grant and its reorder slot, and
+       is freed once both beats are written. A request that the top sends back
+       is sent again 16 cycles later.
+   * - Reorder buffer
+     - two ``fakeram7_64x256``
+     - 64 slots of one line. Bank 0 holds beat 0 and bank 1 beat 1 of each slot.
+       Slots are allocated in each layer's request order, and at least 16 are
+       kept for each layer. A merged line holds one slot, read once for each
+       request merged into it. Writes have priority over drain reads. Each layer
+       has a two-entry output buffer ahead of its registered response port.
+
+The header cache's valid bits are in flops so that a reset and every
+descriptor load clear them. The tag SRAM's clock-to-output is 218 ps in its
+Liberty, or 240 ps with the 10% derate applied to a view that has only a
+typical corner, which leaves about 620 ps for the compare and the select.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Storage
+     - Function
+   * - Request arbiter
+     - flops
+     - Round robin over the four slices' line requests, one a cycle.
+   * - In-flight table
+     - ``fakeregfile_128x64``, state in flops
+     - Two ways of 128 sets, 256 entries; the entry index ``{set, way}`` is the
+       ARID. The set index is the XOR of byte-address bits 12:6, 19:13, 26:20
+       and 33:27, so that surfaces 1 MB apart, or walked down a column, spread
+       over the sets. The tag is line-address bits 33:7. Valid, state, slice
+       mask, beats sent, error, pending replays and age are in flops, so the
+       return path never reads the SRAM.
+   * - AXI read master
+     - flops
+     - Issues AR with the entry index as ARID, and takes R beats. Counts the
+       bursts issued and not yet ended.
+   * - Staging buffer
+     - two ``fakeram7_256x256``
+     - Bank 0 holds beat 0 and bank 1 beat 1 of every entry. Every returned beat
+       is written here while it is multicast, and replays read both beats back.
+   * - Multicast
+     - flops
+     - Carries valid, slice mask, entry index, beat, error and data to all four
+       slices. Returned beats go first; replays use idle cycles.
+   * - Descriptor registers
+     - flops, fabric clock
+     - Eight layer descriptors, PLL control and status, idle control, error
+       status, behind AHB-Lite.
+   * - Idle controller
+     - flops, ungated core clock
+     - Root clock gates of each slice and of the top datapath, and the sleep
+       handshake.
+
+In-flight lookup
+~~~~~~~~~~~~~~~~
+
+The lookup is a three-stage pipeline that takes one request a cycle. Stage 1
+reads the set. Stage 2 compares both ways; since a read at the edge of a write
+to the same row returns the old row, every allocation of the last two cycles is
+bypassed to this stage. Stage 3 joins, queues a replay, allocates or sends back.
+
+A request joins an outstanding entry only while no beat of it has reached the R
+register; a beat in the R register in the same cycle counts as sent, because
+its slice mask has already been read. Otherwise a replay is queued and sent once
+both beats are in staging. A way that is outstanding, has a beat not yet
+multicast or has a replay pending is never chosen as the victim. When both ways
+of the set are so, the request is sent back with ``gnt_retry``.
+
+An entry whose data has returned stays valid for 1,024 cycles, so that a request
+for the same line in that time is served by replaying both beats from staging.
+Older entries, and all of them when the top datapath sleeps, no longer match, so
+data that software has rewritten is read again.
+
+An error response marks the entry, travels with its beats as ``ret_error``, and
+stops the entry from matching. The entry is freed once both beats and every
+replay already queued for it have been sent, all with the error.
+
+The count of outstanding bursts survives a core reset alone. After such a
+reset the master holds ARVALID low and drops R beats until the count is zero, so
+that an old burst is never taken for a new entry with the same ID. The count is
+cleared at power-up: a flop that is set asynchronously while both resets are
+low clears it on the first core clock edges.
+
+Return path
+~~~~~~~~~~~
+
+A slice learns the entry index of each line request from its grant. Grants and
+multicast beats pass through the same number of registers from the lookup to
+the slice, and a grant leaves at least one cycle before the first beat that it
+announces, so the slice has written the index into its tracker before the beat
+is matched. The path from the R handshake to the reorder SRAM write has this
+fixed latency, within the bound of 8 cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - 1
+     - R beat registered at the north port
+   * - 2
+     - staging write and multicast register at the top centre
+   * - 3
+     - multicast repeater register above each half of the slice row
+   * - 4
+     - slice input register at the slice's north edge
+   * - 5
+     - entry index matched against the tracker, slot registered
+   * - 6
+     - reorder SRAM write
+
+A replay that has waited 64 cycles for an idle multicast cycle holds RREADY
+low for two cycles to make room.
+
+Clocks and resets
+-----------------
+
+The PLL ``tpc_pll`` makes ``core_clk`` from the 38.4 MHz ``ref_clk``. The SDC
+creates ``core_clk`` on the PLL's ``clk_out`` pin at 0.943 ns. A clock mux
+behind the wrapper ``tpc_clock_mux`` selects ``test_clk`` in place of the PLL
+output when ``test_mode`` is 1, and a second one does the same for ``fab_clk``.
+The mux is a plain one because ``test_mode`` is a strap that changes only in
+reset, and a handshaking mux could not leave a stopped PLL output at power-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0
+     - ``core_clk`` 0.943 ns, ``fab_clk`` 2.5 ns, ``ref_clk`` 26.04 ns
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` free
+     - ``test_clk`` 10 ns on every domain
+
+Uncertainty is 28 ps for setup and 8 ps for hold on every clock, with 5% OCV on
+cells and nets. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
+
+Descriptors cross from ``fab_clk`` to ``core_clk`` as held data qualified by a
+four-phase request and acknowledge pair through two-flop synchronizers. The
+held data sits in registers without reset, loaded only while request and
+acknowledge are both low, and the fabric reset clears only the request, so a
+fabric reset during a transfer cannot change what the core copies. The core
+copies the descriptor in the cycle that it sees the request rise. Status crosses
+the same way in the other direction. Every bound on a crossing is at most
+0.943 ns.
+
+Both resets are asynchronous inputs synchronized in their own domain. All other
+flops use a synchronous reset, so every one of them has a scan equivalent. While
+the PLL is locked, the core reset asserts through its synchronizer, so the port
+handshakes, the burst count and the rest of the core enter reset at one clock
+edge; while it is unlocked the core reset asserts at once. The slices' reset
+asserts with the core reset and is released through registers, so all four
+slices leave reset in the same cycle. The core reset is held until the PLL
+reports lock. Every handshake output is forced inactive while the logic behind
+it is in reset.
+
+The PLL control register is cleared only when both resets are low, so a fabric
+reset alone does not stop the core clock.
+
+Idle
+----
+
+In panel self-refresh the layer pipes stop asking, and the block can idle for
+seconds with the PLL locked. When a slice has had no request, no outstanding
+line and nothing to drain for 256 cycles, and idle gating is enabled, the idle
+controller raises ``sleep_req``. The slice drops ``req_ready`` on both layers
+and acknowledges only once ``req_ready`` has been low at the port for a cycle
+and all its units are empty; otherwise it declines, and the controller counts
+again. The controller closes the slice's root clock gate after ``sleep_ack``.
+The top datapath's gate closes when all four slices sleep and no read is
+outstanding. A ``req_valid`` at a layer port, or an AHB access, opens the gates.
+The always-on logic is the idle controller, the reset synchronizers and the
+crossing receivers. Idle standard-cell power, with the PLL running, must be at
+most 15% of full-load power.
+
+Scan
+----
+
+Every flop except those of the reset synchronizers is a scan flop. A slice has
+8 chains and the top's own flops another 8, 40 in all, none longer than 1,000
+flops. Chains are stitched by placement, cross between clock domains only
+through a lockup latch, and never end on a synchronizer's first stage. In
+``shift`` every domain is clocked by ``test_clk`` and the PLL is bypassed.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells (estimate)
+     - SRAMs
+   * - ``tpc_slice``
+     - 25,000
+     - ``fakeram7_128x64``, ``fakeram_256x128``, two ``fakeram7_64x256``
+   * - ``tpc_top`` own logic
+     - 15,000
+     - two ``fakeram7_256x256``, ``fakeregfile_128x64``
+   * - Total
+     - 115,000
+     - 19
+
+``TRACKER_ENTRIES`` is the sizing parameter, set within 24 to 48 after the first
+synthesis to bring the slice nearest its estimate. Below 24 there is too little
+room for replays and retries at full load.
