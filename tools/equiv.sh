@@ -1,0 +1,82 @@
+#!/usr/bin/env bash
+# Equivalence of a placed netlist with scan chains to its RTL
+#
+# tools/equiv.sh TOP NETLIST FOLDER "RTL FILES" "PARAMETERS" "LIBERTY FILES" SYNTH_FOLDER
+#
+# The scan outputs leave both designs and scan_en is held low, so the check
+# covers the function and the scan muxes in their functional setting.
+set -euo pipefail
+
+top=$1
+netlist=$2
+folder=$3
+rtl=$4
+parameters=$5
+libraries=$6
+synth=$7
+threads=${THREADS:-4}
+
+# eqcheck refuses paths through links and inputs in its own folder
+work=$(realpath -m "$folder")
+rm -rf "$work"
+mkdir -p "$work/in"
+
+# reference from the RTL, without the scan outputs
+echo "equiv: reference of $top"
+options=()
+for parameter in $parameters; do options+=(-G "$parameter"); done
+for library in $libraries; do options+=(--lib "$library"); done
+gatesyn ref --top "$top" "${options[@]}" --remove-port scan_out \
+  --findings "$work/in/findings.txt" -o "$work/in/ref.v" $rtl
+
+# the netlist, with the scan outputs turned into wires
+echo "equiv: netlist $netlist"
+python3 - "$netlist" "$work/in/net.v" <<'EOF'
+import re
+import sys
+text = open(sys.argv[1]).read()
+header_end = text.index(');')
+header = text[:header_end]
+header = re.sub(r',\s*scan_out\b', '', header)
+header = re.sub(r'\bscan_out\s*,\s*', '', header)
+body = text[header_end:]
+body, count = re.subn(r'\boutput(\s*\[\d+:\d+\]\s*)scan_out\s*;', r'wire\1scan_out;', body)
+if count != 1:
+    sys.exit('equiv: no scan_out port in the netlist')
+open(sys.argv[2], 'w').write(header + body)
+EOF
+
+# synthesis stages and hints guide the search
+cp -r "$synth/stages" "$work/in/stages"
+cp -r "$synth/hints" "$work/in/hints"
+
+liberty=$(for library in $libraries; do printf "'%s', " "$library"; done)
+cat > "$work/job.yaml" <<EOF
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${liberty%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['clk']
+constants: {scan_en: 0}
+hints: ['in/stages', 'in/hints']
+budget_wall_s: 1800
+threads: $threads
+report_json: report.json
+log_file: eqcheck.log
+EOF
+
+# only a proof passes: 1 is a difference, 2 and up no answer
+echo "equiv: proving $netlist against the RTL of $top"
+cd "$work"
+status=0
+eqcheck --config job.yaml || status=$?
+if [ "$status" -ne 0 ]; then
+  echo "equiv: FAIL, exit $status (see $work/eqcheck.log)"
+  exit 1
+fi
+echo "equiv: $top is equivalent to its RTL"
