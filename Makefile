@@ -1,0 +1,262 @@
+# Lutetium-TPC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.DEFAULT_GOAL := place-top
+
+THREADS ?= 4
+TRACKER_ENTRIES ?= 32
+BUILD := build
+STAMPS := $(BUILD)/stamps
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+export PLATFORM_DIR THREADS
+export FLOW_DIR := $(CURDIR)/flow
+
+include tools/tools.mk
+-include model/model.mk
+-include tb/bench.mk
+
+# Liberty of the three flavours at one corner (SS, TT, FF)
+cell_libs = $(foreach vt,RVT LVT SLVT,\
+  $(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Rewrite a stamp only when the hash of its inputs changes, so that a stage
+# is redone on new content and not on new dates.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) /dev/null; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: inputs of $(basename $(notdir $@)) changed"; fi
+endef
+
+FORCE:
+.PHONY: FORCE
+
+# ---------------------------------------------------------------------------
+# sources and constraints
+
+RTL := $(sort $(wildcard rtl/*.sv))
+SLICE_RTL := $(filter-out rtl/tpc_top.sv,$(RTL))
+CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+
+# Until the constraints are written, a clock alone times the logic
+SLICE_SDC := $(or $(wildcard constraints/tpc_slice.func.sdc),$(BUILD)/synth/tpc_slice.clock.sdc)
+TOP_SDC := $(or $(wildcard constraints/tpc_top.func.sdc),$(BUILD)/synth/tpc_top.clock.sdc)
+
+$(BUILD)/synth/tpc_slice.clock.sdc:
+	@mkdir -p $(@D)
+	echo 'create_clock -name core_clk -period 943 [get_ports clk]' > $@
+
+$(BUILD)/synth/tpc_top.clock.sdc:
+	@mkdir -p $(@D)
+	{ echo 'create_clock -name core_clk -period 943 [get_pins u_pll/clk_out]'; \
+	  echo 'create_clock -name fab_clk -period 2500 [get_ports fab_clk]'; \
+	  echo 'create_clock -name ref_clk -period 26040 [get_ports ref_clk]'; \
+	  echo 'set_clock_groups -asynchronous -group core_clk -group fab_clk -group ref_clk'; } > $@
+
+# ---------------------------------------------------------------------------
+# synthesis
+
+SLICE := $(BUILD)/tpc_slice
+TOP := $(BUILD)/tpc_top
+SLICE_MACROS := fakeram7_64x256 fakeram_256x128 fakeram7_128x64
+TOP_MACROS := fakeram7_256x256 fakeregfile_128x64
+PLL_LEF := views/pll/tpc_pll.lef
+pll_lib = views/pll/tpc_pll_$(1).lib
+slice_lib = $(SLICE)/tpc_slice_$(1).lib
+SLICE_LEF := $(SLICE)/tpc_slice.lef
+SLICE_MACRO_LIBS := $(foreach m,$(SLICE_MACROS),$(NLDM)/$(m).lib)
+TOP_MACRO_LIBS := $(foreach m,$(TOP_MACROS),$(NLDM)/$(m).lib)
+
+SYNTH_SLICE := $(SLICE)/synth/tpc_slice.v
+SYNTH_TOP := $(TOP)/synth/tpc_top.v
+
+$(STAMPS)/synth-slice.sha: FORCE $(SLICE_SDC)
+	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) $(CONSTRAINTS) tools/synth.tcl,TRACKER_ENTRIES=$(TRACKER_ENTRIES))
+
+$(SYNTH_SLICE): $(STAMPS)/synth-slice.sha
+	@mkdir -p $(@D)
+	SYNTH_TOP=tpc_slice SYNTH_OUT=$(@D) SYNTH_RTL="$(SLICE_RTL)" SYNTH_SDC=$(SLICE_SDC) \
+	SYNTH_PARAMS="TRACKER_ENTRIES=$(TRACKER_ENTRIES)" \
+	SYNTH_LIBS="$(call cell_libs,SS)" SYNTH_LEFS="$(CELL_LEFS)" SYNTH_MACRO_LIBS="$(SLICE_MACRO_LIBS)" \
+	$(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
+
+# The top takes the slice and the PLL as black boxes, timed by their views
+# once these exist.
+TOP_VIEWS := $(wildcard $(call slice_lib,ss) $(call pll_lib,ss))
+
+$(STAMPS)/synth-top.sha: FORCE $(TOP_SDC)
+	$(call stamp,$(RTL) $(TOP_SDC) $(CONSTRAINTS) $(TOP_VIEWS) tools/synth.tcl,)
+
+$(SYNTH_TOP): $(STAMPS)/synth-top.sha
+	@mkdir -p $(@D)
+	SYNTH_TOP=tpc_top SYNTH_OUT=$(@D) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_BLACKBOX="tpc_slice tpc_pll" \
+	SYNTH_LIBS="$(call cell_libs,SS)" SYNTH_LEFS="$(CELL_LEFS)" SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS) $(TOP_VIEWS)" \
+	$(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
+
+synth-slice: $(SYNTH_SLICE)
+synth-top: $(SYNTH_TOP)
+
+# ---------------------------------------------------------------------------
+# layout: each stage starts from the last stage's database
+
+FLOW_COMMON := flow/common.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
+
+# layout LEVEL SCRIPT START [CORNER]
+define layout
+	@mkdir -p $(BUILD)/$(1)/logs
+	BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) NETLIST=$($(1)_netlist) SDC=$($(1)_sdc) \
+	START_DB=$(3) CORNER=$(or $(4),SS) \
+	$(LAYOUT) flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2)$(if $(4),_$(4)).log
+endef
+tpc_slice_netlist := $(SYNTH_SLICE)
+tpc_slice_sdc := $(SLICE_SDC)
+tpc_top_netlist := $(SYNTH_TOP)
+tpc_top_sdc := $(TOP_SDC)
+
+# slice floorplan, scan flops and power grid
+$(STAMPS)/floorplan-slice.sha: FORCE $(SYNTH_SLICE)
+	$(call stamp,$(SYNTH_SLICE) $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) flow/scan_swap.tcl \
+	  $(addprefix flow/tpc_slice/,setup.tcl floorplan.tcl pdn.tcl),)
+
+$(SLICE)/2_floorplan.odb: $(STAMPS)/floorplan-slice.sha
+	$(call layout,tpc_slice,floorplan,)
+
+# slice global placement, scan chains and flow checks
+$(STAMPS)/global-place-slice.sha: FORCE $(SLICE)/2_floorplan.odb
+	$(call stamp,$(SLICE)/2_floorplan.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) flow/scan_stitch.tcl \
+	  flow/checks.tcl $(addprefix flow/tpc_slice/,setup.tcl place.tcl),)
+
+$(SLICE)/3_1_global_place.odb: $(STAMPS)/global-place-slice.sha
+	$(call layout,tpc_slice,place,$(CURDIR)/$(SLICE)/2_floorplan.odb)
+
+# slice repair and legal placement
+$(STAMPS)/place-slice.sha: FORCE $(SLICE)/3_1_global_place.odb
+	$(call stamp,$(SLICE)/3_1_global_place.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) \
+	  $(addprefix flow/tpc_slice/,setup.tcl detail_place.tcl),)
+
+$(SLICE)/3_place.odb: $(STAMPS)/place-slice.sha
+	$(call layout,tpc_slice,detail_place,$(CURDIR)/$(SLICE)/3_1_global_place.odb)
+
+floorplan-slice: $(SLICE)/2_floorplan.odb
+global-place-slice: $(SLICE)/3_1_global_place.odb
+place-slice: $(SLICE)/3_place.odb
+
+# Slice abstract: LEF, and Liberty at each corner in a session of its own,
+# timed without the driving cell that the constraints put on the clock port.
+SLICE_ABSTRACT_DB := $(SLICE)/3_place.odb
+SLICE_VIEWS := $(SLICE_LEF) $(foreach c,ss tt ff,$(call slice_lib,$(c)))
+
+$(SLICE)/abstract.sdc: $(SLICE_SDC) $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	grep -v 'set_driving_cell' $(SLICE_SDC) > $@
+
+$(STAMPS)/abstract-slice.sha: FORCE $(SLICE_ABSTRACT_DB) $(SLICE)/abstract.sdc
+	$(call stamp,$(SLICE_ABSTRACT_DB) $(SLICE)/abstract.sdc $(FLOW_COMMON) $(addprefix flow/tpc_slice/,setup.tcl abstract.tcl),)
+
+$(SLICE)/abstract.done: $(STAMPS)/abstract-slice.sha
+	$(call layout,tpc_slice,abstract,$(CURDIR)/$(SLICE_ABSTRACT_DB),SS)
+	$(call layout,tpc_slice,abstract,$(CURDIR)/$(SLICE_ABSTRACT_DB),TT)
+	$(call layout,tpc_slice,abstract,$(CURDIR)/$(SLICE_ABSTRACT_DB),FF)
+	touch $@
+
+$(SLICE_VIEWS): $(SLICE)/abstract.done
+abstract-slice: $(SLICE)/abstract.done
+
+# top floorplan with its slices, SRAMs and PLL, and its power grid
+TOP_LAYOUT_VIEWS := $(SLICE_LEF) $(call slice_lib,ss) $(PLL_LEF) $(call pll_lib,ss)
+
+$(STAMPS)/floorplan-top.sha: FORCE $(SYNTH_TOP) $(SLICE)/abstract.done
+	$(call stamp,$(SYNTH_TOP) $(TOP_SDC) $(CONSTRAINTS) $(TOP_LAYOUT_VIEWS) $(FLOW_COMMON) flow/scan_swap.tcl \
+	  $(addprefix flow/tpc_top/,setup.tcl floorplan.tcl pdn.tcl),)
+
+$(TOP)/2_floorplan.odb: $(STAMPS)/floorplan-top.sha
+	$(call layout,tpc_top,floorplan,)
+
+$(STAMPS)/global-place-top.sha: FORCE $(TOP)/2_floorplan.odb
+	$(call stamp,$(TOP)/2_floorplan.odb $(TOP_SDC) $(CONSTRAINTS) $(TOP_LAYOUT_VIEWS) $(FLOW_COMMON) \
+	  flow/scan_stitch.tcl flow/checks.tcl $(addprefix flow/tpc_top/,setup.tcl place.tcl),)
+
+$(TOP)/3_1_global_place.odb: $(STAMPS)/global-place-top.sha
+	$(call layout,tpc_top,place,$(CURDIR)/$(TOP)/2_floorplan.odb)
+
+$(STAMPS)/place-top.sha: FORCE $(TOP)/3_1_global_place.odb
+	$(call stamp,$(TOP)/3_1_global_place.odb $(TOP_SDC) $(CONSTRAINTS) $(TOP_LAYOUT_VIEWS) $(FLOW_COMMON) \
+	  $(addprefix flow/tpc_top/,setup.tcl detail_place.tcl),)
+
+$(TOP)/3_place.odb: $(STAMPS)/place-top.sha
+	$(call layout,tpc_top,detail_place,$(CURDIR)/$(TOP)/3_1_global_place.odb)
+
+floorplan-top: $(TOP)/2_floorplan.odb
+global-place-top: $(TOP)/3_1_global_place.odb
+place-top: $(TOP)/3_place.odb
+
+.PHONY: synth-slice synth-top floorplan-slice global-place-slice place-slice abstract-slice
+.PHONY: floorplan-top global-place-top place-top
+
+# ---------------------------------------------------------------------------
+# checks
+
+# equivalence of the placed slice with scan to its RTL
+$(STAMPS)/eqcheck-slice.sha: FORCE $(SLICE)/3_place.odb
+	$(call stamp,$(SLICE)/3_place.v $(SLICE_RTL) tools/equiv.sh,TRACKER_ENTRIES=$(TRACKER_ENTRIES))
+
+$(SLICE)/equiv/passed: $(STAMPS)/eqcheck-slice.sha
+	$(EQUIV) tpc_slice $(SLICE)/3_place.v $(SLICE)/equiv "$(SLICE_RTL)" \
+	  "TRACKER_ENTRIES=$(TRACKER_ENTRIES)" "$(call cell_libs,SS) $(SLICE_MACRO_LIBS)" $(SLICE)/synth
+	touch $@
+
+eqcheck-slice: $(SLICE)/equiv/passed
+
+# floorplan and scan targets of the placed slice
+SLICE_LEFS := $(CELL_LEFS) $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+floorplan-check-slice: $(SLICE)/3_place.odb
+	CHECK_LEVEL=tpc_slice CHECK_DEF=$(SLICE)/3_place.def CHECK_CHAINS=$(SLICE)/scan_chains.tsv \
+	CHECK_LEFS="$(SLICE_LEFS)" CHECK_SETUP=flow/tpc_slice/setup.tcl \
+	openroad -no_init -no_splash -exit -threads 1 tests/floorplan_check.tcl
+
+# The check must fail on a slice with a turned SRAM, a stray pin and a cut
+# chain, and name each fault.
+floorplan-check-cases: $(SLICE)/3_place.odb
+	@mkdir -p $(SLICE)/cases
+	CHECK_DEF=$(SLICE)/3_place.def CHECK_CHAINS=$(SLICE)/scan_chains.tsv CHECK_LEFS="$(SLICE_LEFS)" \
+	CASE_DEF=$(SLICE)/cases/floorplan_faults.def \
+	openroad -no_init -no_splash -exit -threads 1 tests/cases/floorplan_faults.tcl
+	! CHECK_LEVEL=tpc_slice CHECK_DEF=$(SLICE)/cases/floorplan_faults.def CHECK_CHAINS=$(SLICE)/scan_chains.tsv \
+	  CHECK_LEFS="$(SLICE_LEFS)" CHECK_SETUP=flow/tpc_slice/setup.tcl \
+	  openroad -no_init -no_splash -exit -threads 1 tests/floorplan_check.tcl > $(SLICE)/cases/floorplan_faults.log
+	grep -q 'FAIL macro reorder bank on the west edge' $(SLICE)/cases/floorplan_faults.log
+	grep -q 'FAIL pins layer 0' $(SLICE)/cases/floorplan_faults.log
+	grep -q 'FAIL chain 3 stitched' $(SLICE)/cases/floorplan_faults.log
+	@echo "floorplan check: failed on the faulty slice as it must"
+
+.PHONY: eqcheck-slice floorplan-check-slice floorplan-check-cases
+
+# ---------------------------------------------------------------------------
+# continuous integration
+
+# The slice through placement, with the top's netlist for its early
+# constraint check
+CI_SLICE := $(SLICE)/ci
+ci-place-slice: $(SLICE)/3_place.odb $(SYNTH_TOP)
+	@mkdir -p $(CI_SLICE)
+	cp $(SLICE)/3_place.def $(CI_SLICE)/2_place.def
+	cp $(SLICE)/3_place.v $(CI_SLICE)/2_place.v
+
+ci-eqcheck-slice: eqcheck-slice
+ci-floorplan-check: floorplan-check-slice floorplan-check-cases
+
+ci:
+	bash tests/ci.sh
+
+.PHONY: ci ci-place-slice ci-eqcheck-slice ci-floorplan-check

@@ -1,0 +1,99 @@
+# Flow checks on a placed design
+
+# Each check adds to the list of faults, and the stage fails at the end if
+# any is found. The constraints' own messages were kept by load_design.
+
+set block [ord::get_db_block]
+set faults {}
+
+proc fault {text} {
+  lappend ::faults $text
+  puts "checks: FAIL $text"
+}
+
+# constraints that match nothing
+set unmatched 0
+foreach line [split $sdc_messages "\n"] {
+  if {[regexp {not found|does nothing} $line]} {
+    fault "constraint: [string trim $line]"
+    incr unmatched
+  }
+}
+puts "checks: $unmatched constraints match nothing"
+
+# endpoints, clocks and loops
+with_output_to_variable timing_gaps {
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+}
+set gap_lines [lsearch -all -inline -not -regexp [split $timing_gaps "\n"] {^\s*$}]
+foreach line [lrange $gap_lines 0 19] {
+  fault "timing: [string trim $line]"
+}
+if {[llength $gap_lines] > 20} {
+  fault "timing: [expr {[llength $gap_lines] - 20}] more lines in check_setup"
+}
+puts "checks: check_setup printed [llength $gap_lines] lines"
+
+# Macros must be fixed inside the core, R0 or MY (the fakeram pins are on
+# M4 on one edge), on the site grid and clear of each other.
+set core [$block getCoreArea]
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fault "macro $name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$inst getOrient] ni {R0 MY}} {
+    fault "macro $name is turned [$inst getOrient]"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    fault "macro $name lies outside the core"
+  }
+  if {([$box xMin] - [$core xMin]) % $site_width != 0} {
+    fault "macro $name is off the site grid"
+  }
+  foreach other $macros {
+    if {$other ne $inst && [string compare $name [$other getName]] < 0} {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        fault "macros $name and [$other getName] overlap"
+      }
+    }
+  }
+}
+puts "checks: [llength $macros] macros"
+
+# every supply pin on its net, and each supply net in one piece
+set open_supplies 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      if {$open_supplies < 20} {
+        fault "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      }
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 20} {
+  fault "[expr {$open_supplies - 20}] more supply pins are not connected"
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning} message]} {
+    fault "power grid of $net: $message"
+  }
+}
+puts "checks: $open_supplies supply pins unconnected"
+
+if {[llength $faults] > 0} {
+  error "checks: [llength $faults] faults"
+}
+puts "checks: passed"

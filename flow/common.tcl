@@ -1,0 +1,131 @@
+# Flow procedures shared by both levels
+
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(BUILD_DIR)
+set flow_dir $::env(FLOW_DIR)
+file mkdir $build_dir
+
+# Liberty of the three threshold flavours at one corner (SS, TT or FF)
+proc cell_libraries {corner} {
+  set lib_dir $::platform_dir/lib/NLDM
+  set files {}
+  foreach vt {LVT RVT SLVT} {
+    lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# technology and cell LEF of the three flavours
+proc cell_lefs {} {
+  set lef_dir $::platform_dir/lef
+  return [list $lef_dir/asap7_tech_1x_201209.lef \
+            $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
+            $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+            $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
+}
+
+# cells kept out of synthesis and repair alike
+proc barred_cells {} {
+  return {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFLQN* DHL* ICGx*DC_ASAP7_75t_* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL}
+}
+
+# Load the design from the netlist (first stage) or from the last stage's
+# database, then read the constraints and set the wire values.
+proc load_design {design lefs libraries} {
+  foreach file $libraries {
+    read_liberty $file
+  }
+  if {[info exists ::env(START_DB)] && $::env(START_DB) ne ""} {
+    puts "flow: reading $::env(START_DB)"
+    read_db $::env(START_DB)
+  } else {
+    foreach file $lefs {
+      read_lef $file
+    }
+    puts "flow: reading $::env(NETLIST)"
+    read_verilog $::env(NETLIST)
+    link_design $design
+  }
+  # keep what the constraints say for the flow checks
+  puts "flow: constraints $::env(SDC)"
+  with_output_to_variable messages {
+    read_sdc $::env(SDC)
+  }
+  puts -nonewline $messages
+  set ::sdc_messages $messages
+  set_dont_use [barred_cells]
+  source $::platform_dir/setRC.tcl
+  # Estimate clock wires on M5 rather than the platform's blend of layers,
+  # which is three times as resistive.
+  set_wire_rc -clock -layer M5
+}
+
+# Save a stage: database for the next stage, DEF and netlist for the open tools
+proc write_stage {name} {
+  set base $::build_dir/$name
+  write_db $base.odb
+  write_def $base.def
+  write_verilog $base.v
+  puts "flow: wrote $base.odb, .def and .v"
+}
+
+# Source a tool hook, if the tool set names one for this point
+proc run_hook {point} {
+  if {[info exists ::env(FLOW_HOOKS)]} {
+    set file $::env(FLOW_HOOKS)/$point.tcl
+    if {[file exists $file]} {
+      puts "flow: hook $point"
+      uplevel #0 [list source $file]
+    }
+  }
+}
+
+# snap a length in microns down onto a grid
+proc snap_down {value grid} {
+  return [expr {floor($value / $grid + 1e-6) * $grid}]
+}
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+# microns of a database length
+proc microns {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+# instances of a master
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+# Place a macro with its lower left corner at x y (microns) and fix it
+proc place_macro_at {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "flow: %s %s at %.3f %.3f %s" [[$inst getMaster] getName] [$inst getName] $x $y $orientation]
+}
+
+# report of the area in use, for the run records
+proc report_stage {name} {
+  set file $::build_dir/$name.rpt
+  report_design_area > $file
+  report_cell_usage >> $file
+  report_worst_slack -max >> $file
+  report_tns >> $file
+  puts "flow: [exec cat $file | head -1]"
+}
