@@ -669,7 +669,7 @@ module tpc_top (
 
   // The sender and the slices share the core reset, and the first word
   // leaves two cycles after it, when the slices are out of reset too.
-  assert property (@(posedge core_clock) disable iff (!core_reset_n) (cfg_valid & ~slice_rst_n) == 4'b0);
+  assert property (@(posedge core_clock) disable iff (core_reset_n !== 1'b1) (cfg_valid & ~slice_rst_n) == 4'b0);
 
   // top scan chains are stitched after placement
   assign scan_out[39:32] = 8'b0;
