@@ -70,7 +70,11 @@ Fabric reset alone
   that is under way completes with either the old or the new descriptor, never
   with a mixture or with reset values.
 
-In ``test_mode`` the PLL lock is taken as 1.
+Hold ``core_rst_n`` low for at least four ``core_clk`` cycles while the PLL is
+locked; a shorter pulse may be missed. A loss of lock (EN cleared, or DIV
+changed) puts the core in reset at once, as a core reset alone does, and the
+core leaves reset once the PLL locks again. In ``test_mode`` the PLL lock is
+taken as 1.
 
 AXI4 read port (north)
 ----------------------
@@ -337,8 +341,10 @@ Descriptor words:
 
 The descriptor registers take effect only when you commit them. Writing 1 to
 COMMIT bit n queues layer n; the queued layers are sent to the core one at a
-time, in layer order, with the register values at the time of sending. A commit
-of a layer that is already queued is sent once. A layer is ready for requests
+time, lowest layer first, with the register values at the time of sending. A
+commit of a layer that is already queued is sent once; a commit of a layer whose
+words are being sent queues it again. COMMIT bit n reads 1 until the slice has
+received the last word of layer n's descriptor. A layer is ready for requests
 once its descriptor has arrived in the core with ENABLE = 1; this takes a few
 fabric and core cycles after the commit leaves the queue, and you can follow it
 on COMMIT and on ``req_ready``.
