@@ -70,8 +70,9 @@ SLICE := $(BUILD)/tpc_slice
 TOP := $(BUILD)/tpc_top
 SLICE_MACROS := fakeram7_64x256 fakeram_256x128 fakeram7_128x64
 TOP_MACROS := fakeram7_256x256 fakeregfile_128x64
-PLL_LEF := views/pll/tpc_pll.lef
-pll_lib = views/pll/tpc_pll_$(1).lib
+export PLL_VIEW_DIR ?= $(CURDIR)/views/pll
+PLL_LEF = $(PLL_VIEW_DIR)/tpc_pll.lef
+pll_lib = $(wildcard $(PLL_VIEW_DIR)/tpc_pll_$(1).lib)
 slice_lib = $(SLICE)/tpc_slice_$(1).lib
 SLICE_LEF := $(SLICE)/tpc_slice.lef
 SLICE_MACRO_LIBS := $(foreach m,$(SLICE_MACROS),$(NLDM)/$(m).lib)
@@ -90,18 +91,21 @@ $(SYNTH_SLICE): $(STAMPS)/synth-slice.sha
 	SYNTH_LIBS="$(call cell_libs,SS)" SYNTH_LEFS="$(CELL_LEFS)" SYNTH_MACRO_LIBS="$(SLICE_MACRO_LIBS)" \
 	$(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
 
-# The top takes the slice and the PLL as black boxes, timed by their views
-# once these exist.
-TOP_VIEWS := $(wildcard $(call slice_lib,ss) $(call pll_lib,ss))
+# The top takes the slice as a black box timed by its abstract. The PLL is a
+# library cell once its views exist, and a black box of its model before.
+PLL_TIMING := $(wildcard $(call pll_lib,ss))
+TOP_SYNTH_RTL := $(RTL) $(if $(PLL_TIMING),,$(wildcard model/tpc_pll.sv))
+TOP_BLACKBOX := tpc_slice $(if $(PLL_TIMING),,tpc_pll)
 
-$(STAMPS)/synth-top.sha: FORCE $(TOP_SDC)
-	$(call stamp,$(RTL) $(TOP_SDC) $(CONSTRAINTS) $(TOP_VIEWS) tools/synth.tcl,)
+$(STAMPS)/synth-top.sha: FORCE $(TOP_SDC) $(SLICE)/abstract.done
+	$(call stamp,$(TOP_SYNTH_RTL) $(TOP_SDC) $(CONSTRAINTS) $(call slice_lib,ss) $(PLL_TIMING) tools/synth.tcl,)
 
 $(SYNTH_TOP): $(STAMPS)/synth-top.sha
 	@mkdir -p $(@D)
-	SYNTH_TOP=tpc_top SYNTH_OUT=$(@D) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(TOP_SDC) \
-	SYNTH_BLACKBOX="tpc_slice tpc_pll" \
-	SYNTH_LIBS="$(call cell_libs,SS)" SYNTH_LEFS="$(CELL_LEFS)" SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS) $(TOP_VIEWS)" \
+	SYNTH_TOP=tpc_top SYNTH_OUT=$(@D) SYNTH_RTL="$(TOP_SYNTH_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	SYNTH_BLACKBOX="$(TOP_BLACKBOX)" \
+	SYNTH_LIBS="$(call cell_libs,SS)" SYNTH_LEFS="$(CELL_LEFS)" \
+	SYNTH_MACRO_LIBS="$(TOP_MACRO_LIBS) $(call slice_lib,ss) $(PLL_TIMING)" \
 	$(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
 
 synth-slice: $(SYNTH_SLICE)
@@ -111,11 +115,12 @@ synth-top: $(SYNTH_TOP)
 # layout: each stage starts from the last stage's database
 
 FLOW_COMMON := flow/common.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
+export SLICE_VIEW_DIR := $(CURDIR)/$(SLICE)
 
-# layout LEVEL SCRIPT START [CORNER]
+# layout LEVEL SCRIPT START [CORNER] [SDC]
 define layout
 	@mkdir -p $(BUILD)/$(1)/logs
-	BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) NETLIST=$($(1)_netlist) SDC=$($(1)_sdc) \
+	BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) NETLIST=$($(1)_netlist) SDC=$(or $(5),$($(1)_sdc)) \
 	START_DB=$(3) CORNER=$(or $(4),SS) \
 	$(LAYOUT) flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2)$(if $(4),_$(4)).log
 endef
@@ -165,9 +170,9 @@ $(STAMPS)/abstract-slice.sha: FORCE $(SLICE_ABSTRACT_DB) $(SLICE)/abstract.sdc
 	$(call stamp,$(SLICE_ABSTRACT_DB) $(SLICE)/abstract.sdc $(FLOW_COMMON) $(addprefix flow/tpc_slice/,setup.tcl abstract.tcl),)
 
 $(SLICE)/abstract.done: $(STAMPS)/abstract-slice.sha
-	$(call layout,tpc_slice,abstract,$(CURDIR)/$(SLICE_ABSTRACT_DB),SS)
-	$(call layout,tpc_slice,abstract,$(CURDIR)/$(SLICE_ABSTRACT_DB),TT)
-	$(call layout,tpc_slice,abstract,$(CURDIR)/$(SLICE_ABSTRACT_DB),FF)
+	$(call layout,tpc_slice,abstract,$(CURDIR)/$(SLICE_ABSTRACT_DB),SS,$(SLICE)/abstract.sdc)
+	$(call layout,tpc_slice,abstract,$(CURDIR)/$(SLICE_ABSTRACT_DB),TT,$(SLICE)/abstract.sdc)
+	$(call layout,tpc_slice,abstract,$(CURDIR)/$(SLICE_ABSTRACT_DB),FF,$(SLICE)/abstract.sdc)
 	touch $@
 
 $(SLICE_VIEWS): $(SLICE)/abstract.done

@@ -86,7 +86,8 @@ foreach inst [$block getInsts] {
 if {$open_supplies > 20} {
   fault "[expr {$open_supplies - 20}] more supply pins are not connected"
 }
-foreach net {VDD VSS} {
+foreach net {VDD VSS VDD_PLL VSS_PLL} {
+  if {[$block findNet $net] eq "NULL"} continue
   if {[catch {check_power_grid -net $net -floorplanning} message]} {
     fault "power grid of $net: $message"
   }

@@ -11,13 +11,16 @@ set edge_margin 1.08
 set macro_gap 10.0
 set halo 2.0
 
-# measure cells and macros
+# Measure the cells as the scan netlist will have them, each DFFHQN as the
+# wider SDFH that replaces it after the floorplan.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} continue
+  if {[regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} [$master getName] -> size flavour]} {
+    set master [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$flavour]
   }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
 set reorder_banks [instances_of fakeram7_64x256]
 set header_ram [instances_of fakeram_256x128]
@@ -33,8 +36,8 @@ foreach inst [concat $reorder_banks $header_ram $tag_ram] {
 proc height_of {inst} { return [microns [[$inst getMaster] getHeight]] }
 proc width_of {inst} { return [microns [[$inst getMaster] getWidth]] }
 
-# Size the core for 54% after the growth from scan, repair and the clock
-# tree. It is at least as tall as the west stack of a reorder bank over the
+# Size the core for 54% after the growth from the scan netlist through
+# repair and the clock tree. It is at least as tall as the west stack of a reorder bank over the
 # header SRAM with a channel between them, and square where the area allows.
 set core_area [expr {($cell_growth * $cell_area + $macro_area) / $utilization}]
 set west_stack [expr {[height_of [lindex $reorder_banks 0]] + [height_of $header_ram] + $macro_gap}]

@@ -1,0 +1,7 @@
+# Picture of a layout
+
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
