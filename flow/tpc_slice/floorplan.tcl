@@ -88,11 +88,12 @@ set_io_pin_constraint -pin_names $layer0_pins -region [edge_span bottom 0.03 0.4
 set_io_pin_constraint -pin_names $layer1_pins -region [edge_span bottom 0.52 0.97]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
-# taps, with rows kept clear around the macros
+# Taps, with rows kept clear around the macros. Row pieces under 14 um
+# wide, such as those in the channels, are dropped, since they get no tap.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x $halo -halo_width_y $halo
+  -row_min_width 14 -halo_width_x $halo -halo_width_y $halo
 
 # scan flops and the power grid
 source $flow_dir/scan_swap.tcl

@@ -122,11 +122,12 @@ set_io_pin_constraint -pin_names [concat [port_names scan_in*] [port_names scan_
   -region [span left [expr {$core_bottom + 2}] [expr {$slice_top - 22}]]
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
-# taps, with rows kept clear around the macros
+# Taps, with rows kept clear around the macros. Row pieces under 14 um
+# wide, such as those in the channels, are dropped, since they get no tap.
 tapcell -distance 25 \
   -tapcell_master TAPCELL_ASAP7_75t_R \
   -endcap_master TAPCELL_ASAP7_75t_R \
-  -halo_width_x 2.0 -halo_width_y 2.0
+  -row_min_width 14 -halo_width_x 2.0 -halo_width_y 2.0
 
 # scan flops and the power grid
 source $flow_dir/scan_swap.tcl

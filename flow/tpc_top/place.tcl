@@ -22,7 +22,7 @@ set density [expr {min(0.85, max(0.45, $cell_area / $free_area + 0.15))}]
 puts [format "flow: cells fill %.1f%% of the rows, placement density %.2f" [expr {100 * $cell_area / $free_area}] $density]
 
 # a buffer on every port, so that no pin drives a register or a slice
-buffer_ports -inputs -outputs
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # first placement, timed against the clock tree still to come
 global_placement -timing_driven -virtual_cts -density $density
