@@ -245,7 +245,13 @@ floorplan-check-cases: $(SLICE)/3_place.odb
 	grep -q 'FAIL chain 3 stitched' $(SLICE)/cases/floorplan_faults.log
 	@echo "floorplan check: failed on the faulty slice as it must"
 
-.PHONY: eqcheck-slice floorplan-check-slice floorplan-check-cases
+TOP_LEFS := $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(SLICE_LEF) $(PLL_LEF)
+floorplan-check-top: $(TOP)/3_place.odb
+	CHECK_LEVEL=tpc_top CHECK_DEF=$(TOP)/3_place.def CHECK_CHAINS=$(TOP)/scan_chains.tsv \
+	CHECK_LEFS="$(TOP_LEFS)" CHECK_SETUP=flow/tpc_top/setup.tcl \
+	openroad -no_init -no_splash -exit -threads 1 tests/floorplan_check.tcl
+
+.PHONY: eqcheck-slice floorplan-check-slice floorplan-check-top floorplan-check-cases
 
 # ---------------------------------------------------------------------------
 # continuous integration

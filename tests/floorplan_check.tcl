@@ -266,6 +266,28 @@ if {$level eq "tpc_top"} {
     lassign [box_of $plls] px0 py0 px1 py1
     check "PLL at the west end of the strip" [expr {$px0 - $core_left < 5 && $py0 >= $slice_top}]
     check_clear "PLL abstract" [box_of $plls] 0.0
+    set pll_box [[lindex $plls 0] getBBox]
+    set crossing 0
+    foreach net_name {VDD VSS} {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} continue
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box xMin] < [$pll_box xMax] && [$box xMax] > [$pll_box xMin] && [$box yMin] < [$pll_box yMax] && [$box yMax] > [$pll_box yMin]} {
+            incr crossing
+          }
+        }
+      }
+    }
+    check "core straps stop at the PLL keep-out ($crossing shapes inside)" [expr {$crossing == 0}]
+    set pll_pins 0
+    foreach net_name {VDD_PLL VSS_PLL} {
+      set bterm [$block findBTerm $net_name]
+      if {$bterm ne "NULL" && [llength [$bterm getBPins]] > 0} {
+        incr pll_pins
+      }
+    }
+    check "VDD_PLL and VSS_PLL have their own bump pins" [expr {$pll_pins == 2}]
   }
   foreach inst $macros {
     if {[$inst getOrient] ni {R0 MY}} {
