@@ -17,6 +17,7 @@ export PLATFORM_DIR THREADS
 export FLOW_DIR := $(CURDIR)/flow
 
 include tools/tools.mk
+-include flow/pll/pll.mk
 -include model/model.mk
 -include tb/bench.mk
 
@@ -223,6 +224,15 @@ $(SLICE)/equiv/passed: $(STAMPS)/eqcheck-slice.sha
 
 eqcheck-slice: $(SLICE)/equiv/passed
 
+# The proof must fail on a copy of the placed slice with one XOR2 turned
+# into an XNOR2.
+eqcheck-cases: $(SLICE)/3_place.odb
+	@mkdir -p $(SLICE)/cases
+	sed '0,/XOR2xp5_ASAP7_75t_R /s//XNOR2xp5_ASAP7_75t_R /' $(SLICE)/3_place.v > $(SLICE)/cases/xnor.v
+	! $(EQUIV) tpc_slice $(SLICE)/cases/xnor.v $(SLICE)/cases/equiv "$(SLICE_RTL)" \
+	  "TRACKER_ENTRIES=$(TRACKER_ENTRIES)" "$(call cell_libs,SS) $(SLICE_MACRO_LIBS)" $(SLICE)/synth
+	@echo "equivalence: failed on the altered netlist as it must"
+
 # floorplan and scan targets of the placed slice
 SLICE_LEFS := $(CELL_LEFS) $(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
 floorplan-check-slice: $(SLICE)/3_place.odb
@@ -251,7 +261,7 @@ floorplan-check-top: $(TOP)/3_place.odb
 	CHECK_LEFS="$(TOP_LEFS)" CHECK_SETUP=flow/tpc_top/setup.tcl \
 	openroad -no_init -no_splash -exit -threads 1 tests/floorplan_check.tcl
 
-.PHONY: eqcheck-slice floorplan-check-slice floorplan-check-top floorplan-check-cases
+.PHONY: eqcheck-slice eqcheck-cases floorplan-check-slice floorplan-check-top floorplan-check-cases
 
 # ---------------------------------------------------------------------------
 # continuous integration
@@ -267,7 +277,9 @@ ci-place-slice: $(SLICE)/3_place.odb $(SYNTH_TOP)
 ci-eqcheck-slice: eqcheck-slice
 ci-floorplan-check: floorplan-check-slice floorplan-check-cases
 
+pll-check: check-pll
+
 ci:
 	bash tests/ci.sh
 
-.PHONY: ci ci-place-slice ci-eqcheck-slice ci-floorplan-check
+.PHONY: ci ci-place-slice ci-eqcheck-slice ci-floorplan-check pll-check
