@@ -240,6 +240,17 @@ floorplan-check-slice: $(SLICE)/3_place.odb
 	CHECK_LEFS="$(SLICE_LEFS)" CHECK_SETUP=flow/tpc_slice/setup.tcl \
 	openroad -no_init -no_splash -exit -threads 1 tests/floorplan_check.tcl
 
+# The flow checks must fail on the placed slice under constraints that name
+# missing objects and leave ports untimed.
+flow-check-cases: $(SLICE)/3_1_global_place.odb
+	@mkdir -p $(SLICE)/cases
+	! BUILD_DIR=$(CURDIR)/$(SLICE)/cases SDC=tests/cases/floorplan_bad_constraints.sdc \
+	  START_DB=$(CURDIR)/$(SLICE)/3_1_global_place.odb CORNER=SS \
+	  $(LAYOUT) flow/tpc_slice/check.tcl > $(SLICE)/cases/flow_checks.log 2>&1
+	grep -q 'FAIL constraint' $(SLICE)/cases/flow_checks.log
+	grep -q 'FAIL timing' $(SLICE)/cases/flow_checks.log
+	@echo "flow checks: failed on the faulty constraints as they must"
+
 # The check must fail on a slice with a turned SRAM, a stray pin and a cut
 # chain, and name each fault.
 floorplan-check-cases: $(SLICE)/3_place.odb
@@ -261,7 +272,7 @@ floorplan-check-top: $(TOP)/3_place.odb
 	CHECK_LEFS="$(TOP_LEFS)" CHECK_SETUP=flow/tpc_top/setup.tcl \
 	openroad -no_init -no_splash -exit -threads 1 tests/floorplan_check.tcl
 
-.PHONY: eqcheck-slice eqcheck-cases floorplan-check-slice floorplan-check-top floorplan-check-cases
+.PHONY: eqcheck-slice eqcheck-cases flow-check-cases floorplan-check-slice floorplan-check-top floorplan-check-cases
 
 # ---------------------------------------------------------------------------
 # continuous integration
@@ -275,7 +286,7 @@ ci-place-slice: $(SLICE)/3_place.odb $(SYNTH_TOP)
 	cp $(SLICE)/3_place.v $(CI_SLICE)/2_place.v
 
 ci-eqcheck-slice: eqcheck-slice
-ci-floorplan-check: floorplan-check-slice floorplan-check-cases
+ci-floorplan-check: floorplan-check-slice floorplan-check-cases flow-check-cases
 
 pll-check: check-pll
 

@@ -94,6 +94,20 @@ foreach net {VDD VSS VDD_PLL VSS_PLL} {
 }
 puts "checks: $open_supplies supply pins unconnected"
 
+# SLVT at most 35% of the cells
+set flavours [dict create L 0 R 0 SL 0]
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+set all_cells [expr {[dict get $flavours L] + [dict get $flavours R] + [dict get $flavours SL]}]
+set slvt_share [expr {$all_cells ? 100.0 * [dict get $flavours SL] / $all_cells : 0}]
+puts [format "checks: %d cells, %.1f%% SLVT" $all_cells $slvt_share]
+if {$slvt_share > 35.0} {
+  fault [format "SLVT is %.1f%% of the cells, over 35%%" $slvt_share]
+}
+
 if {[llength $faults] > 0} {
   error "checks: [llength $faults] faults"
 }

@@ -1,0 +1,4 @@
+# Slice flow checks on a saved stage
+
+source $::env(FLOW_DIR)/tpc_slice/setup.tcl
+source $flow_dir/checks.tcl
