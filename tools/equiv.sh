@@ -1,10 +1,5 @@
 #!/usr/bin/env bash
 # Equivalence of a placed netlist with scan chains to its RTL
-#
-# tools/equiv.sh TOP NETLIST FOLDER "RTL FILES" "PARAMETERS" "LIBERTY FILES" SYNTH_FOLDER
-#
-# The scan outputs leave both designs and scan_en is held low, so the check
-# covers the function and the scan muxes in their functional setting.
 set -euo pipefail
 
 top=$1
@@ -21,7 +16,8 @@ work=$(realpath -m "$folder")
 rm -rf "$work"
 mkdir -p "$work/in"
 
-# reference from the RTL, without the scan outputs
+# Take the scan outputs off both designs and hold scan_en low, so that the
+# proof covers the function with the scan muxes in their functional setting.
 echo "equiv: reference of $top"
 options=()
 for parameter in $parameters; do options+=(-G "$parameter"); done
