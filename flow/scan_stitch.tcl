@@ -1,8 +1,5 @@
 # Scan chain stitching by placement
 
-# Set by the caller: scan_chain_count, scan_first_port (the index of the
-# first scan_in and scan_out bit that these chains use) and scan_max_length.
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 

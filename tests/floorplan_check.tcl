@@ -1,10 +1,5 @@
 # Floorplan and scan targets
 
-# Reads a placed DEF in OpenROAD and holds it, the scan chain record and the
-# flow's layer settings to the targets of the floorplan. Inputs come from
-# the environment: CHECK_LEVEL (tpc_slice or tpc_top), CHECK_DEF,
-# CHECK_CHAINS, CHECK_LEFS and CHECK_SETUP (the level's setup.tcl).
-
 set level $::env(CHECK_LEVEL)
 set passed 0
 set failed 0

@@ -1,9 +1,5 @@
 # Faulty slice floorplan for the floorplan check
 
-# Writes CASE_DEF from the placed slice CHECK_DEF with three faults: the
-# west reorder bank turned R0, a layer 0 pin moved to the north edge, and
-# chain 3 cut at its second flop. The check must fail on each.
-
 foreach lef $::env(CHECK_LEFS) {
   read_lef $lef
 }
