@@ -1,0 +1,72 @@
+# Slice partition, functional mode
+
+# core clock
+create_clock -name core_clk -period 943 [get_ports clk]
+
+set_clock_uncertainty -setup 28 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# mode
+# Hold test_mode at its functional value, as the top does in this mode.
+set_case_analysis 0 [get_ports test_mode]
+# Select the data input of every scan flop.
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# SRAMs
+# The tag, header and reorder SRAMs have a typical view only, so their own
+# delays take 10%.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+# Late side of the tag SRAM's typical-only view.
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+# Early side of the header SRAM's typical-only view.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+# Late side of the header SRAM's typical-only view.
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+# Early side of the reorder SRAMs' typical-only view.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+# Late side of the reorder SRAMs' typical-only view.
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# port drivers and loads
+# The top's last buffer before each slice pin, and its first buffer or
+# register after it, are modelled here.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# north edge, from and to the top's registers beside the slice
+# rst_n takes the same budget, because it also reaches the layer handshake
+# outputs through gates alone, and that path must fit beside the layer
+# output budget in one period.
+set north_inputs [get_ports {rst_n req_ready gnt_valid gnt_index* gnt_retry ret_valid ret_mask ret_index* ret_beat
+  ret_error ret_data* cfg_valid cfg_layer cfg_addr* cfg_data* sleep_req}]
+set north_outputs [get_ports {req_valid req_line* req_kind err* sleep_ack}]
+set_input_delay {*}$outside -max 250 $north_inputs
+set_input_delay {*}$outside -min 0 $north_inputs
+set_output_delay {*}$outside -max 200 $north_outputs
+set_output_delay {*}$outside -min -40 $north_outputs
+
+# layer ports, south edge, through the top's port buffers
+set layer_inputs [get_ports {layer*_req_valid layer*_req_row* layer*_req_tile* layer*_req_count* layer*_rsp_ready}]
+set layer_outputs [get_ports {layer*_req_ready layer*_rsp_valid layer*_rsp_data* layer*_rsp_last layer*_rsp_error}]
+set_input_delay {*}$outside -max 490 $layer_inputs
+set_input_delay {*}$outside -min -30 $layer_inputs
+set_output_delay {*}$outside -max 500 $layer_outputs
+set_output_delay {*}$outside -min -30 $layer_outputs
+
+# scan ports
+# scan_in and scan_out carry nothing while scan_en is 0, but the scan flops
+# keep their check on the scan input. They are bounded like an asynchronous
+# pin, with the top's route from the west edge taken off the core period.
+set_max_delay 510 -ignore_clock_latency -from [get_ports scan_in*]
+# The same bound towards the top's scan_out pins.
+set_max_delay 520 -ignore_clock_latency -to [get_ports scan_out*]
