@@ -156,7 +156,7 @@ module tpc_idle (
     assign slice_running[k] = state == SLICE_AWAKE;
 
     // a closed gate always has sleep_req high
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !gate_open |-> request);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) gate_open || request);
   end
 
   assign all_asleep = &slice_asleep;
@@ -211,6 +211,6 @@ module tpc_idle (
   assign expire_all = expire_q;
 
   // the datapath sleeps only behind the slices
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) datapath_gated |-> all_asleep);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !datapath_gated || all_asleep);
 
 endmodule
