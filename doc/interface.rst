@@ -49,9 +49,9 @@ Power-up
   The core clock does not run until you enable the PLL and it locks.
 
 Core reset alone
-  While the PLL is locked, the core domain enters reset at the third rising edge
-  of ``core_clk`` after ``core_rst_n`` falls, at the latest, and all of it at
-  the same edge. While the PLL is not locked it enters reset at once. From that
+  While the PLL is locked, the core domain enters reset at the third or fourth
+  rising edge of ``core_clk`` after ``core_rst_n`` falls, and every port's
+  logic at the same edge. While the PLL is not locked it enters reset at once. From that
   edge until release, ARVALID, RREADY, every ``layerN_req_ready`` and every
   ``layerN_rsp_valid`` are 0. Every span accepted before the reset is dropped
   without a response. The count of outstanding AXI bursts survives: after

@@ -18,7 +18,8 @@ module tpc_core_reset (
 
   // bring the pin into the core domain
   // While the PLL runs, the pin asserts the reset through these two stages
-  // only, so every core register enters reset on the same edge. The
+  // and the partition stages below only, so the ports of every partition
+  // enter reset on the same edge. The
   // asynchronous path is lock_rst_n, which is low whenever the PLL is
   // unlocked and the core clock cannot be trusted.
   tpc_sync u_core_pin_sync (
@@ -29,14 +30,30 @@ module tpc_core_reset (
 
   assign rst_n = lock_rst_n & pin_rst_n;
 
-  // release the gated partitions together
-  always_ff @(posedge clk) begin
-    slice_release    <= {4{rst_n}};
-    datapath_release <= rst_n;
+  // reset each partition from a stage beside it
+  // The slices and the datapath take their reset from a register of their
+  // own, placed next to each, so the reset path into a partition is short.
+  // The stages clear at once while the PLL is unlocked and otherwise follow
+  // the pin one edge after rst_n, so the partitions enter and leave reset
+  // on the same edge.
+  for (genvar k = 0; k < 4; k++) begin : g_slice_reset
+    tpc_reset_stage u_slice_reset_stage (
+      .clk    (clk),
+      .arst_n (lock_rst_n),
+      .d      (pin_rst_n),
+      .q      (slice_release[k])
+    );
   end
 
-  assign slice_rst_n    = {4{rst_n}} & slice_release;
-  assign datapath_rst_n = rst_n & datapath_release;
+  tpc_reset_stage u_datapath_reset_stage (
+    .clk    (clk),
+    .arst_n (lock_rst_n),
+    .d      (pin_rst_n),
+    .q      (datapath_release)
+  );
+
+  assign slice_rst_n    = slice_release;
+  assign datapath_rst_n = datapath_release;
 
   // record a reset of both domains
   // The flag is set while both pins are low and falls two core clock edges
