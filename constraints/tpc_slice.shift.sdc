@@ -43,16 +43,17 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival test_clk]
 
 # north edge, from and to the top's registers beside the slice
-# rst_n takes the same budget, because it also reaches the layer handshake
-# outputs through gates alone, and that path must fit beside the layer
-# output budget in one period.
-set north_inputs [get_ports {rst_n req_ready gnt_valid gnt_index* gnt_retry ret_valid ret_mask ret_index* ret_beat
+set north_inputs [get_ports {req_ready gnt_valid gnt_index* gnt_retry ret_valid ret_mask ret_index* ret_beat
   ret_error ret_data* cfg_valid cfg_layer cfg_addr* cfg_data* sleep_req}]
 set north_outputs [get_ports {req_valid req_line* req_kind err* sleep_ack}]
 set_input_delay {*}$outside -max 250 $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -max 200 $north_outputs
 set_output_delay {*}$outside -min -40 $north_outputs
+
+# reset, from the top's reset stage placed beside the pin
+set_input_delay {*}$outside -max 160 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # layer ports, from the top's pins at half the test clock
 set layer_inputs [get_ports {layer*_req_valid layer*_req_row* layer*_req_tile* layer*_req_count* layer*_rsp_ready}]

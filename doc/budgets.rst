@@ -120,11 +120,16 @@ Each figure below is rounded outwards to 10 ps. Shares are of the 943 ps period.
      - Derivation
      - Min
      - Derivation
-   * - north inputs, and ``rst_n``
+   * - north inputs
      - 250 ps (26.5%)
      - flop 92 + strip 104 + skew 50
      - 0 ps
      - flop 38 + strip 19 - skew 50
+   * - ``rst_n``
+     - 160 ps (17.0%)
+     - flop 92 + wire 10 + skew 50, rounded up
+     - 0 ps
+     - flop 38 - skew 50, rounded up
    * - north outputs
      - 200 ps (21.2%)
      - strip 104 + setup 40 + skew 50
@@ -160,13 +165,14 @@ After the uncertainty, a north input leaves the slice 665 ps to its register
 and a north output 715 ps from its register. A layer input leaves 425 ps and a
 layer output 415 ps.
 
-``rst_n`` takes the north budget although the top drives it through gates from
-the core reset. Inside the slice it also forces the handshake outputs
+``rst_n`` comes from a reset stage of the top that is placed beside the
+slice's pin, one register for each slice, so its budget is that of a register
+next to the pin. Inside the slice it also forces the handshake outputs
 (``layerN_req_ready``, ``layerN_rsp_valid``, ``req_valid``) low through gates,
 so that no port accepts a transfer in the cycle in which the reset asserts.
 That path must fit between the ``rst_n`` budget and the layer output budget:
-943 - 28 - 250 - 500 leaves 165 ps for the slice's driving cell, gates and
-output buffer.
+943 - 28 - 160 - 500 leaves 255 ps for the slice's driving cell, gates, wire
+across the slice and output buffer.
 
 In ``func`` the scan flops keep their timing check on the scan input, so the
 chain ends are live paths although ``scan_en`` is 0. They carry no data in this
@@ -188,8 +194,12 @@ its 10 ns period. The registers beside the slice keep their delays in ps.
      - Input or output delay, max
      - Derivation
      - Min
-   * - north inputs, and ``rst_n``
+   * - north inputs
      - 250 ps (2.5%)
+     - as in ``func``
+     - 0 ps
+   * - ``rst_n``
+     - 160 ps (1.6%)
      - as in ``func``
      - 0 ps
    * - north outputs
@@ -286,12 +296,10 @@ Both misses are paths that the slice must buffer or restructure. Neither
 budget can move without taking the time from the top.
 
 Not checked: timing with a built clock tree and extracted parasitics, hold
-after the tree, and flat timing across both levels. On the top's side the
-reset path is at risk. The core reset synchronizer drives every slice's
-``rst_n`` through two gates from one place, and from the die centre to the
-farthest slice, about 350 um, that path takes about 92 + 96 + 243 = 431 ps
-against the 200 ps that the ``rst_n`` budget leaves it after the skew. Unless
-each slice's ``rst_n`` comes from logic beside that slice, the reset to
-handshake path fails flat timing. The figures of this page rest on RVT cells at
+after the tree, and flat timing across both levels. The table above was
+measured with ``rst_n`` at the earlier budget of 250 ps. The top first drove
+every slice's ``rst_n`` from one synchronizer, about 350 um from the farthest
+slice (92 + 96 + 243 = 431 ps against 200 ps); it now drives each slice from a
+reset stage of its own beside the pin. The figures of this page rest on RVT cells at
 SS and on estimated wires, and the fakeram figures on their typical views, so
 they are estimates.

@@ -1,0 +1,95 @@
+# Slice partition: implementation settings
+include = "signoff/tpc_slice.limits.toml"
+design = "designs/tpc_slice.json"
+
+[files]
+synth = "build/tpc_slice/synth/tpc_slice.v"
+def = "build/tpc_slice/final/tpc_slice.def"
+gds = "build/tpc_slice/final/tpc_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tpc_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tpc_slice.shift.sdc"]
+
+# port budgets of the slice, derived in doc/budgets.rst
+# The reset comes from a stage beside the pin, so its budget is the loosest
+# and the other north-edge inputs tighten it.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.160]
+output_ns = [-0.040, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "req_ready"
+input_ns = [0.0, 0.250]
+output_ns = [-0.040, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "gnt_*"
+input_ns = [0.0, 0.250]
+output_ns = [-0.040, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ret_*"
+input_ns = [0.0, 0.250]
+output_ns = [-0.040, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.0, 0.250]
+output_ns = [-0.040, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "sleep_req"
+input_ns = [0.0, 0.250]
+output_ns = [-0.040, 0.200]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "layer*"
+modes = ["func"]
+input_ns = [-0.030, 0.490]
+output_ns = [-0.030, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "layer*"
+modes = ["shift"]
+input_ns = [-0.030, 5.110]
+output_ns = [-0.030, 5.120]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["model/sram/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["model/sram/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/sram/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by placement after synthesis"
