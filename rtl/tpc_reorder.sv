@@ -403,7 +403,7 @@ module tpc_reorder (
 
   // a slot is read only after it is filled, and never past its last reader
   assert property (@(posedge clk) disable iff (!rst_n) !(pushed_merge && slot_filled[pushed_slot]));
-  assert property (@(posedge clk) disable iff (!rst_n) pushed_new |-> slot_idle[pushed_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n) reader_release[0] |-> slot_readers[head_slot[0]] != 7'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) !pushed_new || slot_idle[pushed_slot]);
+  assert property (@(posedge clk) disable iff (!rst_n) !reader_release[0] || !slot_idle[head_slot[0]]);
 
 endmodule

@@ -146,9 +146,18 @@ module tpc_tracker #(
     end
   end
 
+  // The intake skid register takes an item whenever it is empty, so item_accept depends on registers
+  // alone and the tracker's stalls do not ripple back into the walkers.
+  logic        skid_valid;
+  logic        skid_layer;
+  logic [1:0]  skid_kind;
+  logic [33:0] skid_line;
+  logic        skid_last;
+  logic        skid_stale;
+
   assign pick = eligible[1] && (!eligible[0] || favor);
-  assign item_accept[0] = compare_load && eligible[0] && !pick;
-  assign item_accept[1] = compare_load && eligible[1] && pick;
+  assign item_accept[0] = !skid_valid && eligible[0] && !pick;
+  assign item_accept[1] = !skid_valid && eligible[1] && pick;
   assign take = |item_accept;
 
   always_ff @(posedge clk) begin
@@ -165,14 +174,40 @@ module tpc_tracker #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      skid_valid <= 1'b0;
       compare_valid <= 1'b0;
-    end else if (compare_load) begin
-      compare_valid <= take;
+    end else begin
+      if (compare_load) begin
+        compare_valid <= skid_valid || take;
+      end
+      if (compare_load) begin
+        skid_valid <= 1'b0;
+      end else if (take) begin
+        skid_valid <= 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (compare_load && take) begin
+    if (take && !compare_load) begin
+      skid_layer <= pick;
+      skid_kind <= item_kind[pick];
+      skid_line <= item_line[pick];
+      skid_last <= item_last[pick];
+      skid_stale <= invalidate;
+    end else if (invalidate) begin
+      skid_stale <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (compare_load && skid_valid) begin
+      compare_layer <= skid_layer;
+      compare_kind <= skid_kind;
+      compare_line <= skid_line;
+      compare_last <= skid_last;
+      compare_stale <= skid_stale || invalidate;
+    end else if (compare_load && take) begin
       compare_layer <= pick;
       compare_kind <= item_kind[pick];
       compare_line <= item_line[pick];
@@ -553,13 +588,13 @@ module tpc_tracker #(
     end
   end
 
-  assign idle = !(|entry_valid) && !compare_valid && !place_valid && !out_valid && !return_take
+  assign idle = !(|entry_valid) && !skid_valid && !compare_valid && !place_valid && !out_valid && !return_take
              && !write_valid && !header_valid && !grant_valid_q;
 
   // checks of the design's assumptions
-  assert property (@(posedge clk) disable iff (!rst_n) grant_valid_q |-> !grant_empty);
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(data_match));
-  assert property (@(posedge clk) disable iff (!rst_n) place_valid |-> $onehot0(target & entry_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) alloc_valid |-> !(&buffer_busy));
+  assert property (@(posedge clk) disable iff (!rst_n) !grant_valid_q || !grant_empty);
+  assert property (@(posedge clk) disable iff (!rst_n) (data_match & (data_match - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) !place_valid || (((target & entry_valid) & ((target & entry_valid) - 1'b1)) == '0));
+  assert property (@(posedge clk) disable iff (!rst_n) !alloc_valid || !(&buffer_busy));
 
 endmodule

@@ -47,18 +47,18 @@ module tpc_walker (
   logic        take_valid;
   logic        take_compressed;
   logic [9:0]  take_row;
-  logic [9:0]  take_tile;
   logic [3:0]  take_count;
   logic [19:0] take_pitch;
   logic [35:0] take_origin;
   logic [33:0] take_body;
+  logic [35:0] origin;
 
   // partial products
   logic        product_valid;
   logic        product_compressed;
-  logic [24:0] product_low;
-  logic [24:0] product_high;
-  logic [9:0]  product_tile;
+  logic [22:0] product_low;
+  logic [22:0] product_middle;
+  logic [23:0] product_high;
   logic [3:0]  product_count;
   logic [35:0] product_origin;
   logic [33:0] product_body;
@@ -78,6 +78,7 @@ module tpc_walker (
   logic        pending_valid;
   logic        pending_error;
   logic [33:0] pending_line;
+  logic [33:0] pending_base;
   logic [3:0]  pending_left;
   logic        pending_last;
 
@@ -100,10 +101,12 @@ module tpc_walker (
   logic fill_match;
 
   // pipeline moves
+  // The span stages load only into an empty stage, which costs a cycle a span but keeps the ready
+  // signals from rippling back through the walker.
   assign walk_done = walk_advance && (!walk_compressed || (walk_left == 4'd0));
-  assign product_move = product_valid && (!walk_valid || walk_done);
-  assign take_move = take_valid && (!product_valid || product_move);
-  assign span_accept = span_valid && !desc_loading && (!take_valid || take_move);
+  assign product_move = product_valid && !walk_valid;
+  assign take_move = take_valid && !product_valid;
+  assign span_accept = span_valid && !desc_loading && !take_valid;
 
   // take a span with the descriptor
   always_ff @(posedge clk) begin
@@ -116,19 +119,20 @@ module tpc_walker (
     end
   end
 
+  assign origin = desc_compressed ? {desc_header_base, 2'b00} : {2'b00, desc_base};
+
   always_ff @(posedge clk) begin
     if (span_accept) begin
       take_compressed <= desc_compressed;
       take_row <= desc_compressed ? {1'b0, span_tile_row[9:1]} : span_tile_row;
-      take_tile <= span_tile;
       take_count <= span_count;
       take_pitch <= desc_pitch;
-      take_origin <= desc_compressed ? {desc_header_base, 2'b00} : {2'b00, desc_base};
+      take_origin <= origin + 36'(span_tile);
       take_body <= desc_base;
     end
   end
 
-  // multiply row by pitch in two halves
+  // multiply row by pitch in three parts
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -142,9 +146,9 @@ module tpc_walker (
   always_ff @(posedge clk) begin
     if (take_move) begin
       product_compressed <= take_compressed;
-      product_low <= take_row[4:0] * take_pitch;
-      product_high <= take_row[9:5] * take_pitch;
-      product_tile <= take_tile;
+      product_low <= take_row[2:0] * take_pitch;
+      product_middle <= take_row[5:3] * take_pitch;
+      product_high <= take_row[9:6] * take_pitch;
       product_count <= take_count;
       product_origin <= take_origin;
       product_body <= take_body;
@@ -152,11 +156,10 @@ module tpc_walker (
   end
 
   // walk tiles or superblocks
-  assign lookup_valid = walk_valid && walk_compressed && !walk_busy && !walk_wait && !walk_error
-                     && (!pending_valid || pending_move);
+  assign lookup_valid = walk_valid && walk_compressed && !walk_busy && !walk_wait && !walk_error && !pending_valid;
   assign lookup_number = walk_position;
   assign fill_match = fill_done && walk_wait && (fill_line == walk_position[35:2]);
-  assign pending_load = !pending_valid || pending_move;
+  assign pending_load = !pending_valid;
 
   always_comb begin
     walk_advance = 1'b0;
@@ -214,7 +217,7 @@ module tpc_walker (
   always_ff @(posedge clk) begin
     if (product_move) begin
       walk_compressed <= product_compressed;
-      walk_position <= product_origin + 36'(product_low) + {6'd0, product_high, 5'd0} + 36'(product_tile);
+      walk_position <= product_origin + 36'(product_low) + 36'({product_middle, 3'd0}) + 36'({product_high, 6'd0});
       walk_left <= product_count;
       walk_body <= product_body;
     end else if (walk_advance) begin
@@ -241,13 +244,16 @@ module tpc_walker (
       pending_error <= walk_error;
       pending_last <= (walk_left == 4'd0) || !walk_compressed;
       if (!walk_compressed) begin
+        pending_base <= '0;
         pending_line <= walk_position[33:0];
         pending_left <= walk_left;
       end else if (walk_error) begin
+        pending_base <= '0;
         pending_line <= walk_body;
         pending_left <= 4'd0;
       end else begin
-        pending_line <= walk_body + {2'b00, result_header[31:0]};
+        pending_base <= walk_body;
+        pending_line <= {2'b00, result_header[31:0]};
         pending_left <= {2'b00, result_header[33:32]};
       end
     end
@@ -271,7 +277,7 @@ module tpc_walker (
   always_ff @(posedge clk) begin
     if (pending_move) begin
       emit_error <= pending_error;
-      emit_line <= pending_line;
+      emit_line <= pending_base + pending_line;
       emit_left <= pending_left;
       emit_last <= pending_last;
     end else if (emit_accept) begin
@@ -298,6 +304,6 @@ module tpc_walker (
   assign idle = !take_valid && !product_valid && !walk_valid && !pending_valid && !emit_valid;
 
   // a lookup result only comes back for a lookup that is in flight
-  assert property (@(posedge clk) disable iff (!rst_n) result_valid |-> walk_busy);
+  assert property (@(posedge clk) disable iff (!rst_n) !result_valid || walk_busy);
 
 endmodule
