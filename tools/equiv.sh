@@ -9,6 +9,8 @@ rtl=$4
 parameters=$5
 libraries=$6
 synth=$7
+clocks=${8:-clk}
+reset=${9:-}
 threads=${THREADS:-4}
 
 # eqcheck refuses paths through links and inputs in its own folder
@@ -47,6 +49,7 @@ cp -r "$synth/stages" "$work/in/stages"
 cp -r "$synth/hints" "$work/in/hints"
 
 liberty=$(for library in $libraries; do printf "'%s', " "$library"; done)
+clock_list=$(for clock in $clocks; do printf "'%s', " "$clock"; done)
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -57,7 +60,7 @@ liberty_files: [${liberty%, }]
 mode: replace
 golden_x: free
 coarse_cells: true
-clock: ['clk']
+clock: [${clock_list%, }]
 constants: {scan_en: 0}
 hints: ['in/stages', 'in/hints']
 budget_wall_s: 1800
@@ -65,6 +68,12 @@ threads: $threads
 report_json: report.json
 log_file: eqcheck.log
 EOF
+
+# Hold the reset for two clocks, so that both designs start from the same
+# state; the RTL's registers pair with the flops only from then on.
+if [ -n "$reset" ]; then
+  printf 'reset: {%s}\nreset_cycles: 2\n' "$reset" >> "$work/job.yaml"
+fi
 
 # only a proof passes: 1 is a difference, 2 and up no answer
 echo "equiv: proving $netlist against the RTL of $top"

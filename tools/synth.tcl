@@ -14,8 +14,9 @@ read_liberty [concat [env_list SYNTH_LIBS] [env_list SYNTH_MACRO_LIBS]]
 read_lef [env_list SYNTH_LEFS]
 
 # DFFHQx4 has no scan twin, so flops must map to DFFHQN and be swapped to
-# SDFH after the floorplan. Scan flops and the negative-edge flops stay out.
-set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* DFFLQN* ICG* DHL* DLL*}
+# SDFH after the floorplan. Scan flops, the negative-edge flops and the delay
+# cells stay out.
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* SDF* DFFLQN* ICG* DHL* DLL* HB*}
 unset_dont_use {ICGx1_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx4_ASAP7_75t_R ICGx5_ASAP7_75t_R}
 set_thread_count $::env(THREADS)
 
