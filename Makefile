@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place-top
 
 THREADS ?= 4
-TRACKER_ENTRIES ?= 32
+TRACKER_ENTRIES ?= 25
 BUILD := build
 STAMPS := $(BUILD)/stamps
 
@@ -219,7 +219,8 @@ $(STAMPS)/eqcheck-slice.sha: FORCE $(SLICE)/3_place.odb
 
 $(SLICE)/equiv/passed: $(STAMPS)/eqcheck-slice.sha
 	$(EQUIV) tpc_slice $(SLICE)/3_place.v $(SLICE)/equiv "$(SLICE_RTL)" \
-	  "TRACKER_ENTRIES=$(TRACKER_ENTRIES)" "$(call cell_libs,SS) $(SLICE_MACRO_LIBS)" $(SLICE)/synth
+	  "TRACKER_ENTRIES=$(TRACKER_ENTRIES)" "$(call cell_libs,SS) $(SLICE_MACRO_LIBS)" $(SLICE)/synth \
+	  clk "rst_n: 0"
 	touch $@
 
 eqcheck-slice: $(SLICE)/equiv/passed
@@ -230,7 +231,8 @@ eqcheck-cases: $(SLICE)/3_place.odb
 	@mkdir -p $(SLICE)/cases
 	sed '0,/XOR2xp5_ASAP7_75t_R /s//XNOR2xp5_ASAP7_75t_R /' $(SLICE)/3_place.v > $(SLICE)/cases/xnor.v
 	! $(EQUIV) tpc_slice $(SLICE)/cases/xnor.v $(SLICE)/cases/equiv "$(SLICE_RTL)" \
-	  "TRACKER_ENTRIES=$(TRACKER_ENTRIES)" "$(call cell_libs,SS) $(SLICE_MACRO_LIBS)" $(SLICE)/synth
+	  "TRACKER_ENTRIES=$(TRACKER_ENTRIES)" "$(call cell_libs,SS) $(SLICE_MACRO_LIBS)" $(SLICE)/synth \
+	  clk "rst_n: 0"
 	@echo "equivalence: failed on the altered netlist as it must"
 
 # floorplan and scan targets of the placed slice

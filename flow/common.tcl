@@ -28,9 +28,10 @@ proc cell_lefs {} {
             $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 }
 
-# cells kept out of synthesis and repair alike
+# Cells kept out of placement and repair. HB cells are delay cells, which
+# setup repair took as buffers on late paths.
 proc barred_cells {} {
-  return {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFLQN* DHL* ICGx*DC_ASAP7_75t_* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL}
+  return {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFLQN* DHL* HB* ICGx*DC_ASAP7_75t_* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL}
 }
 
 # Load the design from the netlist (first stage) or from the last stage's
