@@ -62,17 +62,16 @@ module tpc_slice #(
 );
 
   logic              reset_n;
-  logic [1:0]        desc_compressed;
-  logic [1:0][33:0]  desc_base;
-  logic [1:0][19:0]  desc_pitch;
-  logic [1:0][33:0]  desc_header_base;
-  logic [1:0]        desc_loading;
   logic [1:0]        desc_load;
   logic [1:0]        span_valid;
   logic [1:0]        span_accept;
   logic [1:0][9:0]   span_tile_row;
   logic [1:0][9:0]   span_tile;
   logic [1:0][3:0]   span_count;
+  logic [1:0]        span_compressed;
+  logic [1:0][33:0]  span_base;
+  logic [1:0][19:0]  span_pitch;
+  logic [1:0][33:0]  span_header_base;
   logic [1:0]        lookup_valid;
   logic [1:0][35:0]  lookup_number;
   logic [1:0]        lookup_grant;
@@ -139,12 +138,6 @@ module tpc_slice #(
     .cfg_layer(cfg_layer),
     .cfg_addr(cfg_addr),
     .cfg_data(cfg_data),
-    .desc_compressed(desc_compressed),
-    .desc_base(desc_base),
-    .desc_pitch(desc_pitch),
-    .desc_header_base(desc_header_base),
-    .desc_loading(desc_loading),
-    .desc_load(desc_load),
     .port_req_valid({layer1_req_valid, layer0_req_valid}),
     .port_req_ready(port_req_ready),
     .port_req_row({layer1_req_row, layer0_req_row}),
@@ -155,6 +148,11 @@ module tpc_slice #(
     .span_tile_row(span_tile_row),
     .span_tile(span_tile),
     .span_count(span_count),
+    .span_compressed(span_compressed),
+    .span_base(span_base),
+    .span_pitch(span_pitch),
+    .span_header_base(span_header_base),
+    .desc_load(desc_load),
     .sleep_req(sleep_req),
     .sleep_ack(sleep_ack),
     .units_idle(&walker_idle && cache_idle && tracker_idle && reorder_idle)
@@ -173,11 +171,10 @@ module tpc_slice #(
       .span_tile_row(span_tile_row[layer]),
       .span_tile(span_tile[layer]),
       .span_count(span_count[layer]),
-      .desc_loading(desc_loading[layer]),
-      .desc_compressed(desc_compressed[layer]),
-      .desc_base(desc_base[layer]),
-      .desc_pitch(desc_pitch[layer]),
-      .desc_header_base(desc_header_base[layer]),
+      .span_compressed(span_compressed[layer]),
+      .span_base(span_base[layer]),
+      .span_pitch(span_pitch[layer]),
+      .span_header_base(span_header_base[layer]),
       .lookup_valid(lookup_valid[layer]),
       .lookup_number(lookup_number[layer]),
       .lookup_grant(lookup_grant[layer]),

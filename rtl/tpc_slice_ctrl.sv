@@ -11,14 +11,6 @@ module tpc_slice_ctrl (
   input  logic [2:0]        cfg_addr,
   input  logic [31:0]       cfg_data,
 
-  // active descriptors
-  output logic [1:0]        desc_compressed,
-  output logic [1:0][33:0]  desc_base,
-  output logic [1:0][19:0]  desc_pitch,
-  output logic [1:0][33:0]  desc_header_base,
-  output logic [1:0]        desc_loading,
-  output logic [1:0]        desc_load,
-
   // layer request ports
   input  logic [1:0]        port_req_valid,
   output logic [1:0]        port_req_ready,
@@ -26,12 +18,17 @@ module tpc_slice_ctrl (
   input  logic [1:0][9:0]   port_req_tile,
   input  logic [1:0][3:0]   port_req_count,
 
-  // spans to the walkers
+  // spans to the walkers, with the descriptor they were taken under
   output logic [1:0]        span_valid,
   input  logic [1:0]        span_accept,
   output logic [1:0][9:0]   span_tile_row,
   output logic [1:0][9:0]   span_tile,
   output logic [1:0][3:0]   span_count,
+  output logic [1:0]        span_compressed,
+  output logic [1:0][33:0]  span_base,
+  output logic [1:0][19:0]  span_pitch,
+  output logic [1:0][33:0]  span_header_base,
+  output logic [1:0]        desc_load,
 
   // sleep handshake
   input  logic              sleep_req,
@@ -78,35 +75,49 @@ module tpc_slice_ctrl (
   end
 
   logic [1:0] queue_empty;
-  logic [1:0] desc_enable;
 
   for (genvar layer = 0; layer < 2; layer++) begin : g_layer
     logic        write;
-    logic [1:0]  count;
-    logic [1:0]  count_next;
+    logic        enable;
+    logic        compressed;
+    logic        loading;
+    logic        enable_next;
+    logic        loading_next;
+    logic [33:0] base;
+    logic [19:0] pitch;
+    logic [33:0] header_base;
     logic        ready_q;
     logic        push;
-    logic        pop;
-    logic [23:0] entry0;
-    logic [23:0] entry1;
-    logic [23:0] incoming;
+    logic        held;
+    logic        held_next;
 
     assign write = cfg_valid_q && (cfg_layer_q == 1'(layer));
     assign desc_load[layer] = write && (cfg_addr_q == 3'd0);
 
     // control word and load window
+    always_comb begin
+      enable_next = enable;
+      loading_next = loading;
+      if (write) begin
+        if (cfg_addr_q == 3'd0) begin
+          enable_next = cfg_data_q[0];
+          loading_next = 1'b0;
+        end else if (cfg_addr_q <= 3'd5) begin
+          loading_next = 1'b1;
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        desc_enable[layer] <= 1'b0;
-        desc_compressed[layer] <= 1'b0;
-        desc_loading[layer] <= 1'b0;
-      end else if (write) begin
-        if (cfg_addr_q == 3'd0) begin
-          desc_enable[layer] <= cfg_data_q[0];
-          desc_compressed[layer] <= cfg_data_q[1];
-          desc_loading[layer] <= 1'b0;
-        end else if (cfg_addr_q <= 3'd5) begin
-          desc_loading[layer] <= 1'b1;
+        enable <= 1'b0;
+        loading <= 1'b0;
+        compressed <= 1'b0;
+      end else begin
+        enable <= enable_next;
+        loading <= loading_next;
+        if (desc_load[layer]) begin
+          compressed <= cfg_data_q[1];
         end
       end
     end
@@ -115,49 +126,47 @@ module tpc_slice_ctrl (
     always_ff @(posedge clk) begin
       if (write) begin
         case (cfg_addr_q)
-          3'd1: desc_base[layer][31:0] <= cfg_data_q;
-          3'd2: desc_base[layer][33:32] <= cfg_data_q[1:0];
-          3'd3: desc_pitch[layer] <= cfg_data_q[19:0];
-          3'd4: desc_header_base[layer][31:0] <= cfg_data_q;
-          3'd5: desc_header_base[layer][33:32] <= cfg_data_q[1:0];
+          3'd1: base[31:0] <= cfg_data_q;
+          3'd2: base[33:32] <= cfg_data_q[1:0];
+          3'd3: pitch <= cfg_data_q[19:0];
+          3'd4: header_base[31:0] <= cfg_data_q;
+          3'd5: header_base[33:32] <= cfg_data_q[1:0];
           default: ;
         endcase
       end
     end
 
-    // two-entry span input queue
+    // span input register
+    // req_ready stays low from the first word of a load to its word 0, so every span is taken
+    // under one whole descriptor, which it keeps.
     assign port_req_ready[layer] = ready_q & rst_n;
     assign push = port_req_valid[layer] & ready_q;
-    assign pop = span_accept[layer];
-    assign incoming = {port_req_row[layer][11:2], port_req_tile[layer], port_req_count[layer]};
-    assign count_next = count + 2'(push) - 2'(pop);
+    assign held_next = push || (held && !span_accept[layer]);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        count <= 2'd0;
+        held <= 1'b0;
         ready_q <= 1'b0;
       end else begin
-        count <= count_next;
-        ready_q <= desc_enable[layer] && !sleep_req_q && (count_next != 2'd2);
+        held <= held_next;
+        ready_q <= enable_next && !loading_next && !sleep_req_q && !held_next;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (pop && (count == 2'd2)) begin
-        entry0 <= entry1;
-      end else if (push && ((count == 2'd0) || pop)) begin
-        entry0 <= incoming;
-      end
-      if (push && (((count == 2'd1) && !pop) || ((count == 2'd2) && pop))) begin
-        entry1 <= incoming;
+      if (push) begin
+        span_tile_row[layer] <= port_req_row[layer][11:2];
+        span_tile[layer] <= port_req_tile[layer];
+        span_count[layer] <= port_req_count[layer];
+        span_compressed[layer] <= compressed;
+        span_base[layer] <= base;
+        span_pitch[layer] <= pitch;
+        span_header_base[layer] <= header_base;
       end
     end
 
-    assign span_valid[layer] = (count != 2'd0);
-    assign span_tile_row[layer] = entry0[23:14];
-    assign span_tile[layer] = entry0[13:4];
-    assign span_count[layer] = entry0[3:0];
-    assign queue_empty[layer] = (count == 2'd0);
+    assign span_valid[layer] = held;
+    assign queue_empty[layer] = !held;
   end
 
   // sleep handshake

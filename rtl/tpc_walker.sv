@@ -10,13 +10,10 @@ module tpc_walker (
   input  logic [9:0]  span_tile_row,
   input  logic [9:0]  span_tile,
   input  logic [3:0]  span_count,
-
-  // active descriptor
-  input  logic        desc_loading,
-  input  logic        desc_compressed,
-  input  logic [33:0] desc_base,
-  input  logic [19:0] desc_pitch,
-  input  logic [33:0] desc_header_base,
+  input  logic        span_compressed,
+  input  logic [33:0] span_base,
+  input  logic [19:0] span_pitch,
+  input  logic [33:0] span_header_base,
 
   // header lookups
   output logic        lookup_valid,
@@ -106,9 +103,9 @@ module tpc_walker (
   assign walk_done = walk_advance && (!walk_compressed || (walk_left == 4'd0));
   assign product_move = product_valid && !walk_valid;
   assign take_move = take_valid && !product_valid;
-  assign span_accept = span_valid && !desc_loading && !take_valid;
+  assign span_accept = span_valid && !take_valid;
 
-  // take a span with the descriptor
+  // take a span
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       take_valid <= 1'b0;
@@ -119,16 +116,16 @@ module tpc_walker (
     end
   end
 
-  assign origin = desc_compressed ? {desc_header_base, 2'b00} : {2'b00, desc_base};
+  assign origin = span_compressed ? {span_header_base, 2'b00} : {2'b00, span_base};
 
   always_ff @(posedge clk) begin
     if (span_accept) begin
-      take_compressed <= desc_compressed;
-      take_row <= desc_compressed ? {1'b0, span_tile_row[9:1]} : span_tile_row;
+      take_compressed <= span_compressed;
+      take_row <= span_compressed ? {1'b0, span_tile_row[9:1]} : span_tile_row;
       take_count <= span_count;
-      take_pitch <= desc_pitch;
+      take_pitch <= span_pitch;
       take_origin <= origin + 36'(span_tile);
-      take_body <= desc_base;
+      take_body <= span_base;
     end
   end
 
