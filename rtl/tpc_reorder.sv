@@ -401,8 +401,8 @@ module tpc_reorder (
   assign idle = (&slot_idle) && (&queue_empty) && (&output_empty) && !pushed_valid && (slot_released == '0)
              && (queue_pop == '0);
 
-  // a slot is read only after it is filled, and never past its last reader
-  assert property (@(posedge clk) disable iff (!rst_n) !(pushed_merge && slot_filled[pushed_slot]));
+  // a merge lands on a slot in use, and no slot is read past its last reader
+  assert property (@(posedge clk) disable iff (!rst_n) !(pushed_merge && slot_idle[pushed_slot]));
   assert property (@(posedge clk) disable iff (!rst_n) !pushed_new || slot_idle[pushed_slot]);
   assert property (@(posedge clk) disable iff (!rst_n) !reader_release[0] || !slot_idle[head_slot[0]]);
 

@@ -388,14 +388,18 @@ module tpc_tracker #(
     end
   end
 
-  // register the slot for the reorder write
+  // register the slot for the reorder write, and the entries it completes
+  logic [ENTRIES-1:0] completed;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
       header_valid <= 1'b0;
+      completed <= '0;
     end else begin
       write_valid <= |data_match;
       header_valid <= |match_buffers;
+      completed <= return_match & other_done;
     end
   end
 
@@ -510,7 +514,7 @@ module tpc_tracker #(
         if (grant_here && !grant_retry_q) begin
           entry_granted[entry] <= 1'b1;
         end
-        if (return_match[entry] && other_done[entry]) begin
+        if (completed[entry]) begin
           entry_valid[entry] <= 1'b0;
         end
       end
