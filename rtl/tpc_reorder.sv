@@ -154,11 +154,12 @@ module tpc_reorder (
       end else if (push_to_head) begin
         {head_error_only[layer], head_last[layer], head_slot[layer]} <= {pushed_error_only, pushed_last, pushed_slot};
       end
-      // a pushed word's slot is never filled before the push lands, but may fill in that cycle
+      // A merge can land in the cycle after its slot filled, so a merged word takes the slot's filled
+      // bit; a new slot's bit still belongs to its last use.
       if (queue_to_head) begin
         head_filled[layer] <= slot_filled[queue_head[5:0]] || (filling && (filling_slot == queue_head[5:0]));
       end else if (push_to_head) begin
-        head_filled[layer] <= filling && (filling_slot == pushed_slot);
+        head_filled[layer] <= (!pushed_new && slot_filled[pushed_slot]) || (filling && (filling_slot == pushed_slot));
       end else if (filling && (filling_slot == head_slot[layer])) begin
         head_filled[layer] <= 1'b1;
       end
