@@ -346,6 +346,6 @@ module tpc_header_cache (
   assign idle = !(|buffer_busy) && (fill_state == FILL_IDLE) && !compare_valid && !result_stage_valid;
 
   // lookups and fills never share a cycle at the SRAMs
-  assert property (@(posedge clk) disable iff (!rst_n) (fill_state == FILL_IDLE) || (!compare_valid && !(|lookup_grant)));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (fill_state == FILL_IDLE) || (!compare_valid && !(|lookup_grant)));
 
 endmodule

@@ -403,8 +403,8 @@ module tpc_reorder (
              && (queue_pop == '0);
 
   // a merge lands on a slot in use, and no slot is read past its last reader
-  assert property (@(posedge clk) disable iff (!rst_n) !(pushed_merge && slot_idle[pushed_slot]));
-  assert property (@(posedge clk) disable iff (!rst_n) !pushed_new || slot_idle[pushed_slot]);
-  assert property (@(posedge clk) disable iff (!rst_n) !reader_release[0] || !slot_idle[head_slot[0]]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pushed_merge && slot_idle[pushed_slot]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pushed_new || slot_idle[pushed_slot]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !reader_release[0] || !slot_idle[head_slot[0]]);
 
 endmodule

@@ -55,7 +55,7 @@ module tpc_shift_queue #(
   assign empty = !occupied[0];
 
   // callers keep within the depth
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && occupied[DEPTH-1]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && occupied[DEPTH-1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty));
 
 endmodule

@@ -596,9 +596,9 @@ module tpc_tracker #(
              && !write_valid && !header_valid && !grant_valid_q;
 
   // checks of the design's assumptions
-  assert property (@(posedge clk) disable iff (!rst_n) !grant_valid_q || !grant_empty);
-  assert property (@(posedge clk) disable iff (!rst_n) (data_match & (data_match - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (!rst_n) !place_valid || (((target & entry_valid) & ((target & entry_valid) - 1'b1)) == '0));
-  assert property (@(posedge clk) disable iff (!rst_n) !alloc_valid || !(&buffer_busy));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !grant_valid_q || !grant_empty);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (data_match & (data_match - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !place_valid || (((target & entry_valid) & ((target & entry_valid) - 1'b1)) == '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !alloc_valid || !(&buffer_busy));
 
 endmodule

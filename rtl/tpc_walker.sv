@@ -301,6 +301,6 @@ module tpc_walker (
   assign idle = !take_valid && !product_valid && !walk_valid && !pending_valid && !emit_valid;
 
   // a lookup result only comes back for a lookup that is in flight
-  assert property (@(posedge clk) disable iff (!rst_n) !result_valid || walk_busy);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !result_valid || walk_busy);
 
 endmodule
