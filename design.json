@@ -88,7 +88,8 @@
       "+test=idle",
       "+test=backpressure",
       "+test=bypass"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/tpc_ref_model.sv",

@@ -199,6 +199,6 @@ module tpc_axi_master (
   assign address_busy = (queue_count != 4'd0) | arvalid_q;
 
   // design assumptions
-  assert property (@(posedge clk) disable iff (!rst_n) !alloc_valid || queue_count != 4'(DEPTH) || queue_pop);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !alloc_valid || queue_count != 4'(DEPTH) || queue_pop);
 
 endmodule

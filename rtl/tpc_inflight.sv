@@ -442,8 +442,8 @@ module tpc_inflight (
   assign replay_pending = (|pending) | pick_valid_q;
 
   // design assumptions
-  assert property (@(posedge clk) disable iff (!rst_n) !(s3_valid && way_hit[0] && way_hit[1]));
-  assert property (@(posedge clk) disable iff (!rst_n) !pick_take || pick_valid_q);
-  assert property (@(posedge clk) disable iff (!rst_n) !issue_valid || state[issue_index] == WAITING);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(s3_valid && way_hit[0] && way_hit[1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pick_take || pick_valid_q);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !issue_valid || state[issue_index] == WAITING);
 
 endmodule
