@@ -186,7 +186,7 @@ from west to east in layer order.
      - the line came with an AXI error
 
 A request is taken at a rising edge where ``req_valid`` and ``req_ready`` are both
-1. ``req_ready`` is 0 in core reset, until the layer's descriptor has been loaded
+1. A layer takes at most one span every two cycles. ``req_ready`` is 0 in core reset, until the layer's descriptor has been loaded
 with ENABLE = 1 since the last reset, while the layer is disabled, while its
 slice sleeps, and whenever the slice has no room. A response beat is taken where
 ``rsp_valid`` and ``rsp_ready`` are both 1; while ``rsp_valid`` is 1 and
@@ -212,7 +212,9 @@ Line addresses wrap at 2^34. Each line gives two beats, beat 0 then beat 1. The
 beats of a span follow the beats of the layer's previous span, and
 ``rsp_last`` is 1 on the span's last beat. ``rsp_error`` is 1 on both beats of a
 line whose read returned an error on either beat, for every layer that received
-the line from that read. Header lines give no beats.
+the line from that read. Header lines give no beats. If a header line returns
+with an error, it is not installed, and each superblock that needed it is
+answered as one line of zeros with ``rsp_error`` on both beats.
 
 The latency from a request to its first beat is not fixed. Each layer's
 responses are in its own request order; the order between layers is free.
@@ -395,8 +397,9 @@ Full set
 Read error
   The error marks the line for every layer that received it from that read:
   by merge in a slice, by join, or by a replay queued before the error arrived.
-  The line is not kept for later replays, so a later request reads memory
-  again.
+  A request for the line that reaches the top while the erred read still owes
+  a beat is sent back, and sent again by its slice. The line is not kept for
+  later replays, so a later request reads memory again.
 
 Layer port order
   Each layer's beats follow its request order. Between layers, and between
@@ -467,7 +470,8 @@ near its pin.
    * - ``err``
      - out
      - 2
-     - the layers' sticky errors
+     - the layers' sticky errors: set when an erred beat enters the layer's
+       port register, cleared when the layer's descriptor word 0 is loaded
    * - ``sleep_req``, ``sleep_ack``
      - in, out
      - 1
