@@ -242,65 +242,78 @@ module tpc_reorder (
     );
   end
 
-  // output buffer and port register
+  // output queue and port register
+  // Every read beat is written into the two-entry queue, and a beat that
+  // finds the queue empty goes on to the port register in the same cycle.
+  // Only the port register and the read pointer follow rsp_ready, so the
+  // layer's ready input loads few flops.
   for (genvar layer = 0; layer < 2; layer++) begin : g_output
-    logic [255:0]     data_in;
+    logic [255:0]      data_in;
     logic [1:0][255:0] buffer_data;
-    logic [1:0]       buffer_last;
-    logic [1:0]       buffer_error;
-    logic             buffer_head;
-    logic             buffer_tail;
-    logic             port_load;
-    logic             from_buffer;
-    logic             from_read;
-    logic             buffer_push;
-    logic             error_set;
+    logic [1:0]        buffer_last;
+    logic [1:0]        buffer_error;
+    logic [1:0]        write_pointer;
+    logic [1:0]        read_pointer;
+    logic              buffered;
+    logic              port_load;
+    logic              port_take;
+    logic [255:0]      next_data;
+    logic              next_last;
+    logic              next_error;
 
     assign data_in = inflight_zero[layer] ? '0 : bank_rdata[inflight_bank[layer]];
+    assign buffer_count[layer] = write_pointer - read_pointer;
+    assign buffered = (buffer_count[layer] != 2'd0);
+
+    // pick the oldest beat
+    assign next_data = buffered ? buffer_data[read_pointer[0]] : data_in;
+    assign next_last = buffered ? buffer_last[read_pointer[0]] : inflight_last[layer];
+    assign next_error = buffered ? buffer_error[read_pointer[0]] : inflight_error[layer];
+
     assign rsp_valid[layer] = port_valid[layer] && port_rst_n;
     assign port_load = !port_valid[layer] || rsp_ready[layer];
-    assign from_buffer = port_load && (buffer_count[layer] != 2'd0);
-    assign from_read = port_load && (buffer_count[layer] == 2'd0) && inflight_valid[layer];
-    assign buffer_push = inflight_valid[layer] && !from_read;
-    assign buffer_tail = buffer_head ^ (buffer_count[layer] == 2'd1);
-    assign error_set = (from_buffer && buffer_error[buffer_head]) || (from_read && inflight_error[layer]);
+    assign port_take = port_load && (buffered || inflight_valid[layer]);
+
+    always_ff @(posedge clk) begin
+      if (inflight_valid[layer]) begin
+        buffer_data[write_pointer[0]] <= data_in;
+        buffer_last[write_pointer[0]] <= inflight_last[layer];
+        buffer_error[write_pointer[0]] <= inflight_error[layer];
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
+        write_pointer <= 2'd0;
+        read_pointer <= 2'd0;
         port_valid[layer] <= 1'b0;
-        buffer_count[layer] <= 2'd0;
-        buffer_head <= 1'b0;
         error[layer] <= 1'b0;
       end else begin
+        if (inflight_valid[layer]) begin
+          write_pointer <= write_pointer + 2'd1;
+        end
+        if (port_take) begin
+          read_pointer <= read_pointer + 2'd1;
+        end
         if (port_load) begin
-          port_valid[layer] <= from_buffer || from_read;
+          port_valid[layer] <= port_take;
         end
-        buffer_count[layer] <= buffer_count[layer] + 2'(buffer_push) - 2'(from_buffer);
-        if (from_buffer) begin
-          buffer_head <= !buffer_head;
-        end
-        error[layer] <= (error[layer] && !error_clear[layer]) || error_set;
+        error[layer] <= (error[layer] && !error_clear[layer]) || (port_take && next_error);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (buffer_push) begin
-        buffer_data[buffer_tail] <= data_in;
-        buffer_last[buffer_tail] <= inflight_last[layer];
-        buffer_error[buffer_tail] <= inflight_error[layer];
-      end
-      if (from_buffer) begin
-        rsp_data[layer] <= buffer_data[buffer_head];
-        rsp_last[layer] <= buffer_last[buffer_head];
-        rsp_error[layer] <= buffer_error[buffer_head];
-      end else if (from_read) begin
-        rsp_data[layer] <= data_in;
-        rsp_last[layer] <= inflight_last[layer];
-        rsp_error[layer] <= inflight_error[layer];
+      if (port_take) begin
+        rsp_data[layer] <= next_data;
+        rsp_last[layer] <= next_last;
+        rsp_error[layer] <= next_error;
       end
     end
 
-    assign output_empty[layer] = !inflight_valid[layer] && (buffer_count[layer] == 2'd0) && !port_valid[layer];
+    assign output_empty[layer] = !inflight_valid[layer] && !buffered && !port_valid[layer];
+
+    // the read pick leaves a free entry for every beat in flight
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !inflight_valid[layer] || buffer_count[layer] != 2'd2);
   end
 
   // count readers of each slot
