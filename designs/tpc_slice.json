@@ -46,6 +46,8 @@
       "rtl/tpc_status_cdc.sv",
       "rtl/tpc_idle.sv",
       "rtl/tpc_top.sv",
+      "model/sram/fakeram7_256x256.sv",
+      "model/sram/fakeregfile_128x64.sv",
       "model/tpc_pll.sv",
       "tb/tpc_tb_pkg.sv",
       "tb/tpc_ref_model.sv",
