@@ -156,6 +156,40 @@ that an old burst is never taken for a new entry with the same ID. The count is
 cleared at power-up: a flop that is set asynchronously while both resets are
 low clears it on the first core clock edges.
 
+Lookup rules
+~~~~~~~~~~~~
+
+The protocol models in doc/models.rst settled these rules, which the RTL
+follows:
+
+#. The compare stage takes each way's tag from stage 3's allocation in the
+   same cycle, else from the previous cycle's allocation held in a register,
+   else from the row that stage 1 read. A bypassed allocation replaces the
+   way's tag in the compare; it does not only add a hit.
+#. A way matches a line only when its tag is equal and the entry is valid,
+   unexpired and free of error. An erred or expired way keeps its tag, so a
+   line can sit in it and in a new way at once, but at most one way matches.
+#. A request joins only while the read is outstanding and no beat of it has
+   passed or is in the R register. Otherwise it queues a replay, even while
+   beat 1 is still outstanding.
+#. The slice mask is read in the beat's R-register cycle. The beat count, the
+   error and the match flags change at the end of that cycle, so a lookup in
+   that cycle queues a replay, and the replay carries the error.
+#. A request for a line whose erred read still owes a beat is sent back, so a
+   line never has two reads outstanding.
+#. ``ret_error`` is the entry's error flag or the beat's own response error.
+   A slice drains beat 0 of a line only after beat 1 has arrived.
+#. A replay starts only after beat 1 has been written to staging, reads
+   staging only in a cycle with no write of a returned beat, and goes out only
+   when the R register is empty.
+#. A victim is free, or retained with no replay pending. An entry is freed only
+   after beat 1 and its last queued replay; expiry and sleep never cancel a
+   queued replay.
+#. An allocation sets the mask to the requester alone, clears the error and
+   the replays, and writes the tag at the end of stage 3.
+#. A slice writes a grant's index at the end of the cycle in which the grant
+   arrives, and matches beats against indices written before that cycle.
+
 Return path
 ~~~~~~~~~~~
 
