@@ -1,7 +1,7 @@
 // Slice partition: two layers
 
 module tpc_slice #(
-  parameter int TRACKER_ENTRIES = 32
+  parameter int TRACKER_ENTRIES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,
