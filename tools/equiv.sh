@@ -44,8 +44,7 @@ if count != 1:
 open(sys.argv[2], 'w').write(header + body)
 EOF
 
-# synthesis stages and hints guide the search
-cp -r "$synth/stages" "$work/in/stages"
+# the hints of synthesis, with its stages, guide the search
 cp -r "$synth/hints" "$work/in/hints"
 
 liberty=$(for library in $libraries; do printf "'%s', " "$library"; done)
@@ -62,12 +61,15 @@ golden_x: free
 coarse_cells: true
 clock: [${clock_list%, }]
 constants: {scan_en: 0}
-hints: ['in/stages', 'in/hints']
-budget_wall_s: 1800
+hints: ['in/hints']
+budget_wall_s: 900
 threads: $threads
 report_json: report.json
 log_file: eqcheck.log
 EOF
+
+# keys that synthesis names in its hints, such as clock gates as enables
+grep '^# the job needs ' "$work/in/hints/hints.lec" | sed 's/^# the job needs //' >> "$work/job.yaml" || true
 
 # Hold the reset for two clocks, so that both designs start from the same
 # state; the RTL's registers pair with the flops only from then on.
