@@ -7,7 +7,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place-top
 
 THREADS ?= 4
-TRACKER_ENTRIES ?= 25
+TRACKER_ENTRIES ?= 24
 BUILD := build
 STAMPS := $(BUILD)/stamps
 
