@@ -55,11 +55,41 @@ of the 512 response data flops. The top's worst paths end at the layer port
 outputs behind the slice release stage.
 
 ``make floorplan-check-slice`` passed 52 checks and ``make floorplan-check-top``
-71, with no failure. The placed slice with scan was proved equal to its RTL at
-32 tracker entries without a reset in the job. At 25 entries the proof found
-no relation between the registers until the reset was named, and at 24 entries
-with the reset held for two clocks it ran out of its 1,800 s budget with no
-answer (``tools/logs/equiv-slice.txt``), so the equivalence of this netlist is
-not shown yet.
+71, with no failure.
+
+The equivalence of the placed slice is not shown. An earlier draft of the slice
+RTL, at 32 entries, was proved equal with its scan chains in a minute. On the
+committed RTL at 24 entries every attempt ended with no answer
+(``tools/logs/equiv-slice.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Job
+     - Result
+   * - placed, with scan
+     - reset held for two clocks, 1,800 s
+     - no answer at 1,331 s
+   * - placed, with scan
+     - as above, clock gates read as enables (which synthesis asks for), 900 s
+     - no answer at 771 s
+   * - placed, with scan
+     - as above, registers without reset free after it
+     - no answer at 784 s
+   * - synthesized
+     - as above
+     - no answer at 900 s
+   * - synthesized without clock gating
+     - reset held for two clocks, 900 s
+     - no answer at 900 s
+
+No run found a trace in which the designs part. On both synthesized netlists,
+with and without clock gates, the checker could not relate only the data input
+of the tracker's 34-bit ``req_line`` register and one more bit, so neither the
+clock gates nor the scan swap are the cause. On the placed netlist it left
+thousands of points unrelated, the layer ports first. The job in
+``tools/equiv.sh`` now takes the keys that synthesis names and stops at 900 s,
+and CI fails on it until a proof is found.
 
 Not run: clock tree, routing, hold, and the sign-off command.
