@@ -276,6 +276,17 @@ floorplan-check-top: $(TOP)/3_place.odb
 
 .PHONY: eqcheck-slice eqcheck-cases flow-check-cases floorplan-check-slice floorplan-check-top floorplan-check-cases
 
+# pictures of the placed levels
+picture-slice: $(SLICE)/3_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SLICE_LEFS)" PICTURE_DEF=$(SLICE)/3_place.def \
+	PICTURE_PNG=$(SLICE)/tpc_slice.png PICTURE_WIDTH=900 openroad -no_init -no_splash -exit flow/picture.tcl
+
+picture-top: $(TOP)/3_place.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP)/3_place.def \
+	PICTURE_PNG=$(TOP)/tpc_top.png PICTURE_WIDTH=1200 openroad -no_init -no_splash -exit flow/picture.tcl
+
+.PHONY: picture-slice picture-top
+
 # ---------------------------------------------------------------------------
 # continuous integration
 
