@@ -20,6 +20,7 @@ include tools/tools.mk
 -include flow/pll/pll.mk
 -include model/model.mk
 -include tb/bench.mk
+-include flow/tpc_top/backend.mk
 
 # Liberty of the three flavours at one corner (SS, TT, FF)
 cell_libs = $(foreach vt,RVT LVT SLVT,\
