@@ -301,18 +301,30 @@ Sizes
    :header-rows: 1
 
    * - Level
-     - Cells (estimate)
+     - Planned cells
+     - Synthesized cells (run 001)
      - SRAMs
    * - ``tpc_slice``
      - 25,000
+     - 25,158
      - ``fakeram7_128x64``, ``fakeram_256x128``, two ``fakeram7_64x256``
    * - ``tpc_top`` own logic
      - 15,000
+     - 32,346
      - two ``fakeram7_256x256``, ``fakeregfile_128x64``
    * - Total
      - 115,000
+     - 133,000
      - 19
 
-``TRACKER_ENTRIES`` is the sizing parameter, set within 24 to 48 after the first
-synthesis to bring the slice nearest its estimate. Below 24 there is too little
-room for replays and retries at full load.
+``TRACKER_ENTRIES`` is the sizing parameter. The first synthesis tried 24 to 48
+entries, and 24, the least that the throughput budget allows, brings the slice
+nearest its planned size; each entry costs about 250 cells. Below 24 there is
+too little room for replays and retries at full load.
+
+The top's own logic is about twice its first estimate. Most of it is the
+in-flight table's per-entry state in flops (valid, state, slice mask, beats
+sent, error, replays and age for 256 entries, so that the return path never
+reads the SRAM) and the 256-bit registers of the fixed return pipeline. The
+planned size of the top's own logic is therefore corrected to 32,000 cells, and
+the block to about 133,000. Nothing was added or removed to reach a size.
