@@ -7,7 +7,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := place-top
 
 THREADS ?= 4
-TRACKER_ENTRIES ?= 24
+# the RTL default, which the equivalence reference states
+TRACKER_ENTRIES := 24
 BUILD := build
 STAMPS := $(BUILD)/stamps
 
@@ -84,12 +85,11 @@ SYNTH_SLICE := $(SLICE)/synth/tpc_slice.v
 SYNTH_TOP := $(TOP)/synth/tpc_top.v
 
 $(STAMPS)/synth-slice.sha: FORCE $(SLICE_SDC)
-	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) $(CONSTRAINTS) tools/synth.tcl,TRACKER_ENTRIES=$(TRACKER_ENTRIES))
+	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) $(CONSTRAINTS) tools/synth.tcl,)
 
 $(SYNTH_SLICE): $(STAMPS)/synth-slice.sha
 	@mkdir -p $(@D)
 	SYNTH_TOP=tpc_slice SYNTH_OUT=$(@D) SYNTH_RTL="$(SLICE_RTL)" SYNTH_SDC=$(SLICE_SDC) \
-	SYNTH_PARAMS="TRACKER_ENTRIES=$(TRACKER_ENTRIES)" \
 	SYNTH_LIBS="$(call cell_libs,SS)" SYNTH_LEFS="$(CELL_LEFS)" SYNTH_MACRO_LIBS="$(SLICE_MACRO_LIBS)" \
 	$(SYNTHESIZE) 2>&1 | tee $(@D)/synth.log
 
@@ -244,7 +244,8 @@ floorplan-check-slice: $(SLICE)/3_place.odb
 	openroad -no_init -no_splash -exit -threads 1 tests/floorplan_check.tcl
 
 # The flow checks must fail on the placed slice under constraints that name
-# missing objects and leave ports untimed.
+# missing objects and leave ports untimed, and under the committed
+# constraints without the bound on scan_in.
 flow-check-cases: $(SLICE)/3_1_global_place.odb
 	@mkdir -p $(SLICE)/cases
 	! BUILD_DIR=$(CURDIR)/$(SLICE)/cases SDC=tests/cases/floorplan_bad_constraints.sdc \
@@ -252,7 +253,12 @@ flow-check-cases: $(SLICE)/3_1_global_place.odb
 	  $(LAYOUT) flow/tpc_slice/check.tcl > $(SLICE)/cases/flow_checks.log 2>&1
 	grep -q 'FAIL constraint' $(SLICE)/cases/flow_checks.log
 	grep -q 'FAIL timing' $(SLICE)/cases/flow_checks.log
-	@echo "flow checks: failed on the faulty constraints as they must"
+	grep -v 'set_max_delay.*-from \[get_ports scan_in' $(SLICE_SDC) > $(SLICE)/cases/scan_unbounded.sdc
+	! BUILD_DIR=$(CURDIR)/$(SLICE)/cases SDC=$(SLICE)/cases/scan_unbounded.sdc \
+	  START_DB=$(CURDIR)/$(SLICE)/3_1_global_place.odb CORNER=SS \
+	  $(LAYOUT) flow/tpc_slice/check.tcl > $(SLICE)/cases/scan_unbounded.log 2>&1
+	grep -q 'FAIL timing: unconstrained endpoint .*/SI' $(SLICE)/cases/scan_unbounded.log
+	@echo "flow checks: failed on the faulty constraints and on scan inputs without their bound as they must"
 
 # The check must fail on a slice with a turned SRAM, a stray pin and a cut
 # chain, and name each fault.

@@ -25,14 +25,61 @@ puts "checks: $unmatched constraints match nothing"
 with_output_to_variable timing_gaps {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
-set gap_lines [lsearch -all -inline -not -regexp [split $timing_gaps "\n"] {^\s*$}]
+
+# An endpoint that check_setup lists as unconstrained is counted as
+# constrained when every path into it ends on a set_max_delay bound, as the
+# sign-off does for an asynchronous input with a bound (scan_in in func, the
+# reset pins). Its paths are listed with the unconstrained ones so that an
+# unbounded path from another start still counts against it.
+proc bounded_by_max_delay {name} {
+  set object [get_pins -quiet $name]
+  if {$object eq ""} {
+    set object [get_ports -quiet $name]
+  }
+  if {$object eq ""} {
+    return 0
+  }
+  set bounded 0
+  foreach path_end [find_timing_paths -to $object -path_delay max -unconstrained \
+                      -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    if {[$path_end is_unconstrained]} {
+      return 0
+    }
+    if {[$path_end is_path_delay]} {
+      set bounded 1
+    }
+  }
+  return $bounded
+}
+
+set gap_lines {}
+set bounded_endpoints 0
+set section ""
+foreach line [split $timing_gaps "\n"] {
+  if {[regexp {^\s*$} $line]} continue
+  if {[regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?} $line]} {
+    set section unconstrained
+    continue
+  }
+  if {[regexp {^\S} $line]} {
+    set section other
+  } elseif {$section eq "unconstrained"} {
+    if {[bounded_by_max_delay [string trim $line]]} {
+      incr bounded_endpoints
+      continue
+    }
+    set line "unconstrained endpoint [string trim $line]"
+  }
+  lappend gap_lines $line
+}
+puts "checks: $bounded_endpoints endpoints bounded by set_max_delay alone"
 foreach line [lrange $gap_lines 0 19] {
   fault "timing: [string trim $line]"
 }
 if {[llength $gap_lines] > 20} {
   fault "timing: [expr {[llength $gap_lines] - 20}] more lines in check_setup"
 }
-puts "checks: check_setup printed [llength $gap_lines] lines"
+puts "checks: check_setup left [llength $gap_lines] lines"
 
 # Macros must be fixed inside the core, R0 or MY (the fakeram pins are on
 # M4 on one edge), on the site grid and clear of each other.
