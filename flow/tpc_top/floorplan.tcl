@@ -5,6 +5,9 @@ source $::env(FLOW_DIR)/tpc_top/setup.tcl
 set block [ord::get_db_block]
 set site_width 0.054
 set row_height 0.270
+# Macros with M4 pins stand on a row pair, which is also a whole number of
+# M4 tracks (2.16 um = 8 rows = 45 tracks), so their pins meet the tracks.
+set macro_y_grid 2.16
 set slice_x_grid 0.432
 set edge_margin 2.16
 set channel 10.0
@@ -67,7 +70,7 @@ foreach inst $slices {
 # Staging SRAMs upright against the north edge on either side of the AXI
 # pins, pins facing the centre
 set middle [snap_down [expr {$die_width / 2}] $site_width]
-set staging_bottom [snap_down [expr {$core_top - [height_of [lindex $staging 0]]}] $row_height]
+set staging_bottom [snap_down [expr {$core_top - [height_of [lindex $staging 0]]}] $macro_y_grid]
 place_macro_at [lindex $staging 0] [snap_down [expr {$middle - $axi_gap / 2 - [width_of [lindex $staging 0]]}] $site_width] $staging_bottom MY
 place_macro_at [lindex $staging 1] [snap_down [expr {$middle + $axi_gap / 2}] $site_width] $staging_bottom R0
 if {$staging_bottom - $slice_top < $bus_band} {
@@ -76,14 +79,20 @@ if {$staging_bottom - $slice_top < $bus_band} {
 
 # The in-flight register file stands in the middle of the strip beside the
 # arbiter, high enough for the clock trunk to pass under it.
-set inflight_bottom [snap_down [expr {$slice_top + 12.0}] $row_height]
+set inflight_bottom [snap_down [expr {$slice_top + 12.0}] $macro_y_grid]
 place_macro_at $inflight [snap_down [expr {$middle - [width_of $inflight] - 4.0}] $site_width] $inflight_bottom R0
 
 # PLL at the west end of the strip, above the slices, its keep-out within
 # its abstract
-set pll_bottom [snap_up [expr {$slice_top + 4.0}] $row_height]
+set pll_bottom [snap_up [expr {$slice_top + 4.0}] $macro_y_grid]
 place_macro_at $pll $core_left $pll_bottom R0
 set pll_top [expr {$pll_bottom + [height_of $pll]}]
+
+# stop here if a macro pin is off its tracks
+source $flow_dir/tpc_top/pin_tracks.tcl
+if {[check_macro_pin_tracks] > 0} {
+  error "top floorplan: macro pins off the routing tracks"
+}
 
 # channels between the slices hold no cells
 for {set index 1} {$index < 4} {incr index} {
