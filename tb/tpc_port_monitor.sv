@@ -1,0 +1,93 @@
+// Reset and clock monitor of the core ports
+
+module tpc_port_monitor (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        fab_clk,
+  input  logic        fab_rst_n,
+  input  logic [17:0] handshakes
+);
+
+  import tpc_tb_pkg::*;
+
+  int core_edges_low;
+  int core_edges_high;
+  int fabric_edges_high;
+  realtime last_core_edge;
+  realtime first_change;
+  realtime last_change;
+  bit changed;
+
+  initial begin
+    core_edges_low = 0;
+    core_edges_high = 0;
+    fabric_edges_high = 0;
+    last_core_edge = 0.0;
+    first_change = 0.0;
+    last_change = 0.0;
+    changed = 0;
+  end
+
+  always @(negedge core_rst_n) begin
+    core_edges_low = 0;
+    core_reset_window = 1;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_edges_high = 0;
+  end
+
+  always @(negedge fab_rst_n) begin
+    fabric_reset_window = 1;
+  end
+
+  always @(posedge fab_rst_n) begin
+    fabric_edges_high = 0;
+  end
+
+  always @(posedge core_clk) begin
+    core_cycle = core_cycle + 1;
+    last_core_edge = $realtime;
+    if (!core_rst_n) begin
+      core_edges_low = core_edges_low + 1;
+    end else if (core_edges_high < 1000) begin
+      core_edges_high = core_edges_high + 1;
+    end
+    core_reset_window = !core_rst_n || core_edges_high < 8 || lock_loss_window;
+  end
+
+  always @(posedge fab_clk) begin
+    if (fab_rst_n && fabric_edges_high < 1000) begin
+      fabric_edges_high = fabric_edges_high + 1;
+    end
+    fabric_reset_window = !fab_rst_n || fabric_edges_high < 3;
+  end
+
+  // record when the block's core outputs move
+  always @(handshakes) begin
+    if (!changed) begin
+      first_change = $realtime;
+    end
+    last_change = $realtime;
+    changed = 1;
+  end
+
+  always @(negedge core_clk) begin
+    // in core reset from the third edge on, no port may offer a handshake
+    if (!core_rst_n && core_edges_low >= 3 && handshakes !== '0) begin
+      fail($sformatf("handshake output active %0d edges into core reset (ARVALID RREADY req_ready[7:0] rsp_valid[7:0] = %018b)",
+                     core_edges_low, handshakes));
+    end
+
+    // outputs move only at the bench's core clock edges, which shows that
+    // the bench samples the ports in step with the block's core clock
+    if (changed && core_rst_n && !core_reset_window) begin
+      if (first_change != last_core_edge || last_change != last_core_edge) begin
+        fail($sformatf("core port output moved at %0.3f ns, away from the core clock edge at %0.3f ns",
+                       (first_change != last_core_edge) ? first_change : last_change, last_core_edge));
+      end
+    end
+    changed = 0;
+  end
+
+endmodule

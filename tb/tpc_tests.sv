@@ -1,0 +1,1423 @@
+// Testbench runs
+
+module tpc_tests (
+  input  logic        core_clk,
+  input  logic        fab_clk,
+  input  logic        ref_clk,
+  output logic        core_rst_n,
+  output logic        fab_rst_n,
+  output logic        test_mode,
+  output logic        scan_en,
+  output logic [39:0] scan_in,
+  input  logic [7:0]  req_ready,
+  input  logic        pll_lock
+);
+
+  import tpc_tb_pkg::*;
+  import tpc_ref_model::*;
+
+  localparam logic [11:0] PLL_CTRL   = 12'h000;
+  localparam logic [11:0] PLL_STATUS = 12'h004;
+  localparam logic [11:0] IDLE_CTRL  = 12'h008;
+  localparam logic [11:0] STATUS     = 12'h00C;
+  localparam logic [11:0] ERR        = 12'h010;
+  localparam logic [11:0] COMMIT     = 12'h014;
+
+  localparam logic [31:0] PLL_ON     = 32'h0000_8901;
+  localparam logic [31:0] CORE_READY = 32'h0000_0100;
+  localparam logic [31:0] ALL_ASLEEP = 32'h0000_001F;
+
+  // lines of one megabyte
+  localparam line_t MEGABYTE = 34'h4000;
+
+  descriptor_t staged[LAYERS];
+  logic [63:0] random_state;
+  bit lock_loss_expected = 0;
+  int run_watchdog_us;
+
+  // Address of a descriptor word
+  function automatic logic [11:0] word_address(int layer, int word);
+    return 12'h100 + 12'(32 * layer + 4 * word);
+  endfunction
+
+  // Waits
+
+  task automatic core_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic fabric_cycles(int count);
+    repeat (count) @(negedge fab_clk);
+  endtask
+
+  // Register access
+
+  task automatic ahb_write(logic [11:0] address, logic [31:0] data);
+    tpc_tb.u_ahb.write(address, data);
+  endtask
+
+  task automatic ahb_read(logic [11:0] address, output logic [31:0] data);
+    tpc_tb.u_ahb.read(address, data);
+  endtask
+
+  task automatic ahb_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    ahb_read(address, data);
+    if ((data & mask) !== (value & mask)) begin
+      fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h",
+                     what, address, data, value, mask));
+    end
+  endtask
+
+  task automatic ahb_poll(logic [11:0] address, logic [31:0] mask, logic [31:0] value,
+                          int limit, string what);
+    logic [31:0] data;
+    for (int attempt = 0; attempt < limit; attempt++) begin
+      ahb_read(address, data);
+      if ((data & mask) === (value & mask)) begin
+        return;
+      end
+      fabric_cycles(4);
+    end
+    abort($sformatf("%s: register %03h still reads %08h after %0d reads, expected %08h under mask %08h",
+                    what, address, data, limit, value, mask));
+  endtask
+
+  // Bring-up
+
+  task automatic bring_up(bit bypass, bit gating);
+    note(bypass ? "bring-up in test mode on test_clk" : "bring-up");
+    test_mode = bypass;
+    scan_en = 1'b0;
+    scan_in = '0;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    #40;
+    tpc_tb.u_memory.power_up();
+    fab_rst_n = 1'b1;
+    fabric_cycles(4);
+    ahb_expect(PLL_CTRL, 32'h0000_FF01, 32'h0000_8900, "PLL_CTRL after power-up");
+    ahb_expect(IDLE_CTRL, 32'h1, 32'h0, "IDLE_CTRL after power-up");
+    ahb_expect(ERR, 32'hFF, 32'h0, "ERR after power-up");
+    ahb_expect(COMMIT, 32'hFF, 32'h0, "COMMIT after power-up");
+    if (!bypass) begin
+      ahb_expect(PLL_STATUS, 32'h1, 32'h0, "PLL_STATUS before the PLL is enabled");
+      // start the write just after a reference edge, so that the block's PLL
+      // and the bench's copy see the enable in the same reference cycle
+      @(posedge ref_clk);
+      ahb_write(PLL_CTRL, PLL_ON);
+      ahb_poll(PLL_STATUS, 32'h1, 32'h1, 400, "PLL lock");
+      if (!pll_lock) begin
+        abort("the bench's PLL copy is not locked with the block's PLL");
+      end
+    end
+    core_rst_n = 1'b1;
+    ahb_poll(STATUS, CORE_READY, CORE_READY, 200, "core ready after bring-up");
+    if (gating) begin
+      ahb_write(IDLE_CTRL, 32'h1);
+    end
+    core_cycles(4);
+    note("bring-up done");
+  endtask
+
+  // Descriptors
+
+  function automatic descriptor_t tiled_surface(line_t base, int unsigned pitch);
+    descriptor_t descriptor;
+    descriptor.enable = 1'b1;
+    descriptor.compressed = 1'b0;
+    descriptor.base = base;
+    descriptor.pitch = 20'(pitch);
+    descriptor.header = '0;
+    return descriptor;
+  endfunction
+
+  function automatic descriptor_t compressed_surface(line_t base, int unsigned pitch, line_t header);
+    descriptor_t descriptor;
+    descriptor.enable = 1'b1;
+    descriptor.compressed = 1'b1;
+    descriptor.base = base;
+    descriptor.pitch = 20'(pitch);
+    descriptor.header = header;
+    return descriptor;
+  endfunction
+
+  // Write headers for superblocks first .. first+count-1, spacing lines apart
+  function automatic void write_headers(descriptor_t descriptor, longint unsigned first, int count,
+                                        int spacing, int variant);
+    longint unsigned number;
+    int size;
+    logic [63:0] hash;
+    for (int index = 0; index < count; index++) begin
+      number = first + longint'(index);
+      hash = mix64(number ^ (64'(variant) << 40));
+      size = 1 + int'(hash[1:0]);
+      write_header(descriptor.header, number, 32'(number * longint'(spacing) + longint'(variant) * 8), size);
+    end
+  endfunction
+
+  task automatic program_layer(int layer, descriptor_t descriptor);
+    ahb_write(word_address(layer, 1), descriptor.base[31:0]);
+    ahb_write(word_address(layer, 2), {30'h0, descriptor.base[33:32]});
+    ahb_write(word_address(layer, 3), {12'h0, descriptor.pitch});
+    ahb_write(word_address(layer, 4), descriptor.header[31:0]);
+    ahb_write(word_address(layer, 5), {30'h0, descriptor.header[33:32]});
+    ahb_write(word_address(layer, 0), {30'h0, descriptor.compressed, descriptor.enable});
+    staged[layer] = descriptor;
+  endtask
+
+  // Commit layers and wait until their descriptors are in the core
+  task automatic commit(logic [7:0] mask);
+    ahb_write(COMMIT, {24'h0, mask});
+    ahb_poll(COMMIT, 32'hFF, 32'h0, 200, "commit sent");
+    fabric_cycles(32);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (mask[layer]) begin
+        layer_descriptor[layer] = staged[layer];
+      end
+    end
+  endtask
+
+  task automatic wait_ready(logic [7:0] mask, int limit);
+    int waited;
+    waited = 0;
+    while ((req_ready & mask) !== mask) begin
+      core_cycles(1);
+      waited = waited + 1;
+      if (waited >= limit) begin
+        abort($sformatf("layers %08b not ready after %0d cycles", mask & ~req_ready, limit));
+      end
+    end
+  endtask
+
+  // Requests
+
+  function automatic void queue_span(int layer, int row, int tile, int count, longint unsigned start = 0);
+    request_t request;
+    request.span.row = 12'(row);
+    request.span.tile = 10'(tile);
+    request.span.count = 4'(count - 1);
+    request.start_cycle = start;
+    request_queue[layer].push_back(request);
+  endfunction
+
+  // Queue spans k = first .. first+count-1 of a walk over a surface: sixteen
+  // tiles or superblocks a span, left to right, then one tile row down
+  function automatic void queue_walk(int layer, int first, int count, int tiles_per_row);
+    int chunks;
+    int row_step;
+    int span;
+    chunks = tiles_per_row / 16;
+    row_step = layer_descriptor[layer].compressed ? 8 : 4;
+    for (int index = 0; index < count; index++) begin
+      span = first + index;
+      queue_span(layer, (span / chunks) * row_step + (span % row_step), (span % chunks) * 16, 16);
+    end
+  endfunction
+
+  function automatic void cancel_requests();
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      request_queue[layer].delete();
+    end
+  endfunction
+
+  function automatic bit quiet();
+    return requests_idle() && tpc_scoreboard::pending_beats() == 0 && bursts_owed == 0;
+  endfunction
+
+  task automatic show_state();
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      note($sformatf("  layer %0d: %0d spans queued, presenting %0b, req_ready %0b, %0d beats owed",
+                     layer, request_queue[layer].size(), layer_presenting[layer], req_ready[layer],
+                     tpc_scoreboard::layer_pending_beats(layer)));
+    end
+    note($sformatf("  memory: %0d bursts owed, %0d ARs, %0d R beats", bursts_owed, ar_count, r_beat_count));
+  endtask
+
+  // Wait until every queued span is answered and memory owes nothing
+  task automatic wait_quiet(int limit, string what);
+    int waited;
+    waited = 0;
+    while (!quiet()) begin
+      core_cycles(1);
+      waited = waited + 1;
+      if (waited >= limit) begin
+        show_state();
+        abort($sformatf("%s: not finished after %0d cycles", what, limit));
+      end
+    end
+  endtask
+
+  task automatic measure(int cycles, output int per_kcycle);
+    longint unsigned first;
+    first = r_beat_count;
+    core_cycles(cycles);
+    per_kcycle = int'((r_beat_count - first) * 1000 / longint'(cycles));
+  endtask
+
+  // Check ERR against the layers that took an error beat
+  task automatic check_error_register(string what);
+    fabric_cycles(40);
+    ahb_expect(ERR, 32'hFF, {24'h0, tpc_scoreboard::error_layers}, what);
+  endtask
+
+  // Reload every descriptor, which clears the cores' sticky errors, then clear ERR
+  task automatic clear_errors();
+    commit(8'hFF);
+    fabric_cycles(40);
+    ahb_write(ERR, 32'hFF);
+    tpc_scoreboard::error_layers = '0;
+    check_error_register("ERR after reload and clear");
+  endtask
+
+  function automatic line_t first_line(int layer, int row, int tile);
+    span_t span;
+    line_list_t lines;
+    span.row = 12'(row);
+    span.tile = 10'(tile);
+    span.count = 4'd0;
+    lines = span_lines(layer_descriptor[layer], span);
+    return lines[0];
+  endfunction
+
+  // Check that every line of a tiled span was read exactly reads times
+  task automatic expect_reads(int layer, int row, int tile, int count, int reads, string what);
+    line_t line;
+    int seen;
+    for (int index = 0; index < count; index++) begin
+      line = first_line(layer, row, tile + index);
+      seen = reads_of_line.exists(line) ? int'(reads_of_line[line]) : 0;
+      if (seen != reads) begin
+        fail($sformatf("%s: line %09h read %0d times, expected %0d", what, line, seen, reads));
+      end
+    end
+  endtask
+
+  // Surfaces of the full-load runs: one megabyte apart on aligned bases,
+  // layers 1, 4 and 7 compressed
+  task automatic set_up_distinct_surfaces(line_t region);
+    descriptor_t descriptor;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (layer % 3 == 1) begin
+        descriptor = compressed_surface(region + line_t'(layer + 1) * MEGABYTE, 64,
+                                        region + line_t'(layer + 1) * MEGABYTE + 34'h3000);
+        write_headers(descriptor, 0, 3072, 4, 0);
+      end else begin
+        descriptor = tiled_surface(region + line_t'(layer + 1) * MEGABYTE, 256);
+      end
+      program_layer(layer, descriptor);
+    end
+    commit(8'hFF);
+    wait_ready(8'hFF, 2000);
+  endtask
+
+  task automatic queue_full_load(int first, int count);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      queue_walk(layer, first, count, layer_descriptor[layer].compressed ? 64 : 256);
+    end
+  endtask
+
+  // Full load, idle and one slice alone
+
+  task automatic run_workload();
+    int rate;
+    realtime load_start;
+    longint unsigned start_cycle;
+    bring_up(0, 1);
+    set_up_distinct_surfaces('0);
+
+    note("full load: eight layers on distinct surfaces, memory latency 100");
+    queue_full_load(0, 64);
+    load_start = $realtime;
+    start_cycle = core_cycle;
+    $display("FIGURE load_start_ns %0.1f", load_start);
+    core_cycles(800);
+    measure(4000, rate);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (request_queue[layer].size() == 0) begin
+        fail($sformatf("layer %0d ran out of spans inside the measured window", layer));
+      end
+    end
+    note($sformatf("steady window of 4000 cycles: %0d read beats a kilocycle", rate));
+    $display("FIGURE read_beats_per_kcycle %0d", rate);
+    cancel_requests();
+    wait_quiet(6000, "full load");
+    $display("FIGURE load_end_ns %0.1f", $realtime);
+    $display("FIGURE cycles %0d", core_cycle - start_cycle);
+    note($sformatf("full load done: %0d ARs, %0d beats checked", ar_count, tpc_scoreboard::beats_checked));
+
+    note("idle: gating enabled, waiting for every root gate to close");
+    core_cycles(600);
+    ahb_expect(STATUS, ALL_ASLEEP, ALL_ASLEEP, "slices asleep and top datapath gated after 600 idle cycles");
+    // the register access woke the block, so it falls asleep again first
+    core_cycles(600);
+    $display("FIGURE idle_start_ns %0.1f", $realtime);
+    core_cycles(3000);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    ahb_expect(STATUS, ALL_ASLEEP, ALL_ASLEEP, "still asleep at the end of the idle window");
+
+    note("layers 0 and 1 alone");
+    queue_walk(0, 64, 96, layer_descriptor[0].compressed ? 64 : 256);
+    queue_walk(1, 64, 96, layer_descriptor[1].compressed ? 64 : 256);
+    core_cycles(500);
+    measure(3000, rate);
+    if (request_queue[0].size() == 0 || request_queue[1].size() == 0) begin
+      fail("layers 0 and 1 ran out of spans inside the measured window");
+    end
+    note($sformatf("one slice alone: %0d read beats a kilocycle", rate));
+    $display("FIGURE slice_read_beats_per_kcycle %0d", rate);
+    cancel_requests();
+    wait_quiet(6000, "one slice alone");
+  endtask
+
+  // Core reset alone in mid-traffic
+
+  task automatic expect_ports_inactive(string what);
+    if ({tpc_tb.axi_arvalid, tpc_tb.axi_rready, tpc_tb.req_ready, tpc_tb.rsp_valid} !== '0) begin
+      fail($sformatf("%s: a handshake output is active", what));
+    end
+  endtask
+
+  task automatic core_reset_pulse(int low_cycles, realtime fall_phase, realtime rise_phase);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (!layer_presenting[layer] && request_queue[layer].size() == 0) begin
+        fail($sformatf("bench: layer %0d has no request at the core reset", layer));
+      end
+    end
+    @(negedge core_clk);
+    #(fall_phase);
+    core_rst_n = 1'b0;
+    note($sformatf("core reset falls with %0d bursts owed", bursts_owed));
+    // in reset by the third rising edge: every span taken so far is dropped
+    repeat (3) @(posedge core_clk);
+    @(negedge core_clk);
+    tpc_scoreboard::flush();
+    tpc_tb.u_memory.mark_reset();
+    core_cycles(low_cycles);
+    #(rise_phase);
+    core_rst_n = 1'b1;
+    note($sformatf("core reset rises with %0d bursts from before it owed", bursts_owed_before_reset));
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (!layer_presenting[layer]) begin
+        fail($sformatf("bench: layer %0d has no request at the core reset release", layer));
+      end
+    end
+  endtask
+
+  // Give STATUS.DROPPED a number of beats whose IDs have no burst
+  task automatic stray_beats(int count, bit last);
+    logic [31:0] dropped_before;
+    logic [31:0] dropped_after;
+    wait_quiet(2000, "before stray beats");
+    ahb_read(STATUS, dropped_before);
+    stray_beats_last = last;
+    stray_beats_pending = count;
+    core_cycles(20);
+    if (stray_beats_pending != 0) begin
+      fail("stray beats were not taken");
+    end
+    fabric_cycles(20);
+    ahb_read(STATUS, dropped_after);
+    if (dropped_after[31:16] != dropped_before[31:16] + 16'(count)) begin
+      fail($sformatf("STATUS.DROPPED went from %0d to %0d after %0d beats with unknown IDs",
+                     dropped_before[31:16], dropped_after[31:16], count));
+    end
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] value;
+    bring_up(0, 0);
+    set_up_distinct_surfaces(34'h1_0000_0000);
+
+    note("beats with IDs that have no burst");
+    stray_beats(1, 1'b0);
+    stray_beats(2, 1'b1);
+
+    for (int iteration = 0; iteration < 3; iteration++) begin
+      note($sformatf("core reset %0d in mid-traffic", iteration));
+      queue_full_load(iteration * 16, 16);
+      core_cycles(220 + 37 * iteration);
+      if (bursts_owed < 16) begin
+        fail($sformatf("bench: only %0d bursts owed at the core reset", bursts_owed));
+      end
+      core_reset_pulse(12 + 9 * iteration, 0.05 + 0.17 * iteration, 0.11 + 0.13 * iteration);
+      for (int waited = 0; bursts_owed_before_reset != 0; waited++) begin
+        if (waited == 2000) begin
+          fail($sformatf("%0d bursts from before the core reset still owed 2,000 cycles after it",
+                         bursts_owed_before_reset));
+          break;
+        end
+        core_cycles(1);
+      end
+      cancel_requests();
+      wait_quiet(20000, "spans taken after the core reset");
+      ahb_expect(STATUS, CORE_READY, CORE_READY, "core ready after the core reset");
+    end
+
+    note("loss of lock in mid-traffic: a new divider");
+    queue_full_load(72, 16);
+    core_cycles(250);
+    lose_lock(32'h0000_8301);
+    regain_lock();
+    cancel_requests();
+    wait_quiet(20000, "spans taken after the loss of lock");
+    lose_lock(PLL_ON);
+    regain_lock();
+
+    note("core reset while the PLL is stopped");
+    lose_lock(PLL_ON & ~32'h1);
+    ahb_expect(PLL_STATUS, 32'h1, 32'h0, "PLL_STATUS with the PLL disabled");
+    core_rst_n = 1'b0;
+    #1;
+    expect_ports_inactive("core reset with the PLL stopped");
+    fabric_cycles(10);
+    core_rst_n = 1'b1;
+    fabric_cycles(40);
+    ahb_read(STATUS, value);
+    if (value[8]) begin
+      fail("STATUS.CORE_READY set while the PLL is not locked");
+    end
+    expect_ports_inactive("core reset released before the PLL locks");
+    @(posedge ref_clk);
+    ahb_write(PLL_CTRL, PLL_ON);
+    regain_lock();
+    queue_full_load(100, 4);
+    wait_quiet(20000, "traffic after the PLL restart");
+  endtask
+
+  // Write PLL_CTRL so that the PLL loses lock, which resets the core at once
+  task automatic lose_lock(logic [31:0] value);
+    note($sformatf("PLL_CTRL %08h with %0d bursts owed", value, bursts_owed));
+    lock_loss_expected = 1;
+    ahb_write(PLL_CTRL, value);
+    wait (pll_lock == 1'b0);
+    lock_loss_expected = 0;
+    tpc_scoreboard::flush();
+    tpc_tb.u_memory.mark_reset();
+    #0.2;
+    expect_ports_inactive("core reset by the loss of lock");
+  endtask
+
+  // The clock stops at the loss of lock, so a handshake seen at the last
+  // falling edge never happens
+  always @(negedge pll_lock) begin
+    if (lock_loss_expected) begin
+      drop_pending = 1;
+      lock_loss_window = 1;
+      core_reset_window = 1;
+    end
+  end
+
+  // Wait for lock and for the core to come out of reset
+  task automatic regain_lock();
+    ahb_poll(PLL_STATUS, 32'h1, 32'h1, 400, "PLL lock again");
+    if (!pll_lock) begin
+      abort("the bench's PLL copy is not locked with the block's PLL");
+    end
+    @(negedge core_clk);
+    drop_pending = 0;
+    core_cycles(8);
+    lock_loss_window = 0;
+    ahb_poll(STATUS, CORE_READY, CORE_READY, 200, "core ready after the PLL locks again");
+  endtask
+
+  // Fabric reset alone
+
+  task automatic check_registers();
+    int number;
+    note("register map");
+    ahb_expect(PLL_CTRL, 32'hFFFF_FFFF, PLL_ON, "PLL_CTRL");
+    ahb_expect(PLL_STATUS, 32'h1, 32'h1, "PLL_STATUS");
+    ahb_expect(STATUS, CORE_READY, CORE_READY, "STATUS.CORE_READY");
+    ahb_write(IDLE_CTRL, 32'h1);
+    ahb_expect(IDLE_CTRL, 32'h1, 32'h1, "IDLE_CTRL write");
+    ahb_write(IDLE_CTRL, 32'h0);
+    ahb_expect(IDLE_CTRL, 32'h1, 32'h0, "IDLE_CTRL clear");
+
+    // writes of other sizes are ignored
+    tpc_tb.u_ahb.wait_done(tpc_tb.u_ahb.issue(1, IDLE_CTRL, 32'h1, 3'd0));
+    tpc_tb.u_ahb.wait_done(tpc_tb.u_ahb.issue(1, IDLE_CTRL, 32'h1, 3'd1));
+    ahb_expect(IDLE_CTRL, 32'h1, 32'h0, "IDLE_CTRL after byte and halfword writes");
+
+    // a SEQ transfer is taken as well
+    tpc_tb.u_ahb.wait_done(tpc_tb.u_ahb.issue(1, word_address(7, 3), 32'h000A_5A5A, 3'd2, 2'b11));
+    ahb_expect(word_address(7, 3), 32'h000F_FFFF, 32'h000A_5A5A, "descriptor word written by a SEQ transfer");
+
+    // read-only registers ignore writes
+    ahb_write(PLL_STATUS, 32'h0);
+    ahb_expect(PLL_STATUS, 32'h1, 32'h1, "PLL_STATUS after a write");
+
+    // every descriptor word of every layer holds its bits
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      ahb_write(word_address(layer, 1), 32'hA5C3_0F00 ^ 32'(layer));
+      ahb_write(word_address(layer, 2), 32'h3);
+      ahb_write(word_address(layer, 3), 32'h000F_FFF0 ^ 32'(layer));
+      ahb_write(word_address(layer, 4), 32'h5A3C_F0F0 ^ 32'(layer << 8));
+      ahb_write(word_address(layer, 5), 32'h2);
+      ahb_write(word_address(layer, 0), 32'h2);
+    end
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      ahb_expect(word_address(layer, 1), 32'hFFFF_FFFF, 32'hA5C3_0F00 ^ 32'(layer), "BASE_LO");
+      ahb_expect(word_address(layer, 2), 32'h3, 32'h3, "BASE_HI");
+      ahb_expect(word_address(layer, 3), 32'h000F_FFFF, 32'h000F_FFF0 ^ 32'(layer), "PITCH");
+      ahb_expect(word_address(layer, 4), 32'hFFFF_FFFF, 32'h5A3C_F0F0 ^ 32'(layer << 8), "HDR_LO");
+      ahb_expect(word_address(layer, 5), 32'h3, 32'h2, "HDR_HI");
+      ahb_expect(word_address(layer, 0), 32'h3, 32'h2, "CTRL");
+    end
+
+    // a write followed at once by a read of the same register
+    number = tpc_tb.u_ahb.issue(1, word_address(3, 4), 32'h1234_5678);
+    number = tpc_tb.u_ahb.issue(0, word_address(3, 4), 32'h0);
+    tpc_tb.u_ahb.wait_done(number);
+    if (tpc_tb.u_ahb.result(number) !== 32'h1234_5678) begin
+      fail($sformatf("read right after a write returns %08h", tpc_tb.u_ahb.result(number)));
+    end
+
+    // unmapped addresses read 0 and ignore writes
+    ahb_write(12'h018, 32'hFFFF_FFFF);
+    ahb_write(12'h118, 32'hFFFF_FFFF);
+    ahb_write(12'h1F8, 32'hFFFF_FFFF);
+    ahb_expect(12'h018, 32'hFFFF_FFFF, 32'h0, "unmapped 0x018");
+    ahb_expect(12'h0FC, 32'hFFFF_FFFF, 32'h0, "unmapped 0x0FC");
+    ahb_expect(12'h118, 32'hFFFF_FFFF, 32'h0, "unmapped 0x118");
+    ahb_expect(12'h1F8, 32'hFFFF_FFFF, 32'h0, "unmapped 0x1F8");
+    ahb_expect(12'h800, 32'hFFFF_FFFF, 32'h0, "unmapped 0x800");
+    ahb_expect(12'hFFC, 32'hFFFF_FFFF, 32'h0, "unmapped 0xFFC");
+  endtask
+
+  // A disabled layer takes no request; enabling it lets the waiting one in
+  task automatic check_disabled_layer(int layer, descriptor_t descriptor);
+    descriptor_t disabled;
+    longint unsigned taken;
+    note($sformatf("layer %0d disabled, then enabled", layer));
+    disabled = descriptor;
+    disabled.enable = 1'b0;
+    program_layer(layer, disabled);
+    commit(8'(1 << layer));
+    taken = spans_taken[layer];
+    queue_span(layer, 8, 32, 4);
+    core_cycles(400);
+    if (spans_taken[layer] != taken || req_ready[layer]) begin
+      fail($sformatf("disabled layer %0d takes a request", layer));
+    end
+    // only the enabled descriptor can take the waiting span
+    layer_descriptor[layer] = descriptor;
+    program_layer(layer, descriptor);
+    commit(8'(1 << layer));
+    wait_quiet(2000, "span on the enabled layer");
+  endtask
+
+  task automatic fabric_reset_iteration(int iteration, int layer, int cycles_after, realtime phase);
+    descriptor_t old_descriptor;
+    descriptor_t new_descriptor;
+    longint unsigned start;
+    longint unsigned rise;
+    int number;
+
+    // other layers keep working through the fabric reset
+    for (int other = 0; other < LAYERS; other++) begin
+      if (other != layer) begin
+        queue_walk(other, 16 + iteration * 2, 2, 256);
+      end
+    end
+
+    old_descriptor = layer_descriptor[layer];
+    new_descriptor = old_descriptor;
+    new_descriptor.base = old_descriptor.base + 34'h800 * line_t'(iteration + 1) + 34'h1_0000_0000;
+    new_descriptor.pitch = old_descriptor.pitch + 20'(iteration);
+    program_layer(layer, new_descriptor);
+
+    // COMMIT's data phase ends at the rising edge that starts fabric cycle
+    // start + 3, a half cycle after the falling edge in cycle start + 2
+    @(negedge fab_clk);
+    start = tpc_tb.u_ahb.fabric_cycle;
+    number = tpc_tb.u_ahb.issue(1, COMMIT, 32'(1 << layer), 3'd2, 2'b10, start + 1);
+    while (tpc_tb.u_ahb.fabric_cycle < start + 2) begin
+      @(negedge fab_clk);
+    end
+    #(1.25 + 2.5 * cycles_after + phase);
+    fab_rst_n = 1'b0;
+    layer_candidate[layer] = new_descriptor;
+    layer_has_candidate[layer] = 1;
+
+    // nothing is taken during the reset
+    fabric_cycles(1);
+    number = tpc_tb.u_ahb.issue(1, IDLE_CTRL, 32'h1);
+    number = tpc_tb.u_ahb.issue(1, word_address((layer + 1) % LAYERS, 3), 32'h0000_0ABC);
+    tpc_tb.u_ahb.wait_done(number);
+    fabric_cycles(2);
+    #(0.3 + 0.4 * (iteration % 5));
+    fab_rst_n = 1'b1;
+
+    // an access in the first cycle after the reset ends: the reset
+    // synchronizer lets go at the second edge, so the third takes it
+    @(posedge fab_clk);
+    @(negedge fab_clk);
+    rise = tpc_tb.u_ahb.fabric_cycle;
+    number = tpc_tb.u_ahb.issue(1, IDLE_CTRL, 32'h1, 3'd2, 2'b10, rise + 1);
+    tpc_tb.u_ahb.wait_done(number);
+    ahb_expect(IDLE_CTRL, 32'h1, 32'h1, "write in the first cycle after the fabric reset");
+    ahb_write(IDLE_CTRL, 32'h0);
+
+    // the fabric side is back at reset values but for PLL_CTRL
+    ahb_expect(PLL_CTRL, 32'h0000_FF01, PLL_ON, "PLL_CTRL after a fabric reset");
+    ahb_expect(PLL_STATUS, 32'h1, 32'h1, "PLL_STATUS after a fabric reset");
+    ahb_expect(COMMIT, 32'hFF, 32'h0, "COMMIT after a fabric reset");
+    ahb_expect(ERR, 32'hFF, 32'h0, "ERR after a fabric reset");
+    for (int word = 0; word < 6; word++) begin
+      ahb_expect(word_address(layer, word), 32'hFFFF_FFFF, 32'h0, "descriptor word after a fabric reset");
+      ahb_expect(word_address((layer + 1) % LAYERS, word), 32'hFFFF_FFFF, 32'h0,
+                 "descriptor word written during the fabric reset");
+    end
+    ahb_poll(STATUS, CORE_READY, CORE_READY, 40, "core ready seen again after a fabric reset");
+
+    // one span shows which descriptor the core holds
+    queue_span(layer, 4 * iteration, 16, 2);
+    wait_quiet(4000, "spans around the fabric reset");
+    if (layer_has_candidate[layer]) begin
+      fail($sformatf("layer %0d answered nothing after the fabric reset", layer));
+      layer_has_candidate[layer] = 0;
+    end
+
+    // restore the fabric copy of every descriptor
+    for (int other = 0; other < LAYERS; other++) begin
+      staged[other] = layer_descriptor[other];
+      program_layer(other, staged[other]);
+    end
+  endtask
+
+  task automatic run_fabric_reset();
+    realtime phases[3];
+    phases[0] = 0.4;
+    phases[1] = 1.2;
+    phases[2] = 2.0;
+    bring_up(0, 0);
+    check_registers();
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      program_layer(layer, tiled_surface(34'h2_0000_0000 + line_t'(layer) * MEGABYTE, 256));
+    end
+    commit(8'hFF);
+    wait_ready(8'hFF, 2000);
+    check_disabled_layer(7, layer_descriptor[7]);
+
+    for (int iteration = 0; iteration < 15; iteration++) begin
+      note($sformatf("fabric reset %0d cycles after COMMIT's write, %0.1f ns into the cycle",
+                     iteration / 3, phases[iteration % 3]));
+      fabric_reset_iteration(iteration, (iteration * 3) % LAYERS, iteration / 3, phases[iteration % 3]);
+    end
+  endtask
+
+  // Read errors
+
+  // Ask for one line from two layers, the second delay cycles after the first
+  function automatic void request_pair(int first_layer, int second_layer, int row, int tile,
+                                       longint unsigned start, int delay);
+    queue_span(first_layer, row, tile, 1, start);
+    queue_span(second_layer, row, tile, 1, start + longint'(delay));
+  endfunction
+
+  task automatic run_errors();
+    int reads_before[8];
+    descriptor_t shared;
+    line_t line;
+    longint unsigned start;
+    int tile;
+    bring_up(0, 0);
+    memory_exokay = 1;
+    shared = tiled_surface(34'h0_0300_0000, 1024);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      program_layer(layer, shared);
+    end
+    commit(8'hFF);
+    wait_ready(8'hFF, 2000);
+
+    note("merge in a slice: layers 0 and 1 on a line with SLVERR on beat 0");
+    line = first_line(0, 0, 0);
+    set_line_error(line, 2'b01, 2'b10);
+    request_pair(0, 1, 0, 0, core_cycle + 2, 0);
+    wait_quiet(2000, "merged error line");
+    expect_reads(0, 0, 0, 1, 1, "merged error line");
+
+    note("join across slices: layers 2 and 4 on a line with DECERR on beat 1");
+    line = first_line(2, 0, 1);
+    set_line_error(line, 2'b10, 2'b11);
+    request_pair(2, 4, 0, 1, core_cycle + 2, 0);
+    wait_quiet(2000, "joined error line");
+    expect_reads(2, 0, 1, 1, 1, "joined error line");
+
+    note("layers 5 and 7 on a line with SLVERR on both beats");
+    line = first_line(5, 0, 2);
+    set_line_error(line, 2'b11, 2'b10);
+    request_pair(5, 7, 0, 2, core_cycle + 2, 1);
+    wait_quiet(2000, "error line on layers 5 and 7");
+
+    note("layer 3: one errored line inside a span of sixteen");
+    line = first_line(3, 4, 7);
+    set_line_error(line, 2'b01, 2'b10);
+    queue_span(3, 4, 0, 16);
+    wait_quiet(2000, "span with one errored line");
+
+    note("join or replay around beat 0, error on beat 1, beats back to back");
+    start = core_cycle + 4;
+    tile = 16;
+    for (int delay = memory_latency - 10; delay <= memory_latency + 12; delay++) begin
+      line = first_line(6, 8, tile);
+      set_line_error(line, 2'b10, 2'b10);
+      request_pair(6, 2 * (delay % 3) + (delay & 1), 8, tile, start, delay);
+      start = start + 12;
+      tile = tile + 1;
+    end
+    wait_quiet(6000, "error sweep around beat 0");
+
+    note("join or replay around beat 0, SLVERR on beat 0");
+    start = core_cycle + 4;
+    tile = 40;
+    for (int delay = memory_latency - 10; delay <= memory_latency + 12; delay++) begin
+      line = first_line(6, 8, tile);
+      set_line_error(line, 2'b01, 2'b10);
+      request_pair(6, 2 * (delay % 3) + (delay & 1), 8, tile, start, delay);
+      start = start + 12;
+      tile = tile + 1;
+    end
+    wait_quiet(6000, "SLVERR sweep around beat 0");
+
+    note("later requests for the errored lines read memory again");
+    for (int index = 0; index < 4; index++) begin
+      reads_before[index] = reads_of_line[first_line(1, 8, 16 + 5 * index)];
+      reads_before[index + 4] = reads_of_line[first_line(3, 8, 40 + 5 * index)];
+      queue_span(1, 8, 16 + 5 * index, 1);
+      queue_span(3, 8, 40 + 5 * index, 1);
+    end
+    wait_quiet(3000, "errored lines read again");
+    for (int index = 0; index < 4; index++) begin
+      expect_reads(1, 8, 16 + 5 * index, 1, reads_before[index] + 1, "errored line read again");
+      expect_reads(3, 8, 40 + 5 * index, 1, reads_before[index + 4] + 1, "errored line read again");
+    end
+
+    note("replay queued between the beats, error on beat 1 thirty cycles after beat 0");
+    start = core_cycle + 4;
+    tile = 64;
+    for (int delay = memory_latency - 6; delay <= memory_latency + 40; delay += 2) begin
+      line = first_line(0, 12, tile);
+      set_line_error(line, 2'b10, 2'b10);
+      line_beat_gap[line] = 30;
+      request_pair(0, 4 + (delay & 3), 12, tile, start, delay);
+      start = start + 16;
+      tile = tile + 1;
+    end
+    wait_quiet(8000, "error sweep between the beats");
+
+    note("SLVERR on beat 0 and beat 1 thirty cycles later: a request between them waits for a new read");
+    start = core_cycle + 4;
+    tile = 100;
+    for (int index = 0; index < 3; index++) begin
+      line = first_line(0, 20, tile);
+      set_line_error(line, 2'b01, 2'b10);
+      line_error_reads[line] = 1;
+      line_beat_gap[line] = 30;
+      tpc_scoreboard::error_override[{3'(4 + index), line}] = 1'b0;
+      request_pair(0, 4 + index, 20, tile, start, memory_latency + 8 + 5 * index);
+      start = start + 200;
+      tile = tile + 1;
+    end
+    wait_quiet(6000, "request sent back from an errored read");
+    expect_reads(0, 20, 100, 3, 2, "request sent back from an errored read");
+
+    note("an errored line is read again by a later request");
+    line = first_line(2, 16, 0);
+    set_line_error(line, 2'b01, 2'b10);
+    queue_span(2, 16, 0, 1);
+    queue_span(3, 16, 0, 1, core_cycle + 2);
+    wait_quiet(2000, "errored line");
+    clear_line_error(line);
+    core_cycles(50);
+    queue_span(6, 16, 0, 1);
+    wait_quiet(2000, "errored line read again");
+    queue_span(3, 16, 0, 1);
+    wait_quiet(2000, "errored line read again in the same slice");
+    expect_reads(2, 16, 0, 1, 2, "errored line read again");
+
+    check_error_register("ERR after errors on every layer");
+    if (tpc_scoreboard::error_layers != 8'hFF) begin
+      fail($sformatf("bench: only layers %08b took an error", tpc_scoreboard::error_layers));
+    end
+
+    note("ERR is set again while the core holds the error");
+    ahb_write(ERR, 32'hFF);
+    check_error_register("ERR after a clear without reload");
+    clear_errors();
+
+    note("traffic after the errors, with no error lines");
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      queue_span(layer, 40, 16 * layer, 16);
+    end
+    wait_quiet(4000, "traffic after the errors");
+  endtask
+
+  // Joins, replays, merges, header misses and address corners
+
+  task automatic run_joins();
+    longint unsigned start;
+    int tile;
+    int row;
+    descriptor_t descriptor;
+    bring_up(0, 0);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      program_layer(layer, tiled_surface(34'h0_0100_0000, 1024));
+    end
+    commit(8'hFF);
+    wait_ready(8'hFF, 2000);
+
+    note("same line from slice 0 and slice 1, 2 or 3, up to four cycles apart");
+    start = core_cycle + 4;
+    tile = 0;
+    for (int slice = 1; slice < 4; slice++) begin
+      for (int delay = -4; delay <= 4; delay++) begin
+        if (delay >= 0) begin
+          request_pair(0, 2 * slice, 0, tile, start, delay);
+        end else begin
+          request_pair(2 * slice, 0, 0, tile, start, -delay);
+        end
+        start = start + 16;
+        tile = tile + 1;
+      end
+    end
+    wait_quiet(4000, "same line from two slices");
+    expect_reads(0, 0, 0, tile, 1, "same line from two slices");
+
+    note("the same pairs again while each line is retained in one way");
+    start = core_cycle + 4;
+    tile = 0;
+    for (int slice = 1; slice < 4; slice++) begin
+      for (int delay = -4; delay <= 4; delay++) begin
+        if (delay >= 0) begin
+          request_pair(1, 2 * slice + 1, 0, tile, start, delay);
+        end else begin
+          request_pair(2 * slice + 1, 1, 0, tile, start, -delay);
+        end
+        start = start + 16;
+        tile = tile + 1;
+      end
+    end
+    wait_quiet(4000, "same retained line from two slices");
+    expect_reads(0, 0, 0, tile, 1, "same retained line from two slices");
+
+    note("same line from all eight layers in one cycle");
+    start = core_cycle + 4;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      queue_span(layer, 4, 0, 16, start);
+    end
+    wait_quiet(4000, "same lines from eight layers");
+    expect_reads(0, 4, 0, 16, 1, "same lines from eight layers");
+
+    note("join around beat 0: second slice from ten cycles before to fourteen after");
+    start = core_cycle + 4;
+    tile = 0;
+    for (int slice = 1; slice < 4; slice++) begin
+      for (int delay = memory_latency - 10; delay <= memory_latency + 14; delay++) begin
+        request_pair(delay & 1, 2 * slice + ((delay >> 1) & 1), 8, tile, start, delay);
+        start = start + 12;
+        tile = tile + 1;
+      end
+    end
+    wait_quiet(8000, "join around beat 0");
+    expect_reads(0, 8, 0, tile, 1, "join around beat 0");
+
+    note("merges in a slice: overlapping spans on layers 0 and 1, repeated spans on layer 2");
+    start = core_cycle + 4;
+    queue_span(0, 12, 0, 16, start);
+    queue_span(1, 12, 8, 16, start);
+    queue_span(1, 12, 4, 8, start + 3);
+    queue_span(2, 12, 100, 16, start);
+    queue_span(2, 12, 100, 16, start);
+    queue_span(2, 13, 104, 4, start);
+    wait_quiet(4000, "merges in a slice");
+    expect_reads(0, 12, 0, 24, 1, "overlapping spans");
+    expect_reads(2, 12, 100, 16, 1, "repeated spans");
+
+    note("compressed surfaces: header misses and evictions, two layers sharing headers");
+    descriptor = compressed_surface(34'h0_0200_0000, 128, 34'h0_0270_0000);
+    write_headers(descriptor, 0, 128 * 8, 2, 1);
+    program_layer(4, descriptor);
+    program_layer(5, descriptor);
+    descriptor.base = 34'h0_0280_0000;
+    program_layer(6, descriptor);
+    commit(8'h70);
+    wait_ready(8'h70, 2000);
+    start = core_cycle + 4;
+    for (int step = 0; step < 12; step++) begin
+      row = 8 * (step % 5);
+      queue_span(4, row, 16 * (step % 3), 16, start);
+      queue_span(5, row + 1, 16 * (step % 3) + 4, 8, start + 2);
+      queue_span(6, row, 16 * (step % 3), 16, start + 5);
+      start = start + 30;
+    end
+    wait_quiet(12000, "compressed surfaces");
+
+    note("address corners: wrap at 2^34, the widest pitch and the last row");
+    program_layer(0, tiled_surface(34'h3_FFFF_FFF8, 1024));
+    program_layer(1, tiled_surface(34'h2_4000_0000, 20'hF_FFFF));
+    descriptor = compressed_surface(34'h3_FFFF_FF00, 3, 34'h3_FFFF_FFFE);
+    write_headers(descriptor, 0, 24, 1, 0);
+    write_header(descriptor.header, 5, 32'hFFFF_FFFE, 4);
+    program_layer(2, descriptor);
+    descriptor = compressed_surface(34'h1_2345_6780, 20'hF_FFFF, 34'h1_0000_0000);
+    write_headers(descriptor, longint'(511) * 20'hF_FFFF + 1008, 16, 3, 2);
+    program_layer(3, descriptor);
+    commit(8'h0F);
+    wait_ready(8'h0F, 2000);
+    queue_span(0, 0, 0, 16);
+    queue_span(0, 3, 4, 16);
+    queue_span(1, 4095, 1008, 16);
+    queue_span(1, 2, 0, 1);
+    queue_span(2, 0, 0, 3);
+    queue_span(2, 8, 0, 3);
+    queue_span(2, 15, 0, 3);
+    queue_span(3, 4095, 1008, 16);
+    wait_quiet(6000, "address corners");
+  endtask
+
+  // Full sets and surfaces one megabyte apart
+
+  task automatic set_column(line_t base);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      program_layer(layer, tiled_surface(base, 129));
+    end
+    commit(8'hFF);
+    wait_ready(8'hFF, 2000);
+  endtask
+
+  // Line of tile row index of the column
+  function automatic line_t column_line(line_t base, int index);
+    return base + line_t'(129 * index);
+  endfunction
+
+  // A request for Y evicts retained X while Z holds the set's other way, and
+  // X is asked for again zero to three cycles after Y: X must never take Y's
+  // data (the lookup model's trace without the tag replacement)
+  task automatic check_replaced_tag();
+    line_t base;
+    longint unsigned start;
+    base = line_t'(5) << 18;
+    set_column(base);
+    memory_latency = 100;
+    note("one set: Y evicts retained X while Z is outstanding, X asked for again 0 to 3 cycles after Y");
+    for (int delay = 0; delay < 4; delay++) begin
+      queue_span(0, 4 * (3 * delay), 0, 1);
+      wait_quiet(2000, "retained X");
+      line_extra_latency[column_line(base, 3 * delay + 1)] = 400;
+      queue_span(6, 4 * (3 * delay + 1), 0, 1);
+      core_cycles(30);
+      start = core_cycle + 2;
+      queue_span(2, 4 * (3 * delay + 2), 0, 1, start);
+      queue_span(4 + (delay & 1), 4 * (3 * delay), 0, 1, start + longint'(delay));
+      wait_quiet(3000, "X after Y took its way");
+    end
+  endtask
+
+  // X has a replay queued for one slice that returned beats of other reads
+  // keep from starting, Z holds the other way, and a third slice asks for Y
+  // of the same set (the lookup model's trace without the victim rule)
+  task automatic check_victim_with_replay(line_t base, int rows);
+    longint unsigned start;
+    note($sformatf("one set: a replay held back by full load, the other way outstanding, a third slice asks for the set, memory latency %0d",
+                   memory_latency));
+    set_column(base);
+    for (int layer = 1; layer < LAYERS; layer += 2) begin
+      program_layer(layer, tiled_surface(34'h0_0B00_0000 + line_t'(layer) * MEGABYTE, 256));
+    end
+    commit(8'hAA);
+    for (int round = 0; round < 2; round++) begin
+      queue_span(0, 4 * (rows * round), 0, 1);
+      wait_quiet(2000, "line X");
+      line_extra_latency[column_line(base, rows * round + 1)] = 600;
+      queue_span(6, 4 * (rows * round + 1), 0, 1);
+      for (int layer = 1; layer < LAYERS; layer += 2) begin
+        queue_walk(layer, 12 * round, 12, 256);
+      end
+      core_cycles(160);
+      start = core_cycle + 2;
+      queue_span(2, 4 * (rows * round), 0, 1, start);
+      queue_span(4, 4 * (rows * round + 2), 0, 1, start + 3);
+      queue_span(5, 4 * (rows * round + 3), 0, 1, start + 9);
+      wait_quiet(8000, "replay against full load");
+    end
+  endtask
+
+  task automatic run_full_sets();
+    int rate;
+    longint unsigned start;
+    bring_up(0, 0);
+
+    note("three surfaces one megabyte apart on layers 0, 2 and 4");
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      program_layer(layer, tiled_surface(34'h0_0400_0000 + line_t'(layer / 2) * MEGABYTE, 256));
+    end
+    commit(8'hFF);
+    wait_ready(8'hFF, 2000);
+    queue_walk(0, 0, 40, 256);
+    queue_walk(2, 0, 40, 256);
+    queue_walk(4, 0, 40, 256);
+    core_cycles(500);
+    measure(2000, rate);
+    note($sformatf("three surfaces: %0d read beats a kilocycle", rate));
+    $display("FIGURE three_surface_read_beats_per_kcycle %0d", rate);
+    cancel_requests();
+    wait_quiet(4000, "three surfaces");
+
+    // A pitch of 129 lines puts tile 0 of tile rows 0 to 127 in one set:
+    // the low seven bits and the next seven are equal, and the rest is the
+    // base, a multiple of 2^18.
+    for (int pass = 0; pass < 2; pass++) begin
+      memory_latency = pass == 0 ? 100 : 20;
+      set_column(line_t'(1 + 2 * pass) << 18);
+      note($sformatf("one set: a column of 64 lines from every layer, memory latency %0d", memory_latency));
+      start = core_cycle + 4;
+      for (int step = 0; step < 8; step++) begin
+        for (int layer = 0; layer < LAYERS; layer++) begin
+          queue_span(layer, 4 * (8 * step + layer), 0, 1, start);
+        end
+      end
+      wait_quiet(20000, "column in one set");
+      expect_reads(0, 0, 0, 1, 1, "column in one set");
+
+      set_column(line_t'(2 + 2 * pass) << 18);
+      note($sformatf("one set: late duplicates and conflicting allocations, memory latency %0d", memory_latency));
+      start = core_cycle + 4;
+      for (int step = 0; step < 24; step++) begin
+        queue_span(0, 4 * (2 * step), 0, 1, start + longint'(4 * step));
+        queue_span(2, 4 * (2 * step + 1), 0, 1, start + longint'(4 * step));
+        queue_span(4, 4 * (2 * step), 0, 1, start + longint'(4 * step + 40 + 7 * (step % 9)));
+        queue_span(6, 4 * (2 * step + 1), 0, 1, start + longint'(4 * step + 90 + 13 * (step % 7)));
+        queue_span(1 + 2 * (step % 4), 4 * (step + 48), 0, 1, start + longint'(4 * step + 20));
+      end
+      wait_quiet(30000, "late duplicates in one set");
+    end
+
+    check_replaced_tag();
+    memory_latency = 100;
+    check_victim_with_replay(line_t'(6) << 18, 7);
+    memory_latency = 20;
+    check_victim_with_replay(line_t'(7) << 18, 9);
+
+    note("eight surfaces on one-megabyte bases, memory latency 20");
+    memory_latency = 20;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      program_layer(layer, tiled_surface(34'h0_1000_0000 + line_t'(layer) * MEGABYTE, 256));
+    end
+    commit(8'hFF);
+    wait_ready(8'hFF, 2000);
+    queue_full_load(0, 12);
+    core_cycles(300);
+    measure(1000, rate);
+    note($sformatf("eight surfaces at latency 20: %0d read beats a kilocycle", rate));
+    wait_quiet(8000, "eight surfaces at latency 20");
+    memory_latency = 100;
+  endtask
+
+  // Rewritten memory and rewritten headers
+
+  task automatic run_stale();
+    descriptor_t descriptor;
+    descriptor_t compressed;
+    bring_up(0, 1);
+    descriptor = tiled_surface(34'h0_0500_0000, 256);
+    program_layer(0, descriptor);
+    program_layer(2, descriptor);
+    compressed = compressed_surface(34'h0_0600_0000, 32, 34'h0_0680_0000);
+    write_headers(compressed, 0, 256, 4, 0);
+    program_layer(4, compressed);
+    program_layer(5, tiled_surface(34'h0_0700_0000, 256));
+    commit(8'h35);
+    wait_ready(8'h35, 2000);
+
+    note("read a buffer of 256 lines");
+    queue_walk(0, 0, 16, 256);
+    wait_quiet(6000, "first read of the buffer");
+    expect_reads(0, 0, 0, 256, 1, "first read of the buffer");
+
+    note("rewrite it, wait 1,200 cycles, read it again from another slice");
+    rewrite_lines(descriptor.base, 256);
+    core_cycles(1200);
+    queue_walk(2, 0, 16, 256);
+    wait_quiet(6000, "read after a gap");
+    expect_reads(0, 0, 0, 256, 2, "read after a gap");
+
+    note("rewrite it, let the block sleep, read it again at once");
+    rewrite_lines(descriptor.base, 256);
+    core_cycles(500);
+    ahb_expect(STATUS, ALL_ASLEEP, ALL_ASLEEP, "asleep before the read after sleep");
+    queue_walk(0, 0, 16, 256);
+    wait_quiet(6000, "read after sleep");
+    expect_reads(0, 0, 0, 256, 3, "read after sleep");
+
+    note("compressed surface: read, rewrite headers and bodies, reload, read again");
+    for (int span = 0; span < 8; span++) begin
+      queue_span(4, 8 * (span / 2), 16 * (span % 2), 16);
+    end
+    wait_quiet(6000, "first read of the compressed surface");
+    write_headers(compressed, 0, 256, 3, 5);
+    rewrite_lines(compressed.base, 1024);
+    core_cycles(1200);
+    commit(8'h10);
+    for (int span = 0; span < 8; span++) begin
+      queue_span(4, 8 * (span / 2), 16 * (span % 2), 16);
+    end
+    wait_quiet(6000, "compressed surface after the header rewrite");
+
+    note("header rewrite with sleep in place of the gap");
+    write_headers(compressed, 0, 256, 4, 9);
+    core_cycles(500);
+    ahb_expect(STATUS, ALL_ASLEEP, ALL_ASLEEP, "asleep before the reload");
+    commit(8'h10);
+    for (int span = 0; span < 8; span++) begin
+      queue_span(4, 8 * (span / 2), 16 * (span % 2), 16);
+    end
+    wait_quiet(6000, "compressed surface after sleep");
+
+    note("reloads of the other layer while header fills are in flight");
+    for (int span = 0; span < 8; span++) begin
+      queue_span(4, 8 * (span / 2) + 64, 16 * (span % 2), 16);
+    end
+    for (int reload = 0; reload < 4; reload++) begin
+      core_cycles(40 + 23 * reload);
+      commit(8'h20);
+    end
+    wait_quiet(6000, "header fills across reloads");
+  endtask
+
+  // Sleep entry with requests around it
+
+  task automatic run_idle();
+    longint unsigned settled[4];
+    longint unsigned awake_wait;
+    longint unsigned longest;
+    longint unsigned slice_end;
+    int first_slow;
+    bring_up(0, 1);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      program_layer(layer, tiled_surface(34'h0_0800_0000 + line_t'(layer) * MEGABYTE, 1024));
+    end
+    commit(8'hFF);
+    wait_ready(8'hFF, 2000);
+
+    note("sleep and wake by an AHB access");
+    core_cycles(600);
+    ahb_expect(STATUS, ALL_ASLEEP, ALL_ASLEEP, "asleep after 600 idle cycles");
+    core_cycles(100);
+    ahb_expect(STATUS, ALL_ASLEEP, 32'h0, "awake 100 cycles after an AHB access");
+
+    note("gating disabled: the block stays awake");
+    ahb_write(IDLE_CTRL, 32'h0);
+    core_cycles(700);
+    ahb_expect(STATUS, ALL_ASLEEP, 32'h0, "awake with gating disabled");
+    ahb_write(IDLE_CTRL, 32'h1);
+
+    note("requests swept across sleep entry on every layer");
+    first_slow = -1;
+    awake_wait = 0;
+    for (int offset = 236; offset <= 276; offset++) begin
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        queue_span(layer, 4 * offset, 0, 1);
+      end
+      clear_layer_statistics();
+      wait_quiet(3000, "sweep span");
+      // the slice counts idle cycles from the cycle after its last beat
+      for (int slice = 0; slice < 4; slice++) begin
+        settled[slice] = core_cycle;
+      end
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        queue_span(layer, 4 * offset + 2048, 4, 1, settled[layer / 2] + longint'(offset + (layer % 2) * 3));
+      end
+      clear_layer_statistics();
+      wait_quiet(3000, "request around sleep entry");
+      longest = 0;
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        if (longest_wait[layer] > longest) begin
+          longest = longest_wait[layer];
+        end
+      end
+      if (offset == 236) begin
+        awake_wait = longest;
+        note($sformatf("a line takes %0d cycles with the block awake", awake_wait));
+      end else if (longest > awake_wait + 40) begin
+        fail($sformatf("request %0d cycles after the last beat took %0d cycles", offset, longest));
+      end
+      if (first_slow < 0 && longest > awake_wait + 1) begin
+        first_slow = offset;
+        note($sformatf("requests from %0d cycles after the last beat wait for wake-up (%0d cycles)",
+                       offset, longest));
+      end
+    end
+    if (first_slow < 0) begin
+      fail("the sweep never reached sleep entry");
+    end
+  endtask
+
+  // Back-pressure and random traffic
+
+  task automatic run_backpressure();
+    longint unsigned beats_before[LAYERS];
+    descriptor_t descriptor;
+    int row;
+    bring_up(0, 0);
+    // layers 0 and 2, 1 and 3, 4 and 6, 5 and 7 share a surface
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (layer % 2 == 1) begin
+        descriptor = compressed_surface(34'h0_0900_0000 + line_t'(layer & 5) * MEGABYTE, 64,
+                                        34'h0_0900_0000 + line_t'(layer & 5) * MEGABYTE + 34'h3000);
+        if (layer < 2 || layer == 5) begin
+          write_headers(descriptor, 0, 512, 2, layer);
+        end
+      end else begin
+        descriptor = tiled_surface(34'h0_0900_0000 + line_t'(layer & 5) * MEGABYTE, 256);
+      end
+      program_layer(layer, descriptor);
+    end
+    commit(8'hFF);
+    wait_ready(8'hFF, 2000);
+
+    note("layer 3 holds rsp_ready low for 3,000 cycles under full load");
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      queue_walk(layer, 0, 24, layer_descriptor[layer].compressed ? 64 : 256);
+    end
+    response_block_until[3] = core_cycle + 3000;
+    core_cycles(1000);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      beats_before[layer] = beats_taken[layer];
+    end
+    core_cycles(1500);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      if (layer != 3 && beats_taken[layer] - beats_before[layer] < 100) begin
+        fail($sformatf("layer %0d took only %0d beats while layer 3 was held",
+                       layer, beats_taken[layer] - beats_before[layer]));
+      end
+    end
+    wait_quiet(20000, "long back-pressure");
+
+    note("random traffic: stalls on every port, memory out of order with interleaved beats");
+    memory_latency = 60;
+    memory_out_of_order = 1;
+    memory_interleave = 1;
+    ar_stall_percent = 30;
+    r_gap_percent = 20;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      response_stall_percent[layer] = 10 + 10 * (layer % 4);
+      request_gap_percent[layer] = 5 * layer;
+    end
+    for (int step = 0; step < 20; step++) begin
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        row = int'(draw(random_state, 64));
+        queue_span(layer, row, int'(draw(random_state, 48)), 1 + int'(draw(random_state, 16)));
+      end
+    end
+    wait_quiet(40000, "random traffic");
+
+    note("memory out of order without interleaving, latency 150");
+    memory_interleave = 0;
+    memory_latency = 150;
+    ar_stall_percent = 0;
+    r_gap_percent = 0;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      response_stall_percent[layer] = 0;
+      request_gap_percent[layer] = 0;
+    end
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      queue_walk(layer, 24 + 6 * (layer / 4), 6, layer_descriptor[layer].compressed ? 64 : 256);
+    end
+    wait_quiet(20000, "out-of-order memory");
+    memory_out_of_order = 0;
+    memory_latency = 100;
+  endtask
+
+  // PLL bypass on test_clk
+
+  task automatic run_bypass();
+    bring_up(1, 0);
+    set_up_distinct_surfaces(34'h0_0A00_0000);
+    note("traffic on test_clk");
+    queue_full_load(0, 4);
+    wait_quiet(20000, "traffic on test_clk");
+    note("core reset alone on test_clk");
+    queue_full_load(4, 16);
+    core_cycles(150);
+    core_reset_pulse(6, 1.3, 2.1);
+    cancel_requests();
+    wait_quiet(20000, "traffic after a core reset on test_clk");
+  endtask
+
+  // End of every run
+
+  task automatic finish_run();
+    wait_quiet(40000, "final drain");
+    check_error_register("ERR at the end of the run");
+    note($sformatf("%0d ARs, %0d R beats, %0d response beats checked (%0d with rsp_error), %0d core cycles",
+                   ar_count, r_beat_count, tpc_scoreboard::beats_checked,
+                   tpc_scoreboard::error_beats_checked, core_cycle));
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // Stop a run that hangs
+  initial begin
+    run_watchdog_us = 2000;
+    void'($value$plusargs("watchdog_us=%d", run_watchdog_us));
+    #(1us * run_watchdog_us);
+    fail($sformatf("watchdog: run still going after %0d us", run_watchdog_us));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin
+    longint unsigned value;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      staged[layer] = '0;
+      layer_descriptor[layer] = '0;
+      layer_candidate[layer] = '0;
+      layer_has_candidate[layer] = 0;
+      layer_presenting[layer] = 0;
+      request_gap_percent[layer] = 0;
+      response_stall_percent[layer] = 0;
+      response_block_until[layer] = 0;
+      response_block[layer] = 0;
+    end
+    clear_layer_statistics();
+    if ($value$plusargs("test=%s", test_name)) begin
+    end
+    if ($value$plusargs("seed=%d", value)) begin
+      seed = value;
+    end
+    if ($value$plusargs("latency=%d", value)) begin
+      memory_latency = int'(value);
+    end
+    random_state = stream_seed(1);
+    note($sformatf("run %s, seed %0d, memory latency %0d", test_name, seed, memory_latency));
+    case (test_name)
+      "workload":     run_workload();
+      "core_reset":   run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "errors":       run_errors();
+      "joins":        run_joins();
+      "full_sets":    run_full_sets();
+      "stale":        run_stale();
+      "idle":         run_idle();
+      "backpressure": run_backpressure();
+      "bypass":       run_bypass();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
