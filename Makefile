@@ -155,9 +155,89 @@ $(STAMPS)/place-slice.sha: FORCE $(SLICE)/3_1_global_place.odb
 $(SLICE)/3_place.odb: $(STAMPS)/place-slice.sha
 	$(call layout,tpc_slice,detail_place,$(CURDIR)/$(SLICE)/3_1_global_place.odb)
 
+# slice clock tree, with setup and hold repair at SS and FF, which every
+# later stage times together
+SLICE_ROUTED_STAGES := $(foreach stage,4_cts 5_1_global_route 5_route 6_eco,$(SLICE)/$(stage).odb)
+$(SLICE_ROUTED_STAGES): export CORNERS := SS FF
+$(filter-out %/4_cts.odb,$(SLICE_ROUTED_STAGES)): export CLOCK_TREE_BUILT := 1
+
+$(STAMPS)/cts-slice.sha: FORCE $(SLICE)/3_place.odb
+	$(call stamp,$(SLICE)/3_place.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) \
+	  $(addprefix flow/tpc_slice/,setup.tcl cts.tcl),)
+
+$(SLICE)/4_cts.odb: $(STAMPS)/cts-slice.sha
+	$(call layout,tpc_slice,cts,$(CURDIR)/$(SLICE)/3_place.odb)
+
+# slice global route, with repair on its wires, then detailed route and fill
+$(STAMPS)/global-route-slice.sha: FORCE $(SLICE)/4_cts.odb
+	$(call stamp,$(SLICE)/4_cts.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) \
+	  $(addprefix flow/tpc_slice/,setup.tcl global_route.tcl),)
+
+$(SLICE)/5_1_global_route.odb: $(STAMPS)/global-route-slice.sha
+	$(call layout,tpc_slice,global_route,$(CURDIR)/$(SLICE)/4_cts.odb)
+
+$(STAMPS)/route-slice.sha: FORCE $(SLICE)/5_1_global_route.odb
+	$(call stamp,$(SLICE)/5_1_global_route.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) \
+	  $(addprefix flow/tpc_slice/,setup.tcl route.tcl),)
+
+$(SLICE)/5_route.odb: $(STAMPS)/route-slice.sha
+	$(call layout,tpc_slice,route,$(CURDIR)/$(SLICE)/5_1_global_route.odb)
+
+# last violations mended on the routed slice
+$(STAMPS)/eco-slice.sha: FORCE $(SLICE)/5_route.odb
+	$(call stamp,$(SLICE)/5_route.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) \
+	  $(addprefix flow/tpc_slice/,setup.tcl eco.tcl),)
+
+$(SLICE)/6_eco.odb: $(STAMPS)/eco-slice.sha
+	$(call layout,tpc_slice,eco,$(CURDIR)/$(SLICE)/5_route.odb)
+
+# Final slice: database, DEF, netlist and parasitics, then the GDS, streamed
+# with the platform's layer map from a run-time copy of its KLayout
+# technology that names the LEFs from the DEF's folder
+SLICE_FINAL := $(SLICE)/final
+$(SLICE_FINAL)/tpc_slice.odb: export CLOCK_TREE_BUILT := 1
+
+$(STAMPS)/final-slice.sha: FORCE $(SLICE)/6_eco.odb
+	$(call stamp,$(SLICE)/6_eco.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) \
+	  $(addprefix flow/tpc_slice/,setup.tcl final.tcl),)
+
+$(SLICE_FINAL)/tpc_slice.odb: $(STAMPS)/final-slice.sha
+	$(call layout,tpc_slice,final,$(CURDIR)/$(SLICE)/6_eco.odb)
+
+SLICE_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(SLICE_FINAL)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(SLICE_LEFS) --reference-dir $(@D)
+
+$(SLICE_FINAL)/tpc_slice.gds: $(SLICE_FINAL)/tpc_slice.odb $(SLICE_FINAL)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=tpc_slice \
+	  -rd in_def=$(SLICE_FINAL)/tpc_slice.def -rd in_files="$(SLICE_GDS_CELLS)" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(SLICE_FINAL)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(SLICE)/logs/gds.log
+	! grep -q '^\[ERROR\]' $(SLICE)/logs/gds.log
+
+# Abstract and Liberty of the routed slice, each corner in a session of its
+# own and timed without the driving cell on the clock port
+SLICE_FINAL_VIEWS := $(SLICE_FINAL)/tpc_slice.lef $(foreach c,ss tt ff,$(SLICE_FINAL)/tpc_slice_$(c).lib)
+$(SLICE_FINAL)/views.done: export CLOCK_TREE_BUILT := 1
+$(SLICE_FINAL)/views.done: $(SLICE_FINAL)/tpc_slice.odb $(SLICE)/abstract.sdc flow/tpc_slice/views.tcl
+	$(call layout,tpc_slice,views,$(CURDIR)/$(SLICE_FINAL)/tpc_slice.odb,SS,$(SLICE)/abstract.sdc)
+	$(call layout,tpc_slice,views,$(CURDIR)/$(SLICE_FINAL)/tpc_slice.odb,TT,$(SLICE)/abstract.sdc)
+	$(call layout,tpc_slice,views,$(CURDIR)/$(SLICE_FINAL)/tpc_slice.odb,FF,$(SLICE)/abstract.sdc)
+	touch $@
+
+$(SLICE_FINAL_VIEWS): $(SLICE_FINAL)/views.done
+
 floorplan-slice: $(SLICE)/2_floorplan.odb
 global-place-slice: $(SLICE)/3_1_global_place.odb
 place-slice: $(SLICE)/3_place.odb
+cts-slice: $(SLICE)/4_cts.odb
+global-route-slice: $(SLICE)/5_1_global_route.odb
+route-slice: $(SLICE)/5_route.odb
+eco-slice: $(SLICE)/6_eco.odb
+final-slice: $(SLICE_FINAL)/tpc_slice.odb $(SLICE_FINAL)/tpc_slice.gds
+views-slice: $(SLICE_FINAL)/views.done
 
 # Slice abstract: LEF, and Liberty at each corner in a session of its own,
 # timed without the driving cell that the constraints put on the clock port.
@@ -209,6 +289,7 @@ global-place-top: $(TOP)/3_1_global_place.odb
 place-top: $(TOP)/3_place.odb
 
 .PHONY: synth-slice synth-top floorplan-slice global-place-slice place-slice abstract-slice
+.PHONY: cts-slice global-route-slice route-slice eco-slice final-slice views-slice
 .PHONY: floorplan-top global-place-top place-top
 
 # ---------------------------------------------------------------------------
@@ -292,7 +373,11 @@ picture-top: $(TOP)/3_place.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP)/3_place.def \
 	PICTURE_PNG=$(TOP)/tpc_top.png PICTURE_WIDTH=1200 openroad -no_init -no_splash -exit flow/picture.tcl
 
-.PHONY: picture-slice picture-top
+picture-slice-final: $(SLICE_FINAL)/tpc_slice.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(SLICE_LEFS)" PICTURE_DEF=$(SLICE_FINAL)/tpc_slice.def \
+	PICTURE_PNG=$(SLICE_FINAL)/tpc_slice.png PICTURE_WIDTH=900 openroad -no_init -no_splash -exit flow/picture.tcl
+
+.PHONY: picture-slice picture-top picture-slice-final
 
 # ---------------------------------------------------------------------------
 # continuous integration

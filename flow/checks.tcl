@@ -52,8 +52,20 @@ proc bounded_by_max_delay {name} {
   return $bounded
 }
 
+# An input port that drives nothing (the row bits below the tile size) ends
+# no path, though check_setup may list it.
+proc unused_input {name} {
+  set port [get_ports -quiet $name]
+  if {$port eq "" || [get_property $port direction] ne "input"} {
+    return 0
+  }
+  set net [[ord::get_db_block] findNet $name]
+  return [expr {$net ne "NULL" && [llength [$net getITerms]] == 0}]
+}
+
 set gap_lines {}
 set bounded_endpoints 0
+set unused_inputs 0
 set section ""
 foreach line [split $timing_gaps "\n"] {
   if {[regexp {^\s*$} $line]} continue
@@ -68,11 +80,15 @@ foreach line [split $timing_gaps "\n"] {
       incr bounded_endpoints
       continue
     }
+    if {[unused_input [string trim $line]]} {
+      incr unused_inputs
+      continue
+    }
     set line "unconstrained endpoint [string trim $line]"
   }
   lappend gap_lines $line
 }
-puts "checks: $bounded_endpoints endpoints bounded by set_max_delay alone"
+puts "checks: $bounded_endpoints endpoints bounded by set_max_delay alone, $unused_inputs unused inputs"
 foreach line [lrange $gap_lines 0 19] {
   fault "timing: [string trim $line]"
 }

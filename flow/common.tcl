@@ -34,11 +34,25 @@ proc barred_cells {} {
   return {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFLQN* DHL* HB* ICGx*DC_ASAP7_75t_* ICG*_ASAP7_75t_L ICG*_ASAP7_75t_SL}
 }
 
+# Liberty of several corners in one session, from a dict of corner and
+# files, for hold repair at SS and FF together
+proc read_corner_libraries {libraries} {
+  define_corners {*}[dict keys $libraries]
+  dict for {corner files} $libraries {
+    foreach file $files {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
 # Load the design from the netlist (first stage) or from the last stage's
 # database, then read the constraints and set the wire values.
 proc load_design {design lefs libraries} {
   foreach file $libraries {
     read_liberty $file
+  }
+  if {[info exists ::corner_libraries]} {
+    read_corner_libraries $::corner_libraries
   }
   if {[info exists ::env(START_DB)] && $::env(START_DB) ne ""} {
     puts "flow: reading $::env(START_DB)"
@@ -51,6 +65,11 @@ proc load_design {design lefs libraries} {
     read_verilog $::env(NETLIST)
     link_design $design
   }
+  # Stages after the tree read the budgets against it (see the clock tree
+  # stage), with propagated clocks.
+  if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set ::clock_tree_built 1
+  }
   # keep what the constraints say for the flow checks
   puts "flow: constraints $::env(SDC)"
   with_output_to_variable messages {
@@ -58,6 +77,9 @@ proc load_design {design lefs libraries} {
   }
   puts -nonewline $messages
   set ::sdc_messages $messages
+  if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set_propagated_clock [all_clocks]
+  }
   set_dont_use [barred_cells]
   source $::platform_dir/setRC.tcl
   # Estimate clock wires on M5 rather than the platform's blend of layers,
@@ -128,5 +150,34 @@ proc report_stage {name} {
   report_cell_usage >> $file
   report_worst_slack -max >> $file
   report_tns >> $file
+  report_worst_slack -min >> $file
   puts "flow: [exec cat $file | head -1]"
+}
+
+# worst setup and hold paths of a stage, for the run records
+proc report_worst_paths {name} {
+  set file $::build_dir/$name.paths
+  with_output_to_variable worst {
+    report_checks -path_delay max -group_path_count 30 -format end
+    report_checks -path_delay min -group_path_count 10 -format end
+    report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1
+  }
+  set channel [open $file w]
+  puts $channel $worst
+  close $channel
+  puts "flow: worst paths in $file"
+}
+
+# clock latency and skew of a stage, at every corner loaded
+proc report_clock_tree {name} {
+  set file $::build_dir/$name.clock
+  with_output_to_variable tree {
+    report_clock_skew
+    report_clock_latency
+    report_clock_min_period
+  }
+  set channel [open $file w]
+  puts $channel $tree
+  close $channel
+  puts "flow: clock tree in $file"
 }

@@ -58,16 +58,62 @@ set core_bottom $edge_margin
 set core_right [expr {$edge_margin + $core_width}]
 set core_top [expr {$edge_margin + $core_height}]
 
+# The SRAM pins are on M4, and the router reaches only those centred on an
+# M4 track. Step a macro along the rows, away from the edge it stands
+# against, until its first pin lies on a track.
+proc on_pin_track {inst y step} {
+  set tech [ord::get_db_tech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set tracks [[ord::get_db_block] findTrackGrid [$tech findLayer M4]]
+  set grid [$tracks getGridY]
+  set origin [lindex $grid 0]
+  set pitch [expr {[lindex $grid 1] - $origin}]
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      set box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+      set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      break
+    }
+  }
+  for {set i 0} {$i < 100} {incr i} {
+    set candidate [expr {$y + $i * $step}]
+    if {(round($candidate * $dbu) + $centre - $origin) % $pitch == 0} {
+      return $candidate
+    }
+  }
+  error "slice floorplan: no row puts the pins of [$inst getName] on M4 tracks"
+}
+
 # Reorder banks in the north half beside the multicast pins, header and tag
 # SRAMs in the south half beside the walkers. A macro on the west edge is
 # mirrored so that its pins face the centre.
 set bank_west [lindex $reorder_banks 0]
 set bank_east [lindex $reorder_banks 1]
-place_macro_at $bank_west $core_left [snap_down [expr {$core_top - [height_of $bank_west]}] $row_height] MY
+set north_y [snap_down [expr {$core_top - [height_of $bank_west]}] $row_height]
+set south_y $core_bottom
+place_macro_at $bank_west $core_left [on_pin_track $bank_west $north_y -$row_height] MY
 place_macro_at $bank_east [snap_down [expr {$core_right - [width_of $bank_east]}] $site_width] \
-  [snap_down [expr {$core_top - [height_of $bank_east]}] $row_height] R0
-place_macro_at $header_ram $core_left $core_bottom MY
-place_macro_at $tag_ram [snap_down [expr {$core_right - [width_of $tag_ram]}] $site_width] $core_bottom R0
+  [on_pin_track $bank_east $north_y -$row_height] R0
+place_macro_at $header_ram $core_left [on_pin_track $header_ram $south_y $row_height] MY
+place_macro_at $tag_ram [snap_down [expr {$core_right - [width_of $tag_ram]}] $site_width] \
+  [on_pin_track $tag_ram $south_y $row_height] R0
+
+# Cap the density in a strip before each SRAM's pin edge. Unbounded, the
+# placer packed the registers of an SRAM's data against that edge and the
+# global route overflowed there.
+set pin_strip 8.0
+set pin_strip_density 60
+foreach inst [concat $reorder_banks $header_ram $tag_ram] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set x1 [microns [$box xMax]]
+    set x2 [expr {$x1 + $pin_strip}]
+  } else {
+    set x2 [microns [$box xMin]]
+    set x1 [expr {$x2 - $pin_strip}]
+  }
+  create_blockage -region [list $x1 [microns [$box yMin]] $x2 [microns [$box yMax]]] -max_density $pin_strip_density
+}
 
 # Pins by interface. The north edge has control and test pins on the west,
 # the multicast return in the middle and line requests and grants on the

@@ -24,6 +24,12 @@ puts [format "flow: cells fill %.1f%% of the rows, placement density %.2f" [expr
 # first placement, timed against the clock tree still to come
 global_placement -timing_driven -virtual_cts -density $density
 
+# The density caps before the SRAM pins served the global placement alone.
+# The taps under them would fail the legality check, so they go now.
+foreach blockage [$block getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
 # scan chains by the placement
 set scan_chain_count 8
 set scan_first_port 0
