@@ -1,0 +1,90 @@
+# Top back end: clock tree to GDS
+
+# The make file includes this fragment before it names its build folders,
+# so the targets below name their own.
+TOP_BUILD := $(BUILD)/tpc_top
+TOP_FINAL := $(TOP_BUILD)/final
+TOP_STAGE_COMMON = $(TOP_SDC) $(CONSTRAINTS) $(TOP_LAYOUT_VIEWS) $(FLOW_COMMON) flow/tpc_top/setup.tcl
+
+# The slice views that the top is built from. The routed slice's views take
+# over from the placed slice's once they exist.
+SLICE_FINAL := $(BUILD)/tpc_slice/final
+SLICE_GDS := $(SLICE_FINAL)/tpc_slice.gds
+PLL_GDS := $(PLL_BUILD)/tpc_pll.gds
+
+# Stages that repair setup and hold load SS and FF together.
+$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_3_eco.odb: export CORNERS = SS FF
+
+# clock tree, timing repair at SS and FF
+$(STAMPS)/cts-top.sha: FORCE $(TOP_BUILD)/3_place.odb
+	$(call stamp,$(TOP_BUILD)/3_place.odb $(TOP_STAGE_COMMON) flow/tpc_top/cts.tcl flow/tpc_top/repair.tcl,)
+
+$(TOP_BUILD)/4_cts.odb: $(STAMPS)/cts-top.sha
+	$(call layout,tpc_top,cts,$(CURDIR)/$(TOP_BUILD)/3_place.odb)
+
+# global route, judged before the detailed route
+$(STAMPS)/global-route-top.sha: FORCE $(TOP_BUILD)/4_cts.odb
+	$(call stamp,$(TOP_BUILD)/4_cts.odb $(TOP_STAGE_COMMON) flow/tpc_top/global_route.tcl,)
+
+$(TOP_BUILD)/5_1_grt.odb: $(STAMPS)/global-route-top.sha
+	$(call layout,tpc_top,global_route,$(CURDIR)/$(TOP_BUILD)/4_cts.odb)
+
+# detailed route and antennas
+$(STAMPS)/route-top.sha: FORCE $(TOP_BUILD)/5_1_grt.odb
+	$(call stamp,$(TOP_BUILD)/5_1_grt.odb $(TOP_STAGE_COMMON) flow/tpc_top/route.tcl,)
+
+$(TOP_BUILD)/5_2_route.odb: $(STAMPS)/route-top.sha
+	$(call layout,tpc_top,route,$(CURDIR)/$(TOP_BUILD)/5_1_grt.odb)
+
+# last timing fixes on the routed database
+$(STAMPS)/eco-top.sha: FORCE $(TOP_BUILD)/5_2_route.odb
+	$(call stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_STAGE_COMMON) flow/tpc_top/eco.tcl flow/tpc_top/repair.tcl,)
+
+$(TOP_BUILD)/5_3_eco.odb: $(STAMPS)/eco-top.sha
+	$(call layout,tpc_top,eco,$(CURDIR)/$(TOP_BUILD)/5_2_route.odb)
+
+# fill, final database, DEF and netlist
+$(STAMPS)/final-top.sha: FORCE $(TOP_BUILD)/5_3_eco.odb
+	$(call stamp,$(TOP_BUILD)/5_3_eco.odb $(TOP_STAGE_COMMON) flow/tpc_top/final.tcl,)
+
+$(TOP_FINAL)/tpc_top.def: $(STAMPS)/final-top.sha
+	$(call layout,tpc_top,final,$(CURDIR)/$(TOP_BUILD)/5_3_eco.odb)
+
+# GDS of the top with the slices, SRAMs and PLL merged in. Until the routed
+# slice has its GDS, the slices stay empty cells and the merge says so.
+$(TOP_FINAL)/tpc_top.gds: $(TOP_FINAL)/tpc_top.def flow/tpc_top/merge_gds.py $(PLL_GDS)
+	$(PLL_KLAYOUT_PYTHON) flow/tpc_top/merge_gds.py --def $< --output $@ \
+	  --lefs $(TOP_LEFS) \
+	  --gds $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(PLL_GDS) $(wildcard $(SLICE_GDS)) \
+	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+$(PLL_GDS): views/pll/tpc_pll.lef flow/pll/make_pll_gds.py
+	$(MAKE) pll-gds
+
+# the top's own hand-off views at each corner
+$(TOP_FINAL)/views.done: $(TOP_FINAL)/tpc_top.def flow/tpc_top/views.tcl
+	$(call layout,tpc_top,views,$(CURDIR)/$(TOP_FINAL)/tpc_top.odb,SS)
+	$(call layout,tpc_top,views,$(CURDIR)/$(TOP_FINAL)/tpc_top.odb,TT)
+	$(call layout,tpc_top,views,$(CURDIR)/$(TOP_FINAL)/tpc_top.odb,FF)
+	touch $@
+
+cts-top: $(TOP_BUILD)/4_cts.odb
+global-route-top: $(TOP_BUILD)/5_1_grt.odb
+route-top: $(TOP_BUILD)/5_2_route.odb
+eco-top: $(TOP_BUILD)/5_3_eco.odb
+final-top: $(TOP_FINAL)/tpc_top.def
+gds-top: $(TOP_FINAL)/tpc_top.gds
+views-top: $(TOP_FINAL)/views.done
+
+# pictures of a stage's DEF (STAGE=4_cts, 5_2_route, final/tpc_top)
+STAGE ?= final/tpc_top
+picture-top-stage:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_BUILD)/$(STAGE).def \
+	PICTURE_PNG=$(TOP_BUILD)/$(subst /,_,$(STAGE)).png PICTURE_WIDTH=1200 openroad -no_init -no_splash -exit flow/picture.tcl
+
+# The pin track check must fail on the floorplan with the PLL one row up.
+pin-tracks-case-top: $(TOP_BUILD)/2_floorplan.odb
+	CASE_LEFS="$(TOP_LEFS)" CASE_DEF=$(TOP_BUILD)/2_floorplan.def \
+	openroad -no_init -no_splash -exit -threads 1 flow/tpc_top/pin_tracks_case.tcl
+
+.PHONY: cts-top global-route-top route-top eco-top final-top gds-top views-top picture-top-stage pin-tracks-case-top

@@ -1,0 +1,18 @@
+# Top final database
+
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/tpc_top/setup.tcl
+
+# fill every gap in the rows, then join the fill's rails
+filler_placement -prefix FILLER_ {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+global_connect
+check_placement
+
+# database, DEF and netlist where the sign-off reads them
+set final_dir $build_dir/final
+file mkdir $final_dir
+write_db $final_dir/tpc_top.odb
+write_def $final_dir/tpc_top.def
+write_verilog $final_dir/tpc_top.v
+puts "flow: wrote $final_dir/tpc_top.odb, .def and .v"
+report_stage final/tpc_top
