@@ -119,11 +119,11 @@ synth-top: $(SYNTH_TOP)
 FLOW_COMMON := flow/common.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
 export SLICE_VIEW_DIR := $(CURDIR)/$(SLICE)
 
-# layout LEVEL SCRIPT START [CORNER] [SDC]
+# layout LEVEL SCRIPT START [CORNER] [SDC] [SETTINGS]
 define layout
 	@mkdir -p $(BUILD)/$(1)/logs
 	BUILD_DIR=$(CURDIR)/$(BUILD)/$(1) NETLIST=$($(1)_netlist) SDC=$(or $(5),$($(1)_sdc)) \
-	START_DB=$(3) CORNER=$(or $(4),SS) \
+	START_DB=$(3) CORNER=$(or $(4),SS) $(6) \
 	$(LAYOUT) flow/$(1)/$(2).tcl 2>&1 | tee $(BUILD)/$(1)/logs/$(2)$(if $(4),_$(4)).log
 endef
 tpc_slice_netlist := $(SYNTH_SLICE)
@@ -155,18 +155,18 @@ $(STAMPS)/place-slice.sha: FORCE $(SLICE)/3_1_global_place.odb
 $(SLICE)/3_place.odb: $(STAMPS)/place-slice.sha
 	$(call layout,tpc_slice,detail_place,$(CURDIR)/$(SLICE)/3_1_global_place.odb)
 
-# slice clock tree, with setup and hold repair at SS and FF, which every
-# later stage times together
-SLICE_ROUTED_STAGES := $(foreach stage,4_cts 5_1_global_route 5_route 6_eco,$(SLICE)/$(stage).odb)
-$(SLICE_ROUTED_STAGES): export CORNERS := SS FF
-$(filter-out %/4_cts.odb,$(SLICE_ROUTED_STAGES)): export CLOCK_TREE_BUILT := 1
+# Slice clock tree, with setup and hold repair at SS and FF, which every
+# later stage times together. The stages after it read the budgets against
+# the built tree.
+BOTH_CORNERS := CORNERS="SS FF"
+BUILT_TREE := CORNERS="SS FF" CLOCK_TREE_BUILT=1
 
 $(STAMPS)/cts-slice.sha: FORCE $(SLICE)/3_place.odb
 	$(call stamp,$(SLICE)/3_place.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) \
 	  $(addprefix flow/tpc_slice/,setup.tcl cts.tcl),)
 
 $(SLICE)/4_cts.odb: $(STAMPS)/cts-slice.sha
-	$(call layout,tpc_slice,cts,$(CURDIR)/$(SLICE)/3_place.odb)
+	$(call layout,tpc_slice,cts,$(CURDIR)/$(SLICE)/3_place.odb,,,$(BOTH_CORNERS))
 
 # slice global route, with repair on its wires, then detailed route and fill
 $(STAMPS)/global-route-slice.sha: FORCE $(SLICE)/4_cts.odb
@@ -174,14 +174,14 @@ $(STAMPS)/global-route-slice.sha: FORCE $(SLICE)/4_cts.odb
 	  $(addprefix flow/tpc_slice/,setup.tcl global_route.tcl),)
 
 $(SLICE)/5_1_global_route.odb: $(STAMPS)/global-route-slice.sha
-	$(call layout,tpc_slice,global_route,$(CURDIR)/$(SLICE)/4_cts.odb)
+	$(call layout,tpc_slice,global_route,$(CURDIR)/$(SLICE)/4_cts.odb,,,$(BUILT_TREE))
 
 $(STAMPS)/route-slice.sha: FORCE $(SLICE)/5_1_global_route.odb
 	$(call stamp,$(SLICE)/5_1_global_route.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) \
 	  $(addprefix flow/tpc_slice/,setup.tcl route.tcl),)
 
 $(SLICE)/5_route.odb: $(STAMPS)/route-slice.sha
-	$(call layout,tpc_slice,route,$(CURDIR)/$(SLICE)/5_1_global_route.odb)
+	$(call layout,tpc_slice,route,$(CURDIR)/$(SLICE)/5_1_global_route.odb,,,$(BUILT_TREE))
 
 # last violations mended on the routed slice
 $(STAMPS)/eco-slice.sha: FORCE $(SLICE)/5_route.odb
@@ -189,20 +189,19 @@ $(STAMPS)/eco-slice.sha: FORCE $(SLICE)/5_route.odb
 	  $(addprefix flow/tpc_slice/,setup.tcl eco.tcl),)
 
 $(SLICE)/6_eco.odb: $(STAMPS)/eco-slice.sha
-	$(call layout,tpc_slice,eco,$(CURDIR)/$(SLICE)/5_route.odb)
+	$(call layout,tpc_slice,eco,$(CURDIR)/$(SLICE)/5_route.odb,,,$(BUILT_TREE))
 
 # Final slice: database, DEF, netlist and parasitics, then the GDS, streamed
 # with the platform's layer map from a run-time copy of its KLayout
 # technology that names the LEFs from the DEF's folder
 SLICE_FINAL := $(SLICE)/final
-$(SLICE_FINAL)/tpc_slice.odb: export CLOCK_TREE_BUILT := 1
 
 $(STAMPS)/final-slice.sha: FORCE $(SLICE)/6_eco.odb
 	$(call stamp,$(SLICE)/6_eco.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) \
 	  $(addprefix flow/tpc_slice/,setup.tcl final.tcl),)
 
 $(SLICE_FINAL)/tpc_slice.odb: $(STAMPS)/final-slice.sha
-	$(call layout,tpc_slice,final,$(CURDIR)/$(SLICE)/6_eco.odb)
+	$(call layout,tpc_slice,final,$(CURDIR)/$(SLICE)/6_eco.odb,,,CLOCK_TREE_BUILT=1)
 
 SLICE_GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 $(SLICE_FINAL)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
@@ -220,11 +219,10 @@ $(SLICE_FINAL)/tpc_slice.gds: $(SLICE_FINAL)/tpc_slice.odb $(SLICE_FINAL)/klayou
 # Abstract and Liberty of the routed slice, each corner in a session of its
 # own and timed without the driving cell on the clock port
 SLICE_FINAL_VIEWS := $(SLICE_FINAL)/tpc_slice.lef $(foreach c,ss tt ff,$(SLICE_FINAL)/tpc_slice_$(c).lib)
-$(SLICE_FINAL)/views.done: export CLOCK_TREE_BUILT := 1
 $(SLICE_FINAL)/views.done: $(SLICE_FINAL)/tpc_slice.odb $(SLICE)/abstract.sdc flow/tpc_slice/views.tcl
-	$(call layout,tpc_slice,views,$(CURDIR)/$(SLICE_FINAL)/tpc_slice.odb,SS,$(SLICE)/abstract.sdc)
-	$(call layout,tpc_slice,views,$(CURDIR)/$(SLICE_FINAL)/tpc_slice.odb,TT,$(SLICE)/abstract.sdc)
-	$(call layout,tpc_slice,views,$(CURDIR)/$(SLICE_FINAL)/tpc_slice.odb,FF,$(SLICE)/abstract.sdc)
+	$(call layout,tpc_slice,views,$(CURDIR)/$(SLICE_FINAL)/tpc_slice.odb,SS,$(SLICE)/abstract.sdc,CLOCK_TREE_BUILT=1)
+	$(call layout,tpc_slice,views,$(CURDIR)/$(SLICE_FINAL)/tpc_slice.odb,TT,$(SLICE)/abstract.sdc,CLOCK_TREE_BUILT=1)
+	$(call layout,tpc_slice,views,$(CURDIR)/$(SLICE_FINAL)/tpc_slice.odb,FF,$(SLICE)/abstract.sdc,CLOCK_TREE_BUILT=1)
 	touch $@
 
 $(SLICE_FINAL_VIEWS): $(SLICE_FINAL)/views.done
