@@ -64,7 +64,9 @@ set layer_outputs [get_ports {layer*_req_ready layer*_rsp_valid layer*_rsp_data*
 set_input_delay {*}$outside -max 490 $layer_inputs
 set_input_delay {*}$outside -min -30 $layer_inputs
 set_output_delay {*}$outside -max 500 $layer_outputs
-set_output_delay {*}$outside -min -30 $layer_outputs
+# The layer outputs take the north edge's early budget of -40 ps, which the
+# slice's port limits set for every port, rather than their own -30 ps.
+set_output_delay {*}$outside -min -40 $layer_outputs
 
 # scan ports
 # scan_in and scan_out carry nothing while scan_en is 0, but the scan flops

@@ -61,10 +61,12 @@ set layer_outputs [get_ports {layer*_req_ready layer*_rsp_valid layer*_rsp_data*
 set_input_delay {*}$outside -max 5110 $layer_inputs
 set_input_delay {*}$outside -min -30 $layer_inputs
 set_output_delay {*}$outside -max 5120 $layer_outputs
-set_output_delay {*}$outside -min -30 $layer_outputs
+# The early budget of -40 ps that the slice's port limits set for every port
+set_output_delay {*}$outside -min -40 $layer_outputs
 
 # scan ports, from the top's west pins at half the test clock
 set_input_delay {*}$outside -max 5480 [get_ports {scan_in* scan_en}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en}]
 set_output_delay {*}$outside -max 5470 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# The same early budget of -40 ps on scan_out
+set_output_delay {*}$outside -min -40 [get_ports scan_out*]
