@@ -7,13 +7,24 @@ TOP_FINAL := $(TOP_BUILD)/final
 TOP_STAGE_COMMON = $(TOP_SDC) $(CONSTRAINTS) $(TOP_LAYOUT_VIEWS) $(FLOW_COMMON) flow/tpc_top/setup.tcl
 
 # The slice views that the top is built from. The routed slice's views take
-# over from the placed slice's once they exist.
+# over from the placed slice's once they exist, and a change of them starts
+# the top again from its floorplan.
+TOP_SLICE_VIEWS := $(if $(wildcard $(BUILD)/tpc_slice/final/views.done),$(BUILD)/tpc_slice/final,$(BUILD)/tpc_slice)
+override SLICE_VIEW_DIR := $(CURDIR)/$(TOP_SLICE_VIEWS)
+TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/tpc_slice.lef
+TOP_MACRO_LEFS = $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(TOP_SLICE_LEF) $(PLL_LEF)
+
+$(STAMPS)/slice-views-top.sha: FORCE
+	$(call stamp,$(TOP_SLICE_LEF) $(foreach c,ss tt ff,$(TOP_SLICE_VIEWS)/tpc_slice_$(c).lib),$(TOP_SLICE_VIEWS))
+
+$(TOP_BUILD)/2_floorplan.odb: $(STAMPS)/slice-views-top.sha
+
 SLICE_FINAL := $(BUILD)/tpc_slice/final
 SLICE_GDS := $(SLICE_FINAL)/tpc_slice.gds
 PLL_GDS := $(PLL_BUILD)/tpc_pll.gds
 
 # Stages that repair setup and hold load SS and FF together.
-$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_3_eco.odb: export CORNERS = SS FF
+$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_3_eco.odb: private export CORNERS = SS FF
 
 # clock tree, timing repair at SS and FF
 $(STAMPS)/cts-top.sha: FORCE $(TOP_BUILD)/3_place.odb
@@ -54,8 +65,8 @@ $(TOP_FINAL)/tpc_top.def: $(STAMPS)/final-top.sha
 # slice has its GDS, the slices stay empty cells and the merge says so.
 $(TOP_FINAL)/tpc_top.gds: $(TOP_FINAL)/tpc_top.def flow/tpc_top/merge_gds.py $(PLL_GDS)
 	$(PLL_KLAYOUT_PYTHON) flow/tpc_top/merge_gds.py --def $< --output $@ \
-	  --lefs $(TOP_LEFS) \
-	  --gds $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds) $(PLL_GDS) $(wildcard $(SLICE_GDS)) \
+	  --lefs $(TOP_MACRO_LEFS) \
+	  --gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PLL_GDS) $(wildcard $(SLICE_GDS)) \
 	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 $(PLL_GDS): views/pll/tpc_pll.lef flow/pll/make_pll_gds.py
@@ -78,13 +89,14 @@ views-top: $(TOP_FINAL)/views.done
 
 # pictures of a stage's DEF (STAGE=4_cts, 5_2_route, final/tpc_top)
 STAGE ?= final/tpc_top
+TOP_PICTURE_WIDTH ?= 640
 picture-top-stage:
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_BUILD)/$(STAGE).def \
-	PICTURE_PNG=$(TOP_BUILD)/$(subst /,_,$(STAGE)).png PICTURE_WIDTH=1200 openroad -no_init -no_splash -exit flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(TOP_MACRO_LEFS)" PICTURE_DEF=$(TOP_BUILD)/$(STAGE).def \
+	PICTURE_PNG=$(TOP_BUILD)/$(subst /,_,$(STAGE)).png PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) openroad -no_init -no_splash -exit flow/picture.tcl
 
 # The pin track check must fail on the floorplan with the PLL one row up.
 pin-tracks-case-top: $(TOP_BUILD)/2_floorplan.odb
-	CASE_LEFS="$(TOP_LEFS)" CASE_DEF=$(TOP_BUILD)/2_floorplan.def \
+	CASE_LEFS="$(TOP_MACRO_LEFS)" CASE_DEF=$(TOP_BUILD)/2_floorplan.def \
 	openroad -no_init -no_splash -exit -threads 1 flow/tpc_top/pin_tracks_case.tcl
 
 .PHONY: cts-top global-route-top route-top eco-top final-top gds-top views-top picture-top-stage pin-tracks-case-top

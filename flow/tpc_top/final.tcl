@@ -4,7 +4,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_DIR)/tpc_top/setup.tcl
 
 # fill every gap in the rows, then join the fill's rails
-filler_placement -prefix FILLER_ {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each threshold flavour has its own implant, so every flavour brings its
+# own fill.
+filler_placement -prefix FILLER_ {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx*_ASAP7_75t_SL FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
 global_connect
 check_placement
 

@@ -23,7 +23,11 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5
 repair_timing -hold -hold_margin 5 -setup_margin 5
 detailed_placement
 check_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_grt_congestion_after_repair.rpt
+global_route -end_incremental
+
+# The incremental route leaves the repair's nets where they first fit, so
+# route every net again with the congestion rounds.
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/5_1_grt_congestion_after_repair.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -2,6 +2,7 @@
 # Top GDS merge
 
 import argparse
+import fnmatch
 import os
 import sys
 
@@ -54,7 +55,7 @@ def main():
             continue
         if cell.is_empty() and cell.child_cells() == 0:
             missing.append(cell.name)
-    allowed = [name for name in missing if any(db.GlobPattern(pattern).match(name) for pattern in arguments.allow_empty)]
+    allowed = [name for name in missing if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.allow_empty)]
     faults = [name for name in missing if name not in allowed]
     for name in allowed:
         print(f"merge: {name} has no layout and stays an empty cell")
