@@ -4,8 +4,10 @@ Runs
 Each row is a run that decided something, and its record says what was run,
 what it showed and what followed. Slack is setup slack at SS on placement
 estimates with ideal clocks, so it is an estimate, and the SRAM paths in it rest
-on the fakerams' typical views derated by 10%. A dash marks a figure that the
-run did not reach. Area is standard cells, taps and macros, as
+on the fakerams' typical views derated by 10%. From the clock tree on, slack is
+the worst over SS and FF with the tree's own clocks, and after the detailed
+route it rests on extracted wires. A dash marks a figure that the run did not
+reach. Area is standard cells, taps and macros, as
 ``report_design_area`` gives it, and the share of the core.
 
 .. list-table::
@@ -61,3 +63,33 @@ run did not reach. Area is standard cells, taps and macros, as
      - -
      - -
      - 88,089 um\ :sup:`2` (54%)
+   * - `020 <020-top-placement.rst>`_
+     - top
+     - detailed placement
+     - 47,618
+     - 0.008
+     - 0
+     - -
+     - -
+     - -
+     - 88,596 um\ :sup:`2` (55%)
+   * - `021 <021-top-clock-tree.rst>`_
+     - top
+     - clock tree
+     - 50,827
+     - -0.062
+     - -1.72
+     - 0.013
+     - -
+     - -
+     - 88,908 um\ :sup:`2` (55%)
+   * - `022 <022-top-route.rst>`_
+     - top
+     - ECO on the routed database, GDS
+     - 68,647
+     - 0.000
+     - 0
+     - 0.010
+     - none short of tracks
+     - 0 router markers
+     - 90,329 um\ :sup:`2` (56%)
