@@ -28,6 +28,18 @@ proc cell_lefs {} {
             $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 }
 
+# Fill and decap cells of every flavour, since a gap takes a filler of its
+# neighbours' threshold implant
+proc fill_cells {} {
+  set cells {}
+  foreach flavour {R L SL} {
+    foreach master {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend cells ${master}_ASAP7_75t_$flavour
+    }
+  }
+  return $cells
+}
+
 # Cells kept out of placement and repair. HB cells are delay cells, which
 # setup repair took as buffers on late paths.
 proc barred_cells {} {

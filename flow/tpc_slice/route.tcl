@@ -13,8 +13,7 @@ set antenna_violations [check_antennas -report_file $build_dir/5_route_antenna.r
 puts "flow: $antenna_violations antenna violations"
 
 # fill every gap in the rows, since the layout deck wants full rows
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+filler_placement [fill_cells]
 global_connect
 check_placement
 run_hook route_done
