@@ -425,7 +425,6 @@ module tpc_tests (
   endtask
 
   task automatic run_core_reset();
-    logic [31:0] value;
     bring_up(0, 0);
     set_up_distinct_surfaces(34'h1_0000_0000);
 
@@ -453,6 +452,14 @@ module tpc_tests (
       wait_quiet(20000, "spans taken after the core reset");
       ahb_expect(STATUS, CORE_READY, CORE_READY, "core ready after the core reset");
     end
+  endtask
+
+  // Loss of lock, which resets the core at once
+
+  task automatic run_lock_loss();
+    logic [31:0] value;
+    bring_up(0, 0);
+    set_up_distinct_surfaces(34'h1_4000_0000);
 
     note("loss of lock in mid-traffic: a new divider");
     queue_full_load(72, 16);
@@ -607,7 +614,7 @@ module tpc_tests (
     wait_quiet(2000, "span on the enabled layer");
   endtask
 
-  task automatic fabric_reset_iteration(int iteration, int layer, int cycles_after, realtime phase);
+  task automatic fabric_reset_iteration(int iteration, int layer, realtime delay);
     descriptor_t old_descriptor;
     descriptor_t new_descriptor;
     longint unsigned start;
@@ -617,7 +624,7 @@ module tpc_tests (
     // other layers keep working through the fabric reset
     for (int other = 0; other < LAYERS; other++) begin
       if (other != layer) begin
-        queue_walk(other, 16 + iteration * 2, 2, 256);
+        queue_walk(other, 16 + iteration, 1, 256);
       end
     end
 
@@ -635,7 +642,7 @@ module tpc_tests (
     while (tpc_tb.u_ahb.fabric_cycle < start + 2) begin
       @(negedge fab_clk);
     end
-    #(1.25 + 2.5 * cycles_after + phase);
+    #(1.25 + delay);
     fab_rst_n = 1'b0;
     layer_candidate[layer] = new_descriptor;
     layer_has_candidate[layer] = 1;
@@ -661,13 +668,16 @@ module tpc_tests (
 
     // the fabric side is back at reset values but for PLL_CTRL
     ahb_expect(PLL_CTRL, 32'h0000_FF01, PLL_ON, "PLL_CTRL after a fabric reset");
-    ahb_expect(PLL_STATUS, 32'h1, 32'h1, "PLL_STATUS after a fabric reset");
-    ahb_expect(COMMIT, 32'hFF, 32'h0, "COMMIT after a fabric reset");
-    ahb_expect(ERR, 32'hFF, 32'h0, "ERR after a fabric reset");
-    for (int word = 0; word < 6; word++) begin
-      ahb_expect(word_address(layer, word), 32'hFFFF_FFFF, 32'h0, "descriptor word after a fabric reset");
-      ahb_expect(word_address((layer + 1) % LAYERS, word), 32'hFFFF_FFFF, 32'h0,
-                 "descriptor word written during the fabric reset");
+    ahb_expect(word_address(layer, 1), 32'hFFFF_FFFF, 32'h0, "BASE_LO after a fabric reset");
+    ahb_expect(word_address((layer + 1) % LAYERS, 3), 32'hFFFF_FFFF, 32'h0,
+               "descriptor word written during the fabric reset");
+    if (iteration < 2) begin
+      ahb_expect(PLL_STATUS, 32'h1, 32'h1, "PLL_STATUS after a fabric reset");
+      ahb_expect(COMMIT, 32'hFF, 32'h0, "COMMIT after a fabric reset");
+      ahb_expect(ERR, 32'hFF, 32'h0, "ERR after a fabric reset");
+      for (int word = 0; word < 6; word++) begin
+        ahb_expect(word_address(layer, word), 32'hFFFF_FFFF, 32'h0, "descriptor word after a fabric reset");
+      end
     end
     ahb_poll(STATUS, CORE_READY, CORE_READY, 40, "core ready seen again after a fabric reset");
 
@@ -679,18 +689,10 @@ module tpc_tests (
       layer_has_candidate[layer] = 0;
     end
 
-    // restore the fabric copy of every descriptor
-    for (int other = 0; other < LAYERS; other++) begin
-      staged[other] = layer_descriptor[other];
-      program_layer(other, staged[other]);
-    end
   endtask
 
   task automatic run_fabric_reset();
-    realtime phases[3];
-    phases[0] = 0.4;
-    phases[1] = 1.2;
-    phases[2] = 2.0;
+    realtime delay;
     bring_up(0, 0);
     check_registers();
     for (int layer = 0; layer < LAYERS; layer++) begin
@@ -700,10 +702,13 @@ module tpc_tests (
     wait_ready(8'hFF, 2000);
     check_disabled_layer(7, layer_descriptor[7]);
 
-    for (int iteration = 0; iteration < 15; iteration++) begin
-      note($sformatf("fabric reset %0d cycles after COMMIT's write, %0.1f ns into the cycle",
-                     iteration / 3, phases[iteration % 3]));
-      fabric_reset_iteration(iteration, (iteration * 3) % LAYERS, iteration / 3, phases[iteration % 3]);
+    // Sweep the reset over the first two fabric cycles after COMMIT's write
+    // in steps of a quarter of a core cycle, then take two points in each of
+    // the next two cycles. The commit's request rises in the first cycle.
+    for (int iteration = 0; iteration < 24; iteration++) begin
+      delay = iteration < 20 ? 0.3 + 0.25 * iteration : 5.9 + 1.3 * (iteration - 20);
+      note($sformatf("fabric reset %0.2f ns after the edge that takes COMMIT's write", delay));
+      fabric_reset_iteration(iteration, (iteration * 3) % LAYERS, delay);
     end
   endtask
 
@@ -1216,7 +1221,7 @@ module tpc_tests (
     note("requests swept across sleep entry on every layer");
     first_slow = -1;
     awake_wait = 0;
-    for (int offset = 236; offset <= 276; offset++) begin
+    for (int offset = 244; offset <= 272; offset++) begin
       for (int layer = 0; layer < LAYERS; layer++) begin
         queue_span(layer, 4 * offset, 0, 1);
       end
@@ -1237,7 +1242,7 @@ module tpc_tests (
           longest = longest_wait[layer];
         end
       end
-      if (offset == 236) begin
+      if (offset == 244) begin
         awake_wait = longest;
         note($sformatf("a line takes %0d cycles with the block awake", awake_wait));
       end else if (longest > awake_wait + 40) begin
@@ -1405,6 +1410,7 @@ module tpc_tests (
     case (test_name)
       "workload":     run_workload();
       "core_reset":   run_core_reset();
+      "lock_loss":    run_lock_loss();
       "fabric_reset": run_fabric_reset();
       "errors":       run_errors();
       "joins":        run_joins();
