@@ -93,7 +93,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
-
-[[mutants.keep]]
-module = "tpc_pll"
-reason = "the PLL model is a timed simulation model of a black box; its delays are its function"
