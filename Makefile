@@ -183,13 +183,16 @@ $(STAMPS)/route-slice.sha: FORCE $(SLICE)/5_1_global_route.odb
 $(SLICE)/5_route.odb: $(STAMPS)/route-slice.sha
 	$(call layout,tpc_slice,route,$(CURDIR)/$(SLICE)/5_1_global_route.odb,,,$(BUILT_TREE))
 
-# last violations mended on the routed slice
+# Last violations mended on the routed slice: hold in scan shift under its
+# own constraints, then func
+SLICE_SHIFT_SDC := constraints/tpc_slice.shift.sdc
 $(STAMPS)/eco-slice.sha: FORCE $(SLICE)/5_route.odb
 	$(call stamp,$(SLICE)/5_route.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) \
-	  $(addprefix flow/tpc_slice/,setup.tcl eco.tcl),)
+	  $(addprefix flow/tpc_slice/,setup.tcl eco.tcl eco_shift.tcl),)
 
 $(SLICE)/6_eco.odb: $(STAMPS)/eco-slice.sha
-	$(call layout,tpc_slice,eco,$(CURDIR)/$(SLICE)/5_route.odb,,,$(BUILT_TREE))
+	$(call layout,tpc_slice,eco_shift,$(CURDIR)/$(SLICE)/5_route.odb,,$(SLICE_SHIFT_SDC),$(BUILT_TREE))
+	$(call layout,tpc_slice,eco,$(CURDIR)/$(SLICE)/6_1_eco_shift.odb,,,$(BUILT_TREE))
 
 # Final slice: database, DEF, netlist and parasitics, then the GDS, streamed
 # with the platform's layer map from a run-time copy of its KLayout

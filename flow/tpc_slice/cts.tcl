@@ -5,10 +5,13 @@ run_hook cts
 
 set block [ord::get_db_block]
 
-# Take the SRAMs' clock pins off the clock before the tree is built, and hang
-# each on the register tree's nearest leaf net afterwards. The tree builder
-# would otherwise put them on a macro tree of their own, clocked well ahead of
-# the registers, which costs hold buffers at every SRAM input.
+# Take the SRAMs' clock pins off the clock before the tree is built. The tree
+# builder would otherwise put them on a macro tree of their own, clocked well
+# ahead of the registers, which costs hold buffers at every SRAM input. Each
+# gets a buffer of its own afterwards, beside the nearest leaf buffer of the
+# register tree and driven from the same net, so it is clocked with the
+# registers; hung on a leaf net itself, its 25 fF slowed that leaf's edges
+# past the slew limit.
 set sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -56,6 +59,7 @@ while {[llength $front] > 0} {
   set front $next
 }
 puts "flow: [dict size $leaves] leaf nets on the register tree"
+set sram_index 0
 foreach {iterm old_net} $sram_clocks {
   lassign [$iterm getAvgXY] found x y
   set best ""
@@ -68,8 +72,28 @@ foreach {iterm old_net} $sram_clocks {
       set best_distance $distance
     }
   }
-  $iterm connect [$block findNet $best]
-  puts [format "flow: %s/clk on leaf net %s, %.1f um from its driver" [[$iterm getInst] getName] $best [microns $best_distance]]
+  set leaf_buffer [[[$block findNet $best] getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_sram_$sram_index]
+  set net [odb::dbNet_create $block clknet_sram_$sram_index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+
+  # stand the buffer just outside the SRAM's pin edge; legalizing moves it
+  set sram_box [[$iterm getInst] getBBox]
+  set offset [expr {3 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  if {[[$iterm getInst] getOrient] eq "MY"} {
+    set buffer_x [expr {[$sram_box xMax] + $offset}]
+  } else {
+    set buffer_x [expr {[$sram_box xMin] - $offset - [[$buffer getMaster] getWidth]}]
+  }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "flow: %s/clk on its own buffer beside %s, %.1f um from the SRAM pin" \
+    [[$iterm getInst] getName] [$leaf_buffer getName] [microns $best_distance]]
+  incr sram_index
 }
 run_hook cts_leaves
 

@@ -7,6 +7,10 @@ run_hook detail_place
 # placement estimates
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# buffer_ports leaves out scan_en, which func holds by case analysis, but it
+# switches in shift and needs a buffer at its pin like every other port
+insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net scan_en -buffer_name scan_en_port -net_name scan_en_buffered
 repair_design
 report_worst_paths 3_place_design
 repair_timing -setup -setup_margin 30 -repair_tns 100

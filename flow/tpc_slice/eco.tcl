@@ -2,6 +2,9 @@
 
 source $::env(FLOW_DIR)/tpc_slice/setup.tcl
 run_hook eco
+if {![info exists eco_name]} {
+  set eco_name 6_eco
+}
 
 set block [ord::get_db_block]
 
@@ -23,8 +26,8 @@ proc cell_states {} {
   return $states
 }
 
-read_extracted 6_eco_before
-report_worst_paths 6_eco_before
+read_extracted ${eco_name}_before
+report_worst_paths ${eco_name}_before
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "flow: extracted setup slack %.1f ps, hold slack %.1f ps" $setup_before $hold_before]
@@ -66,19 +69,18 @@ if {$setup_before < 0 || $hold_before < 0} {
   }
   puts "flow: [dict size $touched] nets routed again"
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/6_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build_dir/${eco_name}_drc.rpt -verbose 1
 
-  filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-    DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+  filler_placement [fill_cells]
   global_connect
   check_placement
-  read_extracted 6_eco
+  read_extracted $eco_name
 } else {
   puts "flow: no violation on extracted wires, nothing to mend"
 }
 run_hook eco_done
 
-write_stage 6_eco
-report_stage 6_eco
-report_worst_paths 6_eco
-report_clock_tree 6_eco
+write_stage $eco_name
+report_stage $eco_name
+report_worst_paths $eco_name
+report_clock_tree $eco_name
