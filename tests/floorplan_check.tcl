@@ -323,7 +323,10 @@ if {$level eq "tpc_top"} {
 # scan chains: the record against the netlist of the DEF
 
 # the net behind the buffers that repair put on a net
+# Trace a net back through buffers and inverters, which the repairs insert
+# on chain links; an odd count of inverters breaks the link.
 proc source_net {net} {
+  set inversions 0
   while {$net ne "NULL"} {
     set driver ""
     foreach iterm [$net getITerms] {
@@ -331,10 +334,16 @@ proc source_net {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-      return $net
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName] master]} {
+      break
+    }
+    if {$master eq "INV"} {
+      incr inversions
     }
     set net [[$driver findITerm A] getNet]
+  }
+  if {$inversions % 2} {
+    return "inverted $net"
   }
   return $net
 }
