@@ -63,6 +63,26 @@ reach. Area is standard cells, taps and macros, as
      - -
      - -
      - 88,089 um\ :sup:`2` (54%)
+   * - `010 <010-slice-placed-timing.rst>`_
+     - slice
+     - detailed placement, setup repaired
+     - 30,877
+     - 0.066
+     - 0
+     - -
+     - -
+     - -
+     - 9,431 um\ :sup:`2` (52%)
+   * - `011 <011-slice-route.rst>`_
+     - slice
+     - ECO on the routed database, final views and GDS
+     - 36,768 and 50,124 fill
+     - 0.012
+     - 0
+     - 0.012
+     - none over capacity after repair
+     - 0 router markers
+     - 9,978 um\ :sup:`2` (55%)
    * - `020 <020-top-placement.rst>`_
      - top
      - detailed placement
