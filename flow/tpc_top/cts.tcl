@@ -214,12 +214,12 @@ proc slice_insertion_delay {view} {
 }
 
 # late clock arrival at a pin, from the arrival report
-proc pin_clock_arrival {pin corner} {
+proc pin_clock_arrival {pin corner {clock core_clk}} {
   with_output_to_variable text {
     report_arrival -scene $corner -digits 3 [get_pins $pin]
   }
-  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "clock tree: no rising core_clk arrival at $pin in:\n$text"
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "clock tree: no rising $clock arrival at $pin in:\n$text"
   }
   return $late
 }
@@ -241,12 +241,12 @@ proc leaf_clock_pins {net} {
 }
 
 # mean late arrival over up to 40 pins spread through the list
-proc group_arrival {pins corner} {
+proc group_arrival {pins corner {clock core_clk}} {
   set step [expr {max(1, [llength $pins] / 40)}]
   set sum 0.0
   set count 0
   for {set index 0} {$index < [llength $pins]} {incr index $step} {
-    set sum [expr {$sum + [pin_clock_arrival [lindex $pins $index] $corner]}]
+    set sum [expr {$sum + [pin_clock_arrival [lindex $pins $index] $corner $clock]}]
     incr count
   }
   return [expr {$sum / $count}]
@@ -255,8 +255,8 @@ proc group_arrival {pins corner} {
 # Put a chain of buffers ahead of the given load pins, one at a time, until
 # the group's arrival reaches the target less 8 ps. The first buffer shows
 # what one adds, so the rest go in at once and the last few are measured.
-proc delay_group {label load_pins group_pins target corner x y} {
-  set arrival [group_arrival $group_pins $corner]
+proc delay_group {label load_pins group_pins target corner x y {clock core_clk}} {
+  set arrival [group_arrival $group_pins $corner $clock]
   set added 0
   set front $load_pins
   while {$target - $arrival > 8.0 && $added < 40} {
@@ -269,7 +269,7 @@ proc delay_group {label load_pins group_pins target corner x y} {
     set front [list $buffer_name/A]
     incr added
     estimate_parasitics -placement
-    set arrival [group_arrival $group_pins $corner]
+    set arrival [group_arrival $group_pins $corner $clock]
   }
   puts [format "clock tree: %s at %.1f ps against %.1f ps, %d delay buffers" $label $arrival $target $added]
   return $arrival
@@ -316,6 +316,20 @@ foreach k {0 1 2 3} net $tap_nets {
   if {[llength $pins] == 0} continue
   delay_group tap_${k}_top $loads $pins $target $corner_name [expr {[lindex $tap_x $k] + 6.0}] [expr {$tree_y + 0.54}]
 }
+# The fabric clock's tree is brought to the same target. Both trees run on
+# test_clk in shift mode, where the fabric's registers feed the core's
+# synchronizers and the AHB outputs count from the core's mean arrival, and
+# its tree alone is 180 ps against the core's 800.
+set fabric_pins [leaf_clock_pins $fabric_net]
+set fabric_loads {}
+foreach iterm [$fabric_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend fabric_loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+}
+lassign [centre_of [driver_of $fabric_net]] x y
+delay_group fabric $fabric_loads $fabric_pins $target $corner_name [expr {$x + 2.0}] [expr {$y + 0.54}] fab_clk
+
 detailed_placement
 foreach inst [$block getInsts] {
   if {[string match clock_* [$inst getName]]} {

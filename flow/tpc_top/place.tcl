@@ -24,6 +24,13 @@ puts [format "flow: cells fill %.1f%% of the rows, placement density %.2f" [expr
 # a buffer on every port, so that no pin drives a register or a slice
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
+# buffer_ports leaves out clock ports and those under case analysis, so the
+# two clock ports that feed the test muxes get theirs here.
+foreach port {fab_clk test_clk} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_port_buffer -net_name ${port}_buffered
+}
+
 # first placement, timed against the clock tree still to come
 global_placement -timing_driven -virtual_cts -density $density
 
