@@ -80,6 +80,7 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
+      "+test=lock_loss",
       "+test=fabric_reset",
       "+test=errors",
       "+test=joins",
