@@ -24,7 +24,7 @@ SLICE_GDS := $(SLICE_FINAL)/tpc_slice.gds
 PLL_GDS := $(PLL_BUILD)/tpc_pll.gds
 
 # Stages that repair setup and hold load SS and FF together.
-$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_3_eco.odb: private export CORNERS = SS FF
+$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_3_eco.odb $(TOP_FINAL)/tpc_top.def: private export CORNERS = SS FF
 
 # clock tree, timing repair at SS and FF
 $(STAMPS)/cts-top.sha: FORCE $(TOP_BUILD)/3_place.odb
@@ -52,7 +52,7 @@ $(STAMPS)/eco-top.sha: FORCE $(TOP_BUILD)/5_2_route.odb
 	$(call stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_STAGE_COMMON) flow/tpc_top/eco.tcl flow/tpc_top/repair.tcl,)
 
 $(TOP_BUILD)/5_3_eco.odb: $(STAMPS)/eco-top.sha
-	$(call layout,tpc_top,eco,$(CURDIR)/$(TOP_BUILD)/5_2_route.odb)
+	$(call layout,tpc_top,eco,$(CURDIR)/$(TOP_BUILD)/5_2_route.odb,,,SHIFT_SDC=constraints/tpc_top.shift.sdc)
 
 # fill, final database, DEF and netlist
 $(STAMPS)/final-top.sha: FORCE $(TOP_BUILD)/5_3_eco.odb

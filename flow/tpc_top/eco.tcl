@@ -31,6 +31,7 @@ run_hook top_repair
 run_hook top_eco
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5 {*}$repair_options
 repair_timing -hold -hold_margin 2 -setup_margin 2
+
 set changed {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
@@ -76,6 +77,15 @@ if {[llength $changed] > 0} {
 report_worst_slack -max
 report_worst_slack -min
 report_path_classes 5_3_eco ss
+
+# Hold in shift mode is reported, not repaired: the shift constraints drop
+# the functional ones in this session, and a repair against them alone
+# padded the crossings' capture registers, which functional paths share,
+# and lost 260 ps of functional setup.
+read_sdc -mode shift $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+with_output_to_variable shift_hold { report_worst_slack -min }
+puts "eco: shift mode $shift_hold"
 check_antennas -report_file $build_dir/5_3_eco_antennas.rpt
 write_stage 5_3_eco
 report_stage 5_3_eco

@@ -10,6 +10,17 @@ filler_placement -prefix FILLER_ {DECAPx*_ASAP7_75t_R DECAPx*_ASAP7_75t_L DECAPx
 global_connect
 check_placement
 
+# functional timing on the ECO's extraction, which fill does not change
+source $flow_dir/tpc_top/report.tcl
+set_propagated_clock [all_clocks]
+foreach scene [string tolower $corners] {
+  read_spef -corner $scene $build_dir/5_3_eco.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_path_classes final ss
+
 # database, DEF and netlist where the sign-off reads them
 set final_dir $build_dir/final
 file mkdir $final_dir
