@@ -1257,6 +1257,26 @@ module tpc_tests (
     if (first_slow < 0) begin
       fail("the sweep never reached sleep entry");
     end
+
+    note("beats held at every layer port for 600 cycles: no slice may sleep with beats to drain");
+    for (int round = 0; round < 2; round++) begin
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        response_block[layer] = 1;
+        queue_span(layer, 4 * (400 + round), 8 * layer, 4);
+      end
+      core_cycles(600);
+      if (!requests_idle() || bursts_owed != 0) begin
+        fail("bench: the held spans were not all taken and read");
+      end
+      if (round == 0) begin
+        ahb_expect(STATUS, ALL_ASLEEP, 32'h0, "slices awake with beats held at their ports");
+      end
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        response_block[layer] = 0;
+      end
+      clear_layer_statistics();
+      wait_quiet(400, "beats held past the idle count");
+    end
   endtask
 
   // Back-pressure and random traffic
@@ -1264,37 +1284,38 @@ module tpc_tests (
   task automatic run_backpressure();
     longint unsigned beats_before[LAYERS];
     descriptor_t descriptor;
+    int surface;
     int row;
     bring_up(0, 0);
-    // layers 0 and 2, 1 and 3, 4 and 6, 5 and 7 share a surface
+    // layers 0, 1 and 4 read one tiled surface and layers 2, 3 and 5 one
+    // compressed surface, so lines meet in a slice and across slices
     for (int layer = 0; layer < LAYERS; layer++) begin
-      if (layer % 2 == 1) begin
-        descriptor = compressed_surface(34'h0_0900_0000 + line_t'(layer & 5) * MEGABYTE, 64,
-                                        34'h0_0900_0000 + line_t'(layer & 5) * MEGABYTE + 34'h3000);
-        if (layer < 2 || layer == 5) begin
-          write_headers(descriptor, 0, 512, 2, layer);
-        end
+      surface = (layer < 6) ? ((layer % 4) / 2 + (layer == 5 ? 1 : 0)) : layer - 4;
+      if (surface % 2 == 1) begin
+        descriptor = compressed_surface(34'h0_0900_0000 + line_t'(surface) * MEGABYTE, 64,
+                                        34'h0_0900_0000 + line_t'(surface) * MEGABYTE + 34'h3000);
+        write_headers(descriptor, 0, 2048, 2, surface);
       end else begin
-        descriptor = tiled_surface(34'h0_0900_0000 + line_t'(layer & 5) * MEGABYTE, 256);
+        descriptor = tiled_surface(34'h0_0900_0000 + line_t'(surface) * MEGABYTE, 256);
       end
       program_layer(layer, descriptor);
     end
     commit(8'hFF);
     wait_ready(8'hFF, 2000);
 
-    note("layer 3 holds rsp_ready low for 3,000 cycles under full load");
+    note("layer 2 holds rsp_ready low for 3,000 cycles under full load");
     for (int layer = 0; layer < LAYERS; layer++) begin
-      queue_walk(layer, 0, 24, layer_descriptor[layer].compressed ? 64 : 256);
+      queue_walk(layer, 32 * (layer % 4), 24, layer_descriptor[layer].compressed ? 64 : 256);
     end
-    response_block_until[3] = core_cycle + 3000;
+    response_block_until[2] = core_cycle + 3000;
     core_cycles(1000);
     for (int layer = 0; layer < LAYERS; layer++) begin
       beats_before[layer] = beats_taken[layer];
     end
     core_cycles(1500);
     for (int layer = 0; layer < LAYERS; layer++) begin
-      if (layer != 3 && beats_taken[layer] - beats_before[layer] < 100) begin
-        fail($sformatf("layer %0d took only %0d beats while layer 3 was held",
+      if (layer != 2 && beats_taken[layer] - beats_before[layer] < 100) begin
+        fail($sformatf("layer %0d took only %0d beats while layer 2 was held",
                        layer, beats_taken[layer] - beats_before[layer]));
       end
     end
