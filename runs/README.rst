@@ -83,6 +83,16 @@ reach. Area is standard cells, taps and macros, as
      - none over capacity after repair
      - 0 router markers
      - 9,978 um\ :sup:`2` (55%)
+   * - `012 <012-slice-signoff.rst>`_
+     - slice
+     - sign-off of the final layout
+     - 34,886 placed
+     - 0.055
+     - 0
+     - 0.011
+     - -
+     - 0 router, 0 DRC markers
+     - 9,923 um\ :sup:`2` (55%)
    * - `020 <020-top-placement.rst>`_
      - top
      - detailed placement
