@@ -117,6 +117,8 @@ synth-top: $(SYNTH_TOP)
 # layout: each stage starts from the last stage's database
 
 FLOW_COMMON := flow/common.tcl tools/tools.mk $(wildcard tools/hooks/*.tcl)
+# The slice's stages leave out the top's own hooks, which they never source
+SLICE_FLOW_COMMON := flow/common.tcl tools/tools.mk $(filter-out tools/hooks/top_%,$(wildcard tools/hooks/*.tcl))
 export SLICE_VIEW_DIR := $(CURDIR)/$(SLICE)
 
 # layout LEVEL SCRIPT START [CORNER] [SDC] [SETTINGS]
@@ -133,7 +135,7 @@ tpc_top_sdc := $(TOP_SDC)
 
 # slice floorplan, scan flops and power grid
 $(STAMPS)/floorplan-slice.sha: FORCE $(SYNTH_SLICE)
-	$(call stamp,$(SYNTH_SLICE) $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) flow/scan_swap.tcl \
+	$(call stamp,$(SYNTH_SLICE) $(SLICE_SDC) $(CONSTRAINTS) $(SLICE_FLOW_COMMON) flow/scan_swap.tcl \
 	  $(addprefix flow/tpc_slice/,setup.tcl floorplan.tcl pdn.tcl),)
 
 $(SLICE)/2_floorplan.odb: $(STAMPS)/floorplan-slice.sha
@@ -141,7 +143,7 @@ $(SLICE)/2_floorplan.odb: $(STAMPS)/floorplan-slice.sha
 
 # slice global placement, scan chains and flow checks
 $(STAMPS)/global-place-slice.sha: FORCE $(SLICE)/2_floorplan.odb
-	$(call stamp,$(SLICE)/2_floorplan.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) flow/scan_stitch.tcl \
+	$(call stamp,$(SLICE)/2_floorplan.odb $(SLICE_SDC) $(CONSTRAINTS) $(SLICE_FLOW_COMMON) flow/scan_stitch.tcl \
 	  flow/checks.tcl $(addprefix flow/tpc_slice/,setup.tcl place.tcl),)
 
 $(SLICE)/3_1_global_place.odb: $(STAMPS)/global-place-slice.sha
@@ -149,7 +151,7 @@ $(SLICE)/3_1_global_place.odb: $(STAMPS)/global-place-slice.sha
 
 # slice repair and legal placement
 $(STAMPS)/place-slice.sha: FORCE $(SLICE)/3_1_global_place.odb
-	$(call stamp,$(SLICE)/3_1_global_place.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) \
+	$(call stamp,$(SLICE)/3_1_global_place.odb $(SLICE_SDC) $(CONSTRAINTS) $(SLICE_FLOW_COMMON) \
 	  $(addprefix flow/tpc_slice/,setup.tcl detail_place.tcl),)
 
 $(SLICE)/3_place.odb: $(STAMPS)/place-slice.sha
@@ -162,7 +164,7 @@ BOTH_CORNERS := CORNERS="SS FF"
 BUILT_TREE := CORNERS="SS FF" CLOCK_TREE_BUILT=1
 
 $(STAMPS)/cts-slice.sha: FORCE $(SLICE)/3_place.odb
-	$(call stamp,$(SLICE)/3_place.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) \
+	$(call stamp,$(SLICE)/3_place.odb $(SLICE_SDC) $(CONSTRAINTS) $(SLICE_FLOW_COMMON) \
 	  $(addprefix flow/tpc_slice/,setup.tcl cts.tcl),)
 
 $(SLICE)/4_cts.odb: $(STAMPS)/cts-slice.sha
@@ -170,14 +172,14 @@ $(SLICE)/4_cts.odb: $(STAMPS)/cts-slice.sha
 
 # slice global route, with repair on its wires, then detailed route and fill
 $(STAMPS)/global-route-slice.sha: FORCE $(SLICE)/4_cts.odb
-	$(call stamp,$(SLICE)/4_cts.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) \
+	$(call stamp,$(SLICE)/4_cts.odb $(SLICE_SDC) $(CONSTRAINTS) $(SLICE_FLOW_COMMON) \
 	  $(addprefix flow/tpc_slice/,setup.tcl global_route.tcl),)
 
 $(SLICE)/5_1_global_route.odb: $(STAMPS)/global-route-slice.sha
 	$(call layout,tpc_slice,global_route,$(CURDIR)/$(SLICE)/4_cts.odb,,,$(BUILT_TREE))
 
 $(STAMPS)/route-slice.sha: FORCE $(SLICE)/5_1_global_route.odb
-	$(call stamp,$(SLICE)/5_1_global_route.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) \
+	$(call stamp,$(SLICE)/5_1_global_route.odb $(SLICE_SDC) $(CONSTRAINTS) $(SLICE_FLOW_COMMON) \
 	  $(addprefix flow/tpc_slice/,setup.tcl route.tcl),)
 
 $(SLICE)/5_route.odb: $(STAMPS)/route-slice.sha
@@ -187,7 +189,7 @@ $(SLICE)/5_route.odb: $(STAMPS)/route-slice.sha
 # own constraints, then func
 SLICE_SHIFT_SDC := constraints/tpc_slice.shift.sdc
 $(STAMPS)/eco-slice.sha: FORCE $(SLICE)/5_route.odb
-	$(call stamp,$(SLICE)/5_route.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) \
+	$(call stamp,$(SLICE)/5_route.odb $(SLICE_SDC) $(CONSTRAINTS) $(SLICE_FLOW_COMMON) \
 	  $(addprefix flow/tpc_slice/,setup.tcl eco.tcl eco_shift.tcl),)
 
 $(SLICE)/6_eco.odb: $(STAMPS)/eco-slice.sha
@@ -200,7 +202,7 @@ $(SLICE)/6_eco.odb: $(STAMPS)/eco-slice.sha
 SLICE_FINAL := $(SLICE)/final
 
 $(STAMPS)/final-slice.sha: FORCE $(SLICE)/6_eco.odb
-	$(call stamp,$(SLICE)/6_eco.odb $(SLICE_SDC) $(CONSTRAINTS) $(FLOW_COMMON) \
+	$(call stamp,$(SLICE)/6_eco.odb $(SLICE_SDC) $(CONSTRAINTS) $(SLICE_FLOW_COMMON) \
 	  $(addprefix flow/tpc_slice/,setup.tcl final.tcl),)
 
 $(SLICE_FINAL)/tpc_slice.odb: $(STAMPS)/final-slice.sha
@@ -250,7 +252,7 @@ $(SLICE)/abstract.sdc: $(SLICE_SDC) $(CONSTRAINTS)
 	grep -v 'set_driving_cell' $(SLICE_SDC) > $@
 
 $(STAMPS)/abstract-slice.sha: FORCE $(SLICE_ABSTRACT_DB) $(SLICE)/abstract.sdc
-	$(call stamp,$(SLICE_ABSTRACT_DB) $(SLICE)/abstract.sdc $(FLOW_COMMON) $(addprefix flow/tpc_slice/,setup.tcl abstract.tcl),)
+	$(call stamp,$(SLICE_ABSTRACT_DB) $(SLICE)/abstract.sdc $(SLICE_FLOW_COMMON) $(addprefix flow/tpc_slice/,setup.tcl abstract.tcl),)
 
 $(SLICE)/abstract.done: $(STAMPS)/abstract-slice.sha
 	$(call layout,tpc_slice,abstract,$(CURDIR)/$(SLICE_ABSTRACT_DB),SS,$(SLICE)/abstract.sdc)
