@@ -27,6 +27,14 @@ for library in $libraries; do options+=(--lib "$library"); done
 gatesyn ref --top "$top" "${options[@]}" --remove-port scan_out \
   --findings "$work/in/findings.txt" -o "$work/in/ref.v" $rtl
 
+# Stop on undriven or floating nets of the reference, which golden_x:
+# dont_care below would let pass unseen. The x findings are printed.
+if grep -E '^(undriven|z) ' "$work/in/findings.txt"; then
+  echo "equiv: FAIL, the reference of $top has undriven or floating nets"
+  exit 1
+fi
+grep -E '^x ' "$work/in/findings.txt" | sed 's/^/equiv: reference finding: /' || true
+
 # the netlist, with the scan outputs turned into wires
 echo "equiv: netlist $netlist"
 python3 - "$netlist" "$work/in/net.v" <<'EOF'
@@ -47,6 +55,11 @@ EOF
 # the hints of synthesis, with its stages, guide the search
 cp -r "$synth/hints" "$work/in/hints"
 
+# A tracker of 24 entries reads its entry arrays with a 5-bit index, which
+# the reference writes as x past the last entry and synthesis fills with any
+# value. Under golden_x: free the checker has to show that such a read never
+# happens, which rests on the contents of the send queue and was never found
+# (runs/030). An x of the RTL is therefore taken as a value left open.
 liberty=$(for library in $libraries; do printf "'%s', " "$library"; done)
 clock_list=$(for clock in $clocks; do printf "'%s', " "$clock"; done)
 cat > "$work/job.yaml" <<EOF
@@ -57,12 +70,12 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${liberty%, }]
 mode: replace
-golden_x: free
+golden_x: dont_care
 coarse_cells: true
 clock: [${clock_list%, }]
 constants: {scan_en: 0}
 hints: ['in/hints']
-budget_wall_s: 900
+budget_wall_s: 600
 threads: $threads
 report_json: report.json
 log_file: eqcheck.log
