@@ -93,3 +93,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["layer0_req_row[0]", "layer0_req_row[1]", "layer1_req_row[0]", "layer1_req_row[1]"]
+reason = "a span returns whole tiles of four scanlines, so the two low row bits pick a scanline inside a tile, which the layer pipe does itself"
