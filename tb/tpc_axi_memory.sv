@@ -44,6 +44,7 @@ module tpc_axi_memory (
   int r_burst;
   bit r_stray;
   int r_low_run;
+  bit restart_edge_seen;
 
   initial begin
     random_state = 64'h0;
@@ -56,6 +57,7 @@ module tpc_axi_memory (
     r_burst = 0;
     r_stray = 0;
     r_low_run = 0;
+    restart_edge_seen = 0;
     for (int id = 0; id < 256; id++) begin
       id_outstanding[id] = 0;
     end
@@ -219,6 +221,16 @@ module tpc_axi_memory (
       random_state = stream_seed(8);
     end
 
+    // Clear drop_pending at the first falling edge after the clock restarts,
+    // because only the handshake sampled before the stop is void. The block
+    // leaves reset and ends owed bursts long before the PLL_STATUS poll in
+    // the tests returns. The layer agents read the flag at the same rising
+    // edge, so it is not cleared there.
+    if (restart_edge_seen) begin
+      drop_pending = 0;
+      restart_edge_seen = 0;
+    end
+
     // an AR not taken must hold
     if (ar_waiting && !core_reset_window) begin
       if (arvalid !== 1'b1 || {araddr, arid, arlen, arsize, arburst} !== ar_held) begin
@@ -286,6 +298,7 @@ module tpc_axi_memory (
     if (drop_pending) begin
       ar_pending = 0;
       r_pending = 0;
+      restart_edge_seen = 1;
     end
     if (ar_pending) begin
       take_address(ar_held[60:21], ar_held[20:13], ar_held[12:5], ar_held[4:2], ar_held[1:0], pending_cycle);
