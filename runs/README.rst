@@ -123,3 +123,13 @@ reach. Area is standard cells, taps and macros, as
      - none short of tracks
      - 0 router markers
      - 90,329 um\ :sup:`2` (56%)
+   * - `023 <023-top-shift-and-signoff.rst>`_
+     - top
+     - final database, GDS, sign-off started
+     - 70,564
+     - 0.000
+     - 0
+     - 0.009 (shift mode -0.113)
+     - none short of tracks
+     - 0 router markers
+     - 90,434 um\ :sup:`2` (56%)
