@@ -4,6 +4,7 @@ module tpc_core_reset (
   input  logic       clk,
   input  logic       core_rst_n,
   input  logic       fab_rst_n,
+  input  logic       core_lock,
   input  logic       lock_rst_n,
   output logic       rst_n,
   output logic       datapath_rst_n,
@@ -19,9 +20,9 @@ module tpc_core_reset (
   // bring the pin into the core domain
   // While the PLL runs, the pin asserts the reset through these two stages
   // and the partition stages below only, so the ports of every partition
-  // enter reset on the same edge. The
-  // asynchronous path is lock_rst_n, which is low whenever the PLL is
-  // unlocked and the core clock cannot be trusted.
+  // enter reset on the same edge. The asynchronous path is core_lock,
+  // which is low whenever the PLL is unlocked and the core clock cannot be
+  // trusted.
   tpc_sync u_core_pin_sync (
     .clk (clk),
     .d   (core_rst_n),
@@ -33,22 +34,24 @@ module tpc_core_reset (
   // reset each partition from a stage beside it
   // The slices and the datapath take their reset from a register of their
   // own, placed next to each, so the reset path into a partition is short.
-  // The stages clear at once while the PLL is unlocked and otherwise follow
-  // the pin one edge after rst_n, so the partitions enter and leave reset
-  // on the same edge.
+  // The stages follow rst_n one edge later, so the partitions enter and
+  // leave reset on the same edge. They are cleared by the lock itself, as
+  // lock_rst_n is, because a clear from lock_rst_n is seen in simulation
+  // only if that register was 1 before, and a random start then let the
+  // partitions out of reset at the first core edge.
   for (genvar k = 0; k < 4; k++) begin : g_slice_reset
     tpc_reset_stage u_slice_reset_stage (
       .clk    (clk),
-      .arst_n (lock_rst_n),
-      .d      (pin_rst_n),
+      .arst_n (core_lock),
+      .d      (rst_n),
       .q      (slice_release[k])
     );
   end
 
   tpc_reset_stage u_datapath_reset_stage (
     .clk    (clk),
-    .arst_n (lock_rst_n),
-    .d      (pin_rst_n),
+    .arst_n (core_lock),
+    .d      (rst_n),
     .q      (datapath_release)
   );
 

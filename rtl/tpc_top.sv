@@ -258,6 +258,7 @@ module tpc_top (
     .clk            (core_clock),
     .core_rst_n     (core_rst_n),
     .fab_rst_n      (fab_rst_n),
+    .core_lock      (core_lock),
     .lock_rst_n     (lock_rst_n),
     .rst_n          (core_reset_n),
     .datapath_rst_n (datapath_rst_n),
