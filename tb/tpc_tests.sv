@@ -87,12 +87,24 @@ module tpc_tests (
 
   task automatic bring_up(bit bypass, bit gating);
     note(bypass ? "bring-up in test mode on test_clk" : "bring-up");
-    test_mode = bypass;
     scan_en = 1'b0;
     scan_in = '0;
+
+    // drop the resets and then test_mode, before the first clock edge
+    // The block's asynchronous clears act on a level in silicon but on an
+    // edge in simulation, so each pin starts at 1 and falls once. With the
+    // PLL unlocked, the fall of test_mode clears the core's lock reset.
+    test_mode = 1'b1;
+    core_rst_n = 1'b1;
+    fab_rst_n = 1'b1;
+    #0.3;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
-    #40;
+    #0.3;
+    test_mode = 1'b0;
+    #0.3;
+    test_mode = bypass;
+    #39.1;
     tpc_tb.u_memory.power_up();
     fab_rst_n = 1'b1;
     fabric_cycles(4);
