@@ -106,8 +106,41 @@ these checks:
      - N/A
      - the kit has no antenna rules, nothing frozen, no rebuilt view
 
-Its timing at FF had also ended. Functional mode met setup (460 ps) and hold
-(58 ps). Shift mode missed as the ECO foretold:
+The ``rtl`` check passed too (6 of 6 items). Its timing sessions had ended
+for every corner of functional mode and for TT and FF of shift mode, with
+these worst slacks (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup
+     - Hold
+   * - func
+     - SS
+     - 118.9
+     - 109.1
+   * - func
+     - TT
+     - 339.0
+     - 74.9
+   * - func
+     - FF
+     - 460.3
+     - 58.0
+   * - shift
+     - TT
+     - 4,699
+     - -27.3
+   * - shift
+     - FF
+     - 4,763
+     - -30.1
+
+Functional mode meets setup and hold at every corner, with more setup margin
+than the layout tool's own estimate (0.3 ps). Shift mode missed as the ECO
+foretold:
 
 ::
 
@@ -116,9 +149,10 @@ Its timing at FF had also ended. Functional mode met setup (460 ps) and hold
                                           -0.0301   slack (VIOLATED)
                                           -0.0988   slack (VIOLATED)
 
-The rest of the run (slack at SS and TT, clocks, electrical, sdc, constrained,
-exceptions, routing, grid, ir, power, drc, lvs, bench, gatesim, mutants) was
-still running, and its verdict is not part of this record. Every miss stands
+The rest of the run (the slack verdict with shift at SS, clocks, electrical,
+sdc, constrained, exceptions, routing, grid, ir, power, drc, lvs, bench,
+gatesim, mutants) was still running, and its verdict is not part of this
+record. Every miss stands
 in ``signoff/pending`` with its figure. The structure and crossing items
 belong to the RTL and the sign-off settings, not to the layout.
 
