@@ -133,3 +133,13 @@ reach. Area is standard cells, taps and macros, as
      - none short of tracks
      - 0 router markers
      - 90,434 um\ :sup:`2` (56%)
+   * - `030 <030-slice-equivalence.rst>`_
+     - slice
+     - equivalence of the synthesized, placed and routed netlists
+     - 34,886 routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
