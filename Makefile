@@ -22,6 +22,7 @@ include tools/tools.mk
 -include model/model.mk
 -include tb/bench.mk
 -include flow/tpc_top/backend.mk
+-include scripts/checks.mk
 
 # Liberty of the three flavours at one corner (SS, TT, FF)
 cell_libs = $(foreach vt,RVT LVT SLVT,\
@@ -402,3 +403,20 @@ ci:
 	bash tests/ci.sh
 
 .PHONY: ci ci-place-slice ci-eqcheck-slice ci-floorplan-check pll-check
+
+# ---------------------------------------------------------------------------
+# hand-off and sign-off
+
+views: views-slice views-top
+
+# Every level from a clean checkout to GDS, the sign-off command at each level,
+# the slice first since the top's levels check reads its run, then the
+# project's own checks. Each step runs even when an earlier one fails.
+signoff: final-slice views-slice gds-top views-top
+	@status=0; \
+	signoff run signoff/tpc_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/tpc_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+.PHONY: views signoff
