@@ -15,12 +15,13 @@ below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from commit 9109f21 and the runs named; those that rest on the
-fakeram SRAM views (typical corner only) or the PLL views are estimates.
+Figures come from the runs named, recorded in `runs/` up to commit e9f1189;
+those that rest on the fakeram SRAM views (typical corner only) or the PLL
+views are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps | slice setup +55 ps (SS), hold +11 ps (FF); top functional setup +0.3 ps, hold +9 ps on the ECO's extraction (estimate) | sign-off of the slice, run 012; top runs 022, 023 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps | slice setup +55 ps (SS), hold +11 ps (FF); top functional setup +119 ps (SS), hold +58 ps (FF) in the sign-off's timing, on netlists that predate the last reset change (estimate) | sign-off of the slice, run 012; top run 023 |
 | Scan shift, PLL bypassed | 10 ns | slice setup and hold met; top shift hold misses by 99 ps at the fabric-to-core crossings, removal by 30 ps | runs 012, 023 |
 | Read throughput, eight layers | at least 950 beats per 1,000 cycles | 1,000 (one slice alone 418) | bench run `workload` |
 | Outline | 2:1, slices in a row on the south edge | 575.1 x 287.6 um | run 002, doc/floorplan.rst |
@@ -38,22 +39,31 @@ fakeram SRAM views (typical corner only) or the PLL views are estimates.
 Closed:
 - Specification, interface specification, design review and the two protocol
   models (`make model`, outside CI), with every protection shown to matter.
-- RTL of both levels at full size, with 24 tracker entries; the testbench's
-  eleven runs pass on the RTL in Verilator as the sign-off runs them.
+- RTL of both levels at full size, with 24 tracker entries. The testbench's
+  eleven runs pass on the RTL in Verilator as the sign-off runs them;
+  coverage is 99.0% of lines and 98.7% of branches, and 27 of 30 mutants over
+  all modules and 18 of 20 in control logic are caught at the top.
 - Both levels placed, clock-tree built, routed and streamed; the top GDS holds
   the four slices and the PLL placeholder.
 - Slice sign-off: every layout, timing, clock, power, drop, DRC and LVS check
-  passes.
+  passes, and its gate simulation passes from every start state.
+- The slice's netlists are proved equal to its RTL in CI.
 
 Open (each with its figure in `signoff/pending`):
-- Gate simulation from random start states fails at the slice.
-- Mutants at the slice: 24 of 30 caught, against 26.
-- The slice's inferred clock gates have their test enable tied low, so
-  `test_mode` is unread and shift through gated flops is not assured.
-- Top shift-mode hold and removal at the crossings and reset pins.
-- Top structure and crossing entries of the sign-off settings.
-- The whole sign-off of the top, flat timing, cross-level skew, summed IR drop,
-  idle power and the scan shift simulation have not been run to completion.
+- Mutants at the slice: 24 of 30 caught in run 012, against 26. The
+  survivors and the test that would catch each are in runs/012.
+- The slice's inferred clock gates have their test enable tied low by
+  synthesis, so `test_mode` is unread and shift through gated flops is not
+  assured; the scan swap step must tie them to `test_mode`.
+- Slice utilization is 55.2% against 54%.
+- Top shift-mode hold (99 ps) and removal (30 ps) at the crossings and reset
+  pins, and the top's structure and crossing entries of the sign-off settings.
+- The top's netlists predate the change that clears the partition reset
+  stages with the lock level, so the top must be synthesized and laid out
+  again; its whole sign-off run has not completed.
+- Flat timing, cross-level skew, summed IR drop and idle power have scripts
+  (`make own-checks`) that have not been run on final databases of both
+  levels.
 - The AXI and layer ports are timed against a core clock that does not leave
   the block (doc/integration.rst).
 
