@@ -87,24 +87,12 @@ module tpc_tests (
 
   task automatic bring_up(bit bypass, bit gating);
     note(bypass ? "bring-up in test mode on test_clk" : "bring-up");
+    test_mode = bypass;
     scan_en = 1'b0;
     scan_in = '0;
-
-    // drop the resets and then test_mode, before the first clock edge
-    // The block's asynchronous clears act on a level in silicon but on an
-    // edge in simulation, so each pin starts at 1 and falls once. With the
-    // PLL unlocked, the fall of test_mode clears the core's lock reset.
-    test_mode = 1'b1;
-    core_rst_n = 1'b1;
-    fab_rst_n = 1'b1;
-    #0.3;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
-    #0.3;
-    test_mode = 1'b0;
-    #0.3;
-    test_mode = bypass;
-    #39.1;
+    #40;
     tpc_tb.u_memory.power_up();
     fab_rst_n = 1'b1;
     fabric_cycles(4);
@@ -473,15 +461,24 @@ module tpc_tests (
     bring_up(0, 0);
     set_up_distinct_surfaces(34'h1_4000_0000);
 
-    note("loss of lock in mid-traffic: a new divider");
-    queue_full_load(72, 16);
-    core_cycles(250);
-    lose_lock(32'h0000_8301);
-    regain_lock();
-    cancel_requests();
-    wait_quiet(20000, "spans taken after the loss of lock");
-    lose_lock(PLL_ON);
-    regain_lock();
+    // a new divider, the PLL disabled and enabled, and the old divider again
+    for (int iteration = 0; iteration < 3; iteration++) begin
+      note($sformatf("loss of lock %0d in mid-traffic", iteration));
+      queue_full_load(72 + 16 * iteration, 16);
+      core_cycles(230 + 29 * iteration);
+      #(0.13 * iteration);
+      if (iteration == 1) begin
+        lose_lock(32'h0000_8300);
+        fabric_cycles(20);
+        @(posedge ref_clk);
+        ahb_write(PLL_CTRL, 32'h0000_8301);
+      end else begin
+        lose_lock(iteration == 0 ? 32'h0000_8301 : PLL_ON);
+      end
+      regain_lock();
+      cancel_requests();
+      wait_quiet(20000, "spans taken after the loss of lock");
+    end
 
     note("core reset while the PLL is stopped");
     lose_lock(PLL_ON & ~32'h1);
@@ -533,8 +530,6 @@ module tpc_tests (
     if (!pll_lock) begin
       abort("the bench's PLL copy is not locked with the block's PLL");
     end
-    @(negedge core_clk);
-    drop_pending = 0;
     core_cycles(8);
     lock_loss_window = 0;
     ahb_poll(STATUS, CORE_READY, CORE_READY, 200, "core ready after the PLL locks again");
