@@ -53,14 +53,17 @@ def main():
     # x on a clock go.
     for name, body in modules.items():
         body = re.sub(r"^\s*altos_dff_(sr_)?err\s*\([^;]*\);\s*$", "", body, flags=re.M)
-        body = re.sub(r"^(\s*)altos_dff\s*\(\s*(\w+),\s*[^,]+,\s*(\w+),\s*(\w+),\s*\w+\s*\);",
+        body = re.sub(r"^([ \t]*)altos_dff\s*\(\s*(\w+),\s*[^,]+,\s*(\w+),\s*(\w+),\s*\w+\s*\);",
                       r"\1reg \2_state;\n\1always @(posedge \3) \2_state <= \4;\n\1assign \2 = \2_state;", body, flags=re.M)
-        body = re.sub(r"^(\s*)altos_latch\s*\(\s*(\w+),\s*[^,]+,\s*(\w+),\s*(\w+)\s*\);",
+        body = re.sub(r"^([ \t]*)altos_latch\s*\(\s*(\w+),\s*[^,]+,\s*(\w+),\s*(\w+)\s*\);",
                       r"\1reg \2_state;\n\1always @(*) if (\3) \2_state <= \4;\n\1assign \2 = \2_state;", body, flags=re.M)
-        body = re.sub(r"^(\s*)altos_dff_sr_0\s*\(\s*(\w+),\s*[^,]+,\s*(\w+),\s*(\w+),\s*(\w+),\s*(\w+),\s*\w+\s*\);",
+        # A clear or preset that is already on when a two-state run starts has
+        # no edge, so it also holds the output by its level, and the first
+        # clock edge while it is on sets the state.
+        body = re.sub(r"^([ \t]*)altos_dff_sr_0\s*\(\s*(\w+),\s*[^,]+,\s*(\w+),\s*(\w+),\s*(\w+),\s*(\w+),\s*\w+\s*\);",
                       r"\1reg \2_state;\n\1always @(posedge \3 or posedge \5 or posedge \6)\n"
                       r"\1  if (\6) \2_state <= 1'b0; else if (\5) \2_state <= 1'b1; else \2_state <= \4;\n"
-                      r"\1assign \2 = \2_state;", body, flags=re.M)
+                      r"\1assign \2 = \6 ? 1'b0 : (\5 ? 1'b1 : \2_state);", body, flags=re.M)
         if "altos_" in body:
             sys.exit(f"cells: {name} uses a primitive that has no always block here")
         modules[name] = body

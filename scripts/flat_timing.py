@@ -143,7 +143,9 @@ def main():
     failed = 0
     if args.check == "timing":
         for mode, corner, setup, hold, tns, unannotated, partial, out in results:
-            ok = setup >= 0 and hold >= 0 and unannotated == 0
+            # An estimate skips some nets that a macro drives, so only an
+            # extraction is held to annotating every loaded net.
+            ok = setup >= 0 and hold >= 0 and (unannotated == 0 or not args.routed)
             failed += not ok
             print(f"flat: {'PASS' if ok else 'FAIL'} {mode} {corner}: setup {setup:+.1f} ps (TNS {tns:.1f} ps), "
                   f"hold {hold:+.1f} ps, {unannotated} loaded nets without parasitics, "

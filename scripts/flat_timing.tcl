@@ -17,8 +17,18 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design tpc_top
 
+# parasitics of each slice copy, then of the top
+proc read_parasitics {} {
+  foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
+    read_spef -path $instance $::env(FLAT_SLICE_SPEF)
+  }
+  read_spef $::env(FLAT_TOP_SPEF)
+}
+read_parasitics
+
 # Propagate the clocks on a built tree. The SDC's port budgets then count from
-# the registers' mean clock arrival, as at sign-off.
+# the registers' mean clock arrival, as at sign-off, which needs the wires
+# first; the SDC's loads then need them read again.
 if {$::env(FLAT_ROUTED)} {
   set ::clock_tree_built 1
 }
@@ -31,11 +41,6 @@ foreach master {fakeram7_128x64 fakeram_256x128 fakeram7_64x256} {
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$master]
 }
 
-# parasitics of each slice copy, then of the top
-foreach instance {u_slice0 u_slice1 u_slice2 u_slice3} {
-  read_spef -path $instance $::env(FLAT_SLICE_SPEF)
-}
-read_spef $::env(FLAT_TOP_SPEF)
 if {$::env(FLAT_ROUTED)} {
   foreach clock [all_clocks] {
     if {![get_property $clock is_virtual]} {
@@ -43,6 +48,7 @@ if {$::env(FLAT_ROUTED)} {
     }
   }
 }
+read_parasitics
 
 # Drivers that no parasitics reach: macro outputs that nothing reads and tie
 # cells have none, and any other means the SPEF does not fit the netlist.
