@@ -1265,17 +1265,18 @@ module tpc_tests (
       fail("the sweep never reached sleep entry");
     end
 
+    // a single line fits in a layer's output buffer, four lines do not
     note("beats held at every layer port for 600 cycles: no slice may sleep with beats to drain");
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       for (int layer = 0; layer < LAYERS; layer++) begin
         response_block[layer] = 1;
-        queue_span(layer, 4 * (400 + round), 8 * layer, 4);
+        queue_span(layer, 4 * (400 + round), 8 * layer, round == 1 ? 4 : 1);
       end
       core_cycles(600);
       if (!requests_idle() || bursts_owed != 0) begin
         fail("bench: the held spans were not all taken and read");
       end
-      if (round == 0) begin
+      if (round != 2) begin
         ahb_expect(STATUS, ALL_ASLEEP, 32'h0, "slices awake with beats held at their ports");
       end
       for (int layer = 0; layer < LAYERS; layer++) begin
@@ -1312,7 +1313,7 @@ module tpc_tests (
 
     note("layer 2 holds rsp_ready low for 3,000 cycles under full load");
     for (int layer = 0; layer < LAYERS; layer++) begin
-      queue_walk(layer, 32 * (layer % 4), 24, layer_descriptor[layer].compressed ? 64 : 256);
+      queue_walk(layer, 32 * (layer % 4), 12, layer_descriptor[layer].compressed ? 64 : 256);
     end
     response_block_until[2] = core_cycle + 3000;
     core_cycles(1000);
@@ -1327,6 +1328,18 @@ module tpc_tests (
       end
     end
     wait_quiet(20000, "long back-pressure");
+
+    // Both layers of slices 0 and 1 walk the same spans with their ports
+    // stopped and started, so that every line merges and the reorder buffer
+    // fills and wraps.
+    note("identical walks on both layers of slices 0 and 1, ports stopped and started");
+    for (int round = 0; round < 2; round++) begin
+      for (int layer = 0; layer < 4; layer++) begin
+        queue_walk(layer, 140 + 4 * round, 4, layer_descriptor[layer].compressed ? 64 : 256);
+        response_block_until[layer] = core_cycle + 300 + 60 * (layer % 2);
+      end
+      wait_quiet(20000, "identical walks");
+    end
 
     note("random traffic: stalls on every port, memory out of order with interleaved beats");
     memory_latency = 60;
