@@ -240,7 +240,9 @@ module tpc_axi_memory (
 
     // AR channel
     arready = 1'b1;
-    if (ar_stall_percent > 0 && draw(random_state, 100) < ar_stall_percent) begin
+    if (!core_ports_live || core_cycle < ar_block_until) begin
+      arready = 1'b0;
+    end else if (ar_stall_percent > 0 && draw(random_state, 100) < ar_stall_percent) begin
       arready = 1'b0;
     end
     if (core_clock_running && !core_reset_window && $isunknown({arvalid, rready})) begin
@@ -264,7 +266,7 @@ module tpc_axi_memory (
     if (!r_presenting) begin
       rvalid = 1'b0;
       r_stray = 0;
-      if (r_gap_percent == 0 || draw(random_state, 100) >= r_gap_percent) begin
+      if (core_ports_live && (r_gap_percent == 0 || draw(random_state, 100) >= r_gap_percent)) begin
         if (stray_beats_pending > 0) begin
           r_stray = 1;
           present_stray();

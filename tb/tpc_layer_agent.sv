@@ -90,8 +90,8 @@ module tpc_layer_agent #(
     end
 
     // handshakes that the next rising edge completes
-    request_pending = presenting && req_ready === 1'b1;
-    response_pending = rsp_valid === 1'b1 && rsp_ready;
+    request_pending = core_ports_live && presenting && req_ready === 1'b1;
+    response_pending = core_ports_live && rsp_valid === 1'b1 && rsp_ready;
     beat_held = rsp_valid === 1'b1 && !rsp_ready;
     held_beat = {rsp_data, rsp_last, rsp_error};
   end

@@ -205,6 +205,7 @@ package tpc_tb_pkg;
   bit memory_interleave = 0;
   bit memory_exokay = 0;
   int ar_stall_percent = 0;
+  longint unsigned ar_block_until = 0;
   int r_gap_percent = 0;
   int stray_beats_pending = 0;
   bit stray_beats_last = 0;
@@ -226,6 +227,11 @@ package tpc_tb_pkg;
   // once and stops its clock; a handshake seen before the stop never happens
   bit lock_loss_window = 0;
   bit drop_pending = 0;
+
+  // cleared until the core reset is first released: at power-up the core
+  // clock starts with the core in reset, and the block's registers may hold
+  // anything until its reset has acted, so the drivers take no handshake
+  bit core_ports_live = 0;
 
   function automatic void clear_layer_statistics();
     for (int layer = 0; layer < LAYERS; layer++) begin

@@ -98,7 +98,6 @@ module tpc_tests (
     fabric_cycles(4);
     ahb_expect(PLL_CTRL, 32'h0000_FF01, 32'h0000_8900, "PLL_CTRL after power-up");
     ahb_expect(IDLE_CTRL, 32'h1, 32'h0, "IDLE_CTRL after power-up");
-    ahb_expect(ERR, 32'hFF, 32'h0, "ERR after power-up");
     ahb_expect(COMMIT, 32'hFF, 32'h0, "COMMIT after power-up");
     if (!bypass) begin
       ahb_expect(PLL_STATUS, 32'h1, 32'h0, "PLL_STATUS before the PLL is enabled");
@@ -112,7 +111,16 @@ module tpc_tests (
       end
     end
     core_rst_n = 1'b1;
+    core_ports_live = 1;
     ahb_poll(STATUS, CORE_READY, CORE_READY, 200, "core ready after bring-up");
+
+    // Until the core clock has run through the core reset, the core's
+    // registers hold whatever they started with, and ERR can take sticky
+    // errors from them, so clear it once the core is ready.
+    fabric_cycles(40);
+    ahb_write(ERR, 32'hFF);
+    fabric_cycles(40);
+    ahb_expect(ERR, 32'hFF, 32'h0, "ERR after bring-up");
     if (gating) begin
       ahb_write(IDLE_CTRL, 32'h1);
     end
@@ -1293,6 +1301,7 @@ module tpc_tests (
     longint unsigned beats_before[LAYERS];
     descriptor_t descriptor;
     int surface;
+    int held;
     int row;
     bring_up(0, 0);
     // layers 0, 1 and 4 read one tiled surface and layers 2, 3 and 5 one
@@ -1340,6 +1349,33 @@ module tpc_tests (
       end
       wait_quiet(20000, "identical walks");
     end
+
+    // One layer holds most of its slice's reorder slots with its port
+    // stopped, so that the other layer's lines take the last slots, and that
+    // layer asks for each span twice so every one of those slots takes a merge.
+    note("merges into the last reorder slots of a slice");
+    for (int round = 0; round < 4; round++) begin
+      held = (round % 2 == 0) ? 0 : 1;
+      response_block[held] = 1;
+      queue_span(held, 4 * (200 + round), 0, 16);
+      queue_span(held, 4 * (200 + round), 16, 16);
+      queue_span(held, 4 * (200 + round), 32, round < 2 ? 8 : 14);
+      core_cycles(300);
+      queue_span(1 - held, 4 * (200 + round), 64, 16);
+      queue_span(1 - held, 4 * (200 + round), 64, 16);
+      queue_span(1 - held, 4 * (200 + round), 72, 8);
+      core_cycles(300);
+      response_block[held] = 0;
+      wait_quiet(4000, "merges into the last reorder slots");
+    end
+
+    note("memory refuses ARs for 400 cycles under full load");
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      queue_walk(layer, 160, 4, layer_descriptor[layer].compressed ? 64 : 256);
+    end
+    core_cycles(150);
+    ar_block_until = core_cycle + 400;
+    wait_quiet(20000, "ARs refused for 400 cycles");
 
     note("random traffic: stalls on every port, memory out of order with interleaved beats");
     memory_latency = 60;
