@@ -50,6 +50,11 @@ module tpc_layer_agent #(
       random_state = stream_seed(16 + LAYER);
     end
 
+    // a power-up takes back the span on offer
+    if (!core_ports_live) begin
+      presenting = 0;
+    end
+
     // present the next span
     if (!presenting && request_queue[LAYER].size() > 0) begin
       if (request_queue[LAYER][0].start_cycle <= core_cycle) begin

@@ -35,6 +35,7 @@ module tpc_port_monitor (
 
   always @(posedge core_rst_n) begin
     core_edges_high = 0;
+    core_edges_low = 0;
   end
 
   always @(negedge fab_rst_n) begin

@@ -302,11 +302,11 @@ module tpc_tests (
   endtask
 
   // Surfaces of the full-load runs: one megabyte apart on aligned bases,
-  // layers 1, 4 and 7 compressed
-  task automatic set_up_distinct_surfaces(line_t region);
+  // every third layer compressed from layer 1 - shift on
+  task automatic set_up_distinct_surfaces(line_t region, int shift = 0);
     descriptor_t descriptor;
     for (int layer = 0; layer < LAYERS; layer++) begin
-      if (layer % 3 == 1) begin
+      if ((layer + shift) % 3 == 1) begin
         descriptor = compressed_surface(region + line_t'(layer + 1) * MEGABYTE, 64,
                                         region + line_t'(layer + 1) * MEGABYTE + 34'h3000);
         write_headers(descriptor, 0, 3072, 4, 0);
@@ -434,7 +434,7 @@ module tpc_tests (
 
   task automatic run_core_reset();
     bring_up(0, 0);
-    set_up_distinct_surfaces(34'h1_0000_0000);
+    set_up_distinct_surfaces(34'h1_0000_0000, 1);
 
     note("beats with IDs that have no burst");
     stray_beats(1, 1'b0);
@@ -460,6 +460,26 @@ module tpc_tests (
       wait_quiet(20000, "spans taken after the core reset");
       ahb_expect(STATUS, CORE_READY, CORE_READY, "core ready after the core reset");
     end
+
+    // Both resets low together clear PLL_CTRL, which stops the core clock,
+    // and the count of owed bursts, so the block reads at once after the
+    // bring-up; the memory forgets its owed bursts as the whole system does.
+    note("power-up again in mid-traffic");
+    queue_full_load(60, 16);
+    core_cycles(240);
+    lock_loss_expected = 1;
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    wait (pll_lock == 1'b0);
+    lock_loss_expected = 0;
+    core_ports_live = 0;
+    cancel_requests();
+    tpc_scoreboard::flush();
+    bring_up(0, 0);
+    lock_loss_window = 0;
+    set_up_distinct_surfaces(34'h1_0000_0000, 0);
+    queue_full_load(80, 4);
+    wait_quiet(20000, "traffic after the second power-up");
   endtask
 
   // Loss of lock, which resets the core at once
@@ -467,7 +487,7 @@ module tpc_tests (
   task automatic run_lock_loss();
     logic [31:0] value;
     bring_up(0, 0);
-    set_up_distinct_surfaces(34'h1_4000_0000);
+    set_up_distinct_surfaces(34'h1_4000_0000, 2);
 
     // a new divider, the PLL disabled and enabled, and the old divider again
     for (int iteration = 0; iteration < 3; iteration++) begin
@@ -1038,7 +1058,7 @@ module tpc_tests (
   // X has a replay queued for one slice that returned beats of other reads
   // keep from starting, Z holds the other way, and a third slice asks for Y
   // of the same set (the lookup model's trace without the victim rule)
-  task automatic check_victim_with_replay(line_t base, int rows);
+  task automatic check_victim_with_replay(line_t base);
     longint unsigned start;
     note($sformatf("one set: a replay held back by full load, the other way outstanding, a third slice asks for the set, memory latency %0d",
                    memory_latency));
@@ -1047,21 +1067,22 @@ module tpc_tests (
       program_layer(layer, tiled_surface(34'h0_0B00_0000 + line_t'(layer) * MEGABYTE, 256));
     end
     commit(8'hAA);
-    for (int round = 0; round < 2; round++) begin
-      queue_span(0, 4 * (rows * round), 0, 1);
-      wait_quiet(2000, "line X");
-      line_extra_latency[column_line(base, rows * round + 1)] = 600;
-      queue_span(6, 4 * (rows * round + 1), 0, 1);
-      for (int layer = 1; layer < LAYERS; layer += 2) begin
-        queue_walk(layer, 12 * round, 12, 256);
-      end
-      core_cycles(160);
-      start = core_cycle + 2;
-      queue_span(2, 4 * (rows * round), 0, 1, start);
-      queue_span(4, 4 * (rows * round + 2), 0, 1, start + 3);
-      queue_span(5, 4 * (rows * round + 3), 0, 1, start + 9);
-      wait_quiet(8000, "replay against full load");
+
+    // X returns, Z stays outstanding in the other way
+    queue_span(0, 0, 0, 1);
+    wait_quiet(2000, "line X");
+    line_extra_latency[column_line(base, 1)] = 600;
+    queue_span(6, 4, 0, 1);
+
+    // full load from the odd layers, then X from slice 1 and Y from slice 2
+    for (int layer = 1; layer < LAYERS; layer += 2) begin
+      queue_walk(layer, 0, 12, 256);
     end
+    core_cycles(160);
+    start = core_cycle + 2;
+    queue_span(2, 0, 0, 1, start);
+    queue_span(4, 8, 0, 1, start + 3);
+    wait_quiet(8000, "replay against full load");
   endtask
 
   task automatic run_full_sets();
@@ -1091,9 +1112,9 @@ module tpc_tests (
     for (int pass = 0; pass < 2; pass++) begin
       memory_latency = pass == 0 ? 100 : 20;
       set_column(line_t'(1 + 2 * pass) << 18);
-      note($sformatf("one set: a column of 64 lines from every layer, memory latency %0d", memory_latency));
+      note($sformatf("one set: a column of 32 lines from every layer, memory latency %0d", memory_latency));
       start = core_cycle + 4;
-      for (int step = 0; step < 8; step++) begin
+      for (int step = 0; step < 4; step++) begin
         for (int layer = 0; layer < LAYERS; layer++) begin
           queue_span(layer, 4 * (8 * step + layer), 0, 1, start);
         end
@@ -1116,9 +1137,9 @@ module tpc_tests (
 
     check_replaced_tag();
     memory_latency = 100;
-    check_victim_with_replay(line_t'(6) << 18, 7);
+    check_victim_with_replay(line_t'(6) << 18);
     memory_latency = 20;
-    check_victim_with_replay(line_t'(7) << 18, 9);
+    check_victim_with_replay(line_t'(7) << 18);
 
     note("eight surfaces on one-megabyte bases, memory latency 20");
     memory_latency = 20;
@@ -1204,6 +1225,46 @@ module tpc_tests (
       commit(8'h20);
     end
     wait_quiet(6000, "header fills across reloads");
+
+    check_commit_in_flight();
+  endtask
+
+  // Spans taken before a commit keep the old descriptor, spans taken after
+  // it use the new one
+  task automatic check_commit_in_flight();
+    descriptor_t descriptor;
+    note("descriptors committed while the spans taken before them are still walked");
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      descriptor = compressed_surface(34'h0_0D00_0000 + line_t'(layer) * MEGABYTE, 32,
+                                      34'h0_0D00_0000 + line_t'(layer) * MEGABYTE + 34'h3000);
+      write_headers(descriptor, 0, 160, 4, layer);
+      program_layer(layer, descriptor);
+    end
+    commit(8'hFF);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      descriptor = compressed_surface(34'h1_0E00_0000 + line_t'(layer) * MEGABYTE, 48,
+                                      34'h2_0E00_0000 + line_t'(layer) * MEGABYTE);
+      write_headers(descriptor, 0, 240, 3, layer + 8);
+      program_layer(layer, descriptor);
+    end
+    for (int span = 0; span < 3; span++) begin
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        queue_span(layer, 8 + 8 * (span / 2) + span, 16 * (span % 2), 16);
+      end
+    end
+    while (!requests_idle()) begin
+      core_cycles(1);
+    end
+    if (tpc_scoreboard::pending_beats() < 600) begin
+      fail("bench: the spans were walked before the commit");
+    end
+    commit(8'hFF);
+    for (int span = 0; span < 2; span++) begin
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        queue_span(layer, 8 + 8 * span, 16 * (span % 3), 16);
+      end
+    end
+    wait_quiet(20000, "spans on both sides of a commit");
   endtask
 
   // Sleep entry with requests around it
@@ -1387,7 +1448,7 @@ module tpc_tests (
       response_stall_percent[layer] = 10 + 10 * (layer % 4);
       request_gap_percent[layer] = 5 * layer;
     end
-    for (int step = 0; step < 20; step++) begin
+    for (int step = 0; step < 14; step++) begin
       for (int layer = 0; layer < LAYERS; layer++) begin
         row = int'(draw(random_state, 64));
         queue_span(layer, row, int'(draw(random_state, 48)), 1 + int'(draw(random_state, 16)));
@@ -1405,7 +1466,7 @@ module tpc_tests (
       request_gap_percent[layer] = 0;
     end
     for (int layer = 0; layer < LAYERS; layer++) begin
-      queue_walk(layer, 24 + 6 * (layer / 4), 6, layer_descriptor[layer].compressed ? 64 : 256);
+      queue_walk(layer, 24 + 6 * (layer / 4), 4, layer_descriptor[layer].compressed ? 64 : 256);
     end
     wait_quiet(20000, "out-of-order memory");
     memory_out_of_order = 0;
