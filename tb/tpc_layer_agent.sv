@@ -26,6 +26,8 @@ module tpc_layer_agent #(
   logic [257:0] held_beat;
   bit request_pending;
   bit response_pending;
+  bit taken_before;
+  longint unsigned last_take_cycle;
 
   initial begin
     random_state = 64'h0;
@@ -96,6 +98,13 @@ module tpc_layer_agent #(
 
     // handshakes that the next rising edge completes
     request_pending = core_ports_live && presenting && req_ready === 1'b1;
+    if (request_pending) begin
+      if (taken_before && core_cycle == last_take_cycle + 1) begin
+        fail($sformatf("layer %0d took spans in two cycles in a row", LAYER));
+      end
+      taken_before = 1;
+      last_take_cycle = core_cycle;
+    end
     response_pending = core_ports_live && rsp_valid === 1'b1 && rsp_ready;
     beat_held = rsp_valid === 1'b1 && !rsp_ready;
     held_beat = {rsp_data, rsp_last, rsp_error};

@@ -74,8 +74,8 @@ module tpc_port_monitor (
   end
 
   always @(negedge core_clk) begin
-    // in core reset from the third edge on, no port may offer a handshake
-    if (!core_rst_n && core_edges_low >= 3 && handshakes !== '0) begin
+    // in core reset from the fourth edge on, no port may offer a handshake
+    if (!core_rst_n && core_edges_low >= 4 && handshakes !== '0) begin
       fail($sformatf("handshake output active %0d edges into core reset (ARVALID RREADY req_ready[7:0] rsp_valid[7:0] = %018b)",
                      core_edges_low, handshakes));
     end

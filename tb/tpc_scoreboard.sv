@@ -14,6 +14,7 @@ package tpc_scoreboard;
     logic         beat;
     logic         last;
     logic         error;
+    logic         header_error;
     logic [63:0]  presented;
   } beat_t;
 
@@ -35,20 +36,26 @@ package tpc_scoreboard;
   // Expand a span into its expected beats
   function automatic beat_list_t span_beats(int layer, descriptor_t descriptor, span_t span,
                                             longint unsigned presented);
-    line_list_t lines;
+    answer_list_t answer;
     beat_list_t beats;
     beat_t item;
-    lines = span_lines(descriptor, span);
-    for (int index = 0; index < lines.size(); index++) begin
+    answer = span_answer(descriptor, span);
+    for (int index = 0; index < answer.size(); index++) begin
       for (int beat = 0; beat < 2; beat++) begin
-        item.line = lines[index];
+        item.line = answer[index].line;
         item.beat = beat[0];
-        item.data = beat_data(lines[index], beat[0]);
-        item.error = line_has_error(lines[index]);
-        if (error_override.exists({3'(layer), lines[index]})) begin
-          item.error = error_override[{3'(layer), lines[index]}];
+        item.header_error = answer[index].header_error;
+        if (answer[index].header_error) begin
+          item.data = '0;
+          item.error = 1'b1;
+        end else begin
+          item.data = beat_data(answer[index].line, beat[0]);
+          item.error = line_has_error(answer[index].line);
+          if (error_override.exists({3'(layer), answer[index].line})) begin
+            item.error = error_override[{3'(layer), answer[index].line}];
+          end
         end
-        item.last = (index == lines.size() - 1) && (beat == 1);
+        item.last = (index == answer.size() - 1) && (beat == 1);
         item.presented = presented;
         beats.push_back(item);
       end
@@ -79,8 +86,9 @@ package tpc_scoreboard;
     if (error !== item.error || last !== item.last) begin
       return 0;
     end
-    // the data of a line that came with an error is not specified
-    if (!item.error && data !== item.data) begin
+    // the data of a line that came with an error is not specified, but a
+    // superblock whose header line erred is a line of zeros
+    if ((!item.error || item.header_error) && data !== item.data) begin
       return 0;
     end
     return 1;
@@ -163,7 +171,7 @@ package tpc_scoreboard;
       fail($sformatf("layer %0d line %09h beat %0d: rsp_last %0b, expected %0b",
                      layer, item.line, item.beat, last, item.last));
     end
-    if (!item.error && data !== item.data) begin
+    if ((!item.error || item.header_error) && data !== item.data) begin
       fail($sformatf("layer %0d line %09h beat %0d: data %064h, expected %064h%s",
                      layer, item.line, item.beat, data, item.data, describe_data(item.line, data)));
     end

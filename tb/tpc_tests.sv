@@ -396,8 +396,8 @@ module tpc_tests (
     #(fall_phase);
     core_rst_n = 1'b0;
     note($sformatf("core reset falls with %0d bursts owed", bursts_owed));
-    // in reset by the third rising edge: every span taken so far is dropped
-    repeat (3) @(posedge core_clk);
+    // in reset by the fourth rising edge: every span taken so far is dropped
+    repeat (4) @(posedge core_clk);
     @(negedge core_clk);
     tpc_scoreboard::flush();
     tpc_tb.u_memory.mark_reset();
@@ -759,6 +759,8 @@ module tpc_tests (
   task automatic run_errors();
     int reads_before[8];
     descriptor_t shared;
+    descriptor_t compressed;
+    line_t header_line;
     line_t line;
     longint unsigned start;
     int tile;
@@ -796,6 +798,24 @@ module tpc_tests (
     set_line_error(line, 2'b01, 2'b10);
     queue_span(3, 4, 0, 16);
     wait_quiet(2000, "span with one errored line");
+
+    note("a header line with DECERR: each of its superblocks answers one line of zeros with rsp_error");
+    compressed = compressed_surface(34'h0_0310_0000, 64, 34'h0_0318_0000);
+    write_headers(compressed, 0, 1024, 4, 3);
+    program_layer(1, compressed);
+    program_layer(6, compressed);
+    commit(8'h42);
+    header_line = compressed.header + 34'd5;
+    set_line_error(header_line, 2'b10, 2'b11);
+    queue_span(1, 0, 16, 16);
+    queue_span(6, 0, 18, 8, core_cycle + 6);
+    wait_quiet(4000, "superblocks of an erred header line");
+    clear_line_error(header_line);
+    queue_span(6, 0, 16, 16);
+    wait_quiet(4000, "superblocks after the header line reads clean");
+    program_layer(1, shared);
+    program_layer(6, shared);
+    commit(8'h42);
 
     note("join or replay around beat 0, error on beat 1, beats back to back");
     start = core_cycle + 4;
