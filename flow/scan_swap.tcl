@@ -48,8 +48,19 @@ foreach inst $plain_flops {
 }
 
 # Inferred clock gates come with their test enable tied off. Tie it to the
-# scan enable instead, so that shift reaches the flops behind them while
-# the function with scan_en low is unchanged.
+# level's test enable port instead, so that shift reaches the flops behind
+# them while the function with that port low is unchanged. A level sets
+# clock_gate_test_port in its set-up; the scan enable serves by default.
+set gate_test_port [expr {[info exists ::clock_gate_test_port] ? $::clock_gate_test_port : "scan_en"}]
+set gate_test_bterm [$block findBTerm $gate_test_port]
+if {$gate_test_bterm eq "NULL"} {
+  error "scan swap: no port $gate_test_port for the clock gates' test enable"
+}
+set gate_test_net [$gate_test_bterm getNet]
+if {$gate_test_net eq "NULL"} {
+  set gate_test_net [odb::dbNet_create $block $gate_test_port]
+  $gate_test_bterm connect $gate_test_net
+}
 set opened 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
@@ -71,7 +82,7 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL"} {
       $test_enable disconnect
     }
-    $test_enable connect $scan_enable
+    $test_enable connect $gate_test_net
     incr opened
   }
 }
@@ -91,4 +102,4 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts "scan swap: $swapped flops now scan flops, $opened clock gates take scan_en"
+puts "scan swap: $swapped flops now scan flops, $opened clock gates take $gate_test_port"

@@ -89,10 +89,10 @@ name = "fakeram7_64x256"
 model = ["model/sram/fakeram7_64x256.sv"]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by placement after synthesis"
+reason = "scan chains are stitched by placement after synthesis, and the inferred clock gates take test_mode as their test enable in the scan swap"
 
 [[allow]]
 what = "unread_input"
