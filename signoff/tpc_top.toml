@@ -56,3 +56,77 @@ reason = "scan chains are stitched by placement after synthesis"
 [[mutants.keep]]
 module = "tpc_pll"
 reason = "the PLL model is a timed simulation model of a black box; its delays are its function"
+
+[[allow]]
+what = "constant_output"
+names = ["ahb_hreadyout", "ahb_hresp"]
+reason = "the register file has no wait states and answers every transfer OKAY (interface specification, AHB port)"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every read is one 64-byte line in a burst of two 32-byte INCR beats, so the low address bits, length, size and burst type never change (interface specification, AXI port)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "registers are whole words, and NONSEQ and SEQ both start a transfer, so the byte offset and the low transfer-type bit select nothing (interface specification, AHB port)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rresp[0]"]
+reason = "EXOKAY counts as OKAY and DECERR as SLVERR, so only the error bit of the response is read (interface specification, AXI port)"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["u_pll.clk_out"]
+to = ["clock_root_net"]
+reason = "in shift mode test_mode holds the core clock mux on test_clk, so the PLL output, which still runs from ref_clk, reaches the mux's unselected input and no register"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_desc_cdc.request", "u_desc_cdc.ack", "u_status_cdc.request", "u_status_cdc.ack"]
+reason = "request and acknowledge levels of the descriptor and status handshakes, each into a two-stage synchronizer of the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.gating_q", "u_ahb_regs.toggle_q"]
+reason = "the idle gating enable, a level, and the AHB access toggle, which the idle controller brings into the core domain to wake the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.stage2"]
+reason = "the core's lock reset, a level, brought into the fabric domain to report that the core registers are initialized"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_core_pin_sync.stage1"]
+reason = "while the PLL runs, the core reset pin asserts the core reset through a two-stage synchronizer, so every partition enters reset on the same edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n"]
+reason = "the reset pins clear the fabric reset synchronizer and the power-up flags of both domains at once, and each is released through its two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_pll.lock"]
+reason = "the core reset is asserted at once while the PLL is unlocked, since the core clock cannot be trusted then, and is released through the core reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_desc_cdc.held_descriptor", "u_desc_cdc.held_layer"]
+reason = "a descriptor is held in the fabric domain until its acknowledge returns, and the core copies it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_cdc.held"]
+reason = "status is held in the core domain until its acknowledge returns, and the fabric copies it only on the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+reason = "scan data, used in shift mode only; in functional mode scan_en holds every scan mux of the slices on its functional input"
