@@ -24,7 +24,7 @@ SLICE_GDS := $(SLICE_FINAL)/tpc_slice.gds
 PLL_GDS := $(PLL_BUILD)/tpc_pll.gds
 
 # Stages that repair setup and hold load SS and FF together.
-$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_3_eco.odb $(TOP_FINAL)/tpc_top.def: private export CORNERS = SS FF
+$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_2_shift_hold.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_4_eco_shift.odb $(TOP_FINAL)/tpc_top.def: private export CORNERS = SS FF
 
 # clock tree, timing repair at SS and FF
 $(STAMPS)/cts-top.sha: FORCE $(TOP_BUILD)/3_place.odb
@@ -33,12 +33,21 @@ $(STAMPS)/cts-top.sha: FORCE $(TOP_BUILD)/3_place.odb
 $(TOP_BUILD)/4_cts.odb: $(STAMPS)/cts-top.sha
 	$(call layout,tpc_top,cts,$(CURDIR)/$(TOP_BUILD)/3_place.odb)
 
+# hold cells on the paths between the core and fabric trees in shift mode,
+# timed under the shift constraints alone at SS and FF
+TOP_SHIFT_SDC := constraints/tpc_top.shift.sdc
+$(STAMPS)/shift-hold-top.sha: FORCE $(TOP_BUILD)/4_cts.odb
+	$(call stamp,$(TOP_BUILD)/4_cts.odb $(TOP_STAGE_COMMON) $(TOP_SHIFT_SDC) flow/tpc_top/shift_hold.tcl flow/tpc_top/hold_cells.tcl,)
+
+$(TOP_BUILD)/4_2_shift_hold.odb: $(STAMPS)/shift-hold-top.sha
+	$(call layout,tpc_top,shift_hold,$(CURDIR)/$(TOP_BUILD)/4_cts.odb,,$(TOP_SHIFT_SDC))
+
 # global route, judged before the detailed route
-$(STAMPS)/global-route-top.sha: FORCE $(TOP_BUILD)/4_cts.odb
-	$(call stamp,$(TOP_BUILD)/4_cts.odb $(TOP_STAGE_COMMON) flow/tpc_top/global_route.tcl,)
+$(STAMPS)/global-route-top.sha: FORCE $(TOP_BUILD)/4_2_shift_hold.odb
+	$(call stamp,$(TOP_BUILD)/4_2_shift_hold.odb $(TOP_STAGE_COMMON) flow/tpc_top/global_route.tcl,)
 
 $(TOP_BUILD)/5_1_grt.odb: $(STAMPS)/global-route-top.sha
-	$(call layout,tpc_top,global_route,$(CURDIR)/$(TOP_BUILD)/4_cts.odb)
+	$(call layout,tpc_top,global_route,$(CURDIR)/$(TOP_BUILD)/4_2_shift_hold.odb)
 
 # detailed route and antennas
 $(STAMPS)/route-top.sha: FORCE $(TOP_BUILD)/5_1_grt.odb
@@ -47,19 +56,22 @@ $(STAMPS)/route-top.sha: FORCE $(TOP_BUILD)/5_1_grt.odb
 $(TOP_BUILD)/5_2_route.odb: $(STAMPS)/route-top.sha
 	$(call layout,tpc_top,route,$(CURDIR)/$(TOP_BUILD)/5_1_grt.odb)
 
-# last timing fixes on the routed database
+# last timing fixes on the routed database: functional mode, then hold in
+# shift mode under the shift constraints alone
 $(STAMPS)/eco-top.sha: FORCE $(TOP_BUILD)/5_2_route.odb
-	$(call stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_STAGE_COMMON) flow/tpc_top/eco.tcl flow/tpc_top/repair.tcl,)
+	$(call stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_STAGE_COMMON) $(TOP_SHIFT_SDC) \
+	  $(addprefix flow/tpc_top/,eco.tcl eco_common.tcl eco_shift.tcl hold_cells.tcl repair.tcl),)
 
-$(TOP_BUILD)/5_3_eco.odb: $(STAMPS)/eco-top.sha
-	$(call layout,tpc_top,eco,$(CURDIR)/$(TOP_BUILD)/5_2_route.odb,,,SHIFT_SDC=constraints/tpc_top.shift.sdc)
+$(TOP_BUILD)/5_4_eco_shift.odb: $(STAMPS)/eco-top.sha
+	$(call layout,tpc_top,eco,$(CURDIR)/$(TOP_BUILD)/5_2_route.odb)
+	$(call layout,tpc_top,eco_shift,$(CURDIR)/$(TOP_BUILD)/5_3_eco.odb,,$(TOP_SHIFT_SDC))
 
 # fill, final database, DEF and netlist
-$(STAMPS)/final-top.sha: FORCE $(TOP_BUILD)/5_3_eco.odb
-	$(call stamp,$(TOP_BUILD)/5_3_eco.odb $(TOP_STAGE_COMMON) flow/tpc_top/final.tcl,)
+$(STAMPS)/final-top.sha: FORCE $(TOP_BUILD)/5_4_eco_shift.odb
+	$(call stamp,$(TOP_BUILD)/5_4_eco_shift.odb $(TOP_STAGE_COMMON) flow/tpc_top/final.tcl,)
 
 $(TOP_FINAL)/tpc_top.def: $(STAMPS)/final-top.sha
-	$(call layout,tpc_top,final,$(CURDIR)/$(TOP_BUILD)/5_3_eco.odb)
+	$(call layout,tpc_top,final,$(CURDIR)/$(TOP_BUILD)/5_4_eco_shift.odb)
 
 # GDS of the top with the slices, SRAMs and PLL merged in. Until the routed
 # slice has its GDS, the slices stay empty cells and the merge says so.
@@ -80,9 +92,10 @@ $(TOP_FINAL)/views.done: $(TOP_FINAL)/tpc_top.def flow/tpc_top/views.tcl
 	touch $@
 
 cts-top: $(TOP_BUILD)/4_cts.odb
+shift-hold-top: $(TOP_BUILD)/4_2_shift_hold.odb
 global-route-top: $(TOP_BUILD)/5_1_grt.odb
 route-top: $(TOP_BUILD)/5_2_route.odb
-eco-top: $(TOP_BUILD)/5_3_eco.odb
+eco-top: $(TOP_BUILD)/5_4_eco_shift.odb
 final-top: $(TOP_FINAL)/tpc_top.def
 gds-top: $(TOP_FINAL)/tpc_top.gds
 views-top: $(TOP_FINAL)/views.done
@@ -99,4 +112,4 @@ pin-tracks-case-top: $(TOP_BUILD)/2_floorplan.odb
 	CASE_LEFS="$(TOP_MACRO_LEFS)" CASE_DEF=$(TOP_BUILD)/2_floorplan.def \
 	openroad -no_init -no_splash -exit -threads 1 flow/tpc_top/pin_tracks_case.tcl
 
-.PHONY: cts-top global-route-top route-top eco-top final-top gds-top views-top picture-top-stage pin-tracks-case-top
+.PHONY: cts-top shift-hold-top global-route-top route-top eco-top final-top gds-top views-top picture-top-stage pin-tracks-case-top
