@@ -16,11 +16,16 @@ Slice
 Core size
 ~~~~~~~~~
 
-Utilization is the area of standard cells and macros over the core. The cell
-area grows by 8 to 24% from the scan netlist to routing, so the core is sized
-for 54% from 1.15 times the scan netlist's cell area. The floorplan script
-counts every ``DFFHQN`` as the ``SDFH`` that replaces it after the floorplan,
+Utilization is the area of standard cells, taps and macros over the core.
+The cells grow from the scan netlist to the routed slice, through timing
+repair, the clock tree and hold buffers, so the core is sized from the
+scan netlist's cell area times that growth. The floorplan script counts
+every ``DFFHQN`` as the ``SDFH`` that replaces it after the floorplan,
 which adds a quarter to each flop.
+
+The first layout (runs 010 to 012) assumed a growth of 1.15 and came out
+at 55.2%: its 4,239 um\ :sup:`2` of scan netlist became 5,100 um\ :sup:`2`
+of cells and taps, a growth of 1.20. The slice is now sized with 1.20.
 
 .. list-table::
    :header-rows: 1
@@ -28,22 +33,22 @@ which adds a quarter to each flop.
    * - Quantity
      - Value
    * - Synthesized cells (``TRACKER_ENTRIES`` 24)
-     - 25,158 cells, 7,216 flops
+     - 25,369 cells, 7,370 flops
    * - Cell area of the scan netlist
-     - 4,175 um\ :sup:`2`
+     - 4,239 um\ :sup:`2`
    * - SRAM area (``fakeram7_128x64``, ``fakeram_256x128``, two ``fakeram7_64x256``)
      - 4,878 um\ :sup:`2`
-   * - Core area, (1.15 x 4,175 + 4,878) / 0.54
-     - 17,924 um\ :sup:`2`
+   * - Core area, (1.20 x 4,239 + 4,878) / 0.54
+     - 18,453 um\ :sup:`2`
    * - Core height: reorder bank (46.8 um) over header SRAM (84.0 um) and a 10 um channel
      - 140.9 um (522 rows)
    * - Core width
-     - 127.2 um
+     - 130.9 um
    * - Die, with a 1.08 um margin on each side
-     - 129.4 x 143.1 um
+     - 133.1 x 143.1 um
 
 The core is as tall as the west stack of SRAMs needs, and square where the area
-would make it taller. At the first synthesis the stack decides.
+would make it taller. The stack decides.
 
 SRAMs
 ~~~~~
@@ -135,11 +140,11 @@ row stands in the middle of it.
    * - Quantity
      - Value
    * - Slice pitch: slice width plus a channel of at least 10 um, on a 0.432 um grid
-     - 139.5 um (channels of 10.2 um)
+     - 143.4 um (channels of 10.3 um)
    * - Row of four slices
-     - 548.0 um
-   * - Height that the row gives, (548.0 + 2 x 2.16) / 2
-     - 276.2 um
+     - 563.4 um
+   * - Height that the row gives, (563.4 + 2 x 2.16) / 2
+     - 283.9 um
    * - Least height: 2 x 2.16 margin, 20 um band, 143.1 um slice, 120 um strip
      - 287.4 um
    * - Die (the strip decides)
