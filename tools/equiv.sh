@@ -18,9 +18,8 @@ work=$(realpath -m "$folder")
 rm -rf "$work"
 mkdir -p "$work/in"
 
-# Take the scan outputs off both designs and hold scan_en and test_mode low,
-# so that the proof covers the function with the scan muxes and the clock
-# gates' test enables in their functional setting.
+# Take the scan outputs off both designs and hold scan_en low, so that the
+# proof covers the function with the scan muxes in their functional setting.
 echo "equiv: reference of $top"
 options=()
 for parameter in $parameters; do options+=(-G "$parameter"); done
@@ -74,7 +73,7 @@ mode: replace
 golden_x: dont_care
 coarse_cells: true
 clock: [${clock_list%, }]
-constants: {scan_en: 0, test_mode: 0}
+constants: {scan_en: 0}
 hints: ['in/hints']
 budget_wall_s: 600
 threads: $threads
