@@ -89,12 +89,17 @@ name = "fakeram7_64x256"
 model = ["model/sram/fakeram7_64x256.sv"]
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by placement after synthesis, and the inferred clock gates take test_mode as their test enable in the scan swap"
+reason = "scan chains are stitched by placement after synthesis, and the inferred clock gates take scan_en as their test enable in the scan swap"
 
 [[allow]]
 what = "unread_input"
 names = ["layer0_req_row[0]", "layer0_req_row[1]", "layer1_req_row[0]", "layer1_req_row[1]"]
 reason = "a span returns whole tiles of four scanlines, so the two low row bits pick a scanline inside a tile, which the layer pipe does itself"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the slice has no test-mode logic of its own: its clock gates take scan_en as their test enable, since with test_mode high and scan_en low the block runs its function on test_clk (PLL bypass), where the gates must follow their enables; the port keeps the slice's pin list that of the floorplan"

@@ -9,7 +9,7 @@ set utilization 0.54
 # Growth of the cells from the scan netlist to the routed slice: 4,239 um2
 # of scan netlist became 5,100 um2 of cells and taps in the routed slice of
 # run 011, which came out at 55.2% with the 1.15 assumed before it
-# (doc/floorplan.rst, Slice outline).
+# (Floorplan, Core size).
 set cell_growth 1.20
 set edge_margin 1.08
 set macro_gap 10.0
@@ -145,10 +145,7 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -row_min_width 14 -halo_width_x $halo -halo_width_y $halo
 
-# Scan flops and the power grid. The slice's static test strap holds its
-# inferred clock gates open for the whole of test mode, as the top's root
-# clock gates of the slices do, so that test_mode is read in the slice.
-set ::clock_gate_test_port test_mode
+# scan flops and the power grid
 source $flow_dir/scan_swap.tcl
 source $flow_dir/tpc_slice/pdn.tcl
 
