@@ -66,6 +66,11 @@ def main():
                       r"\1assign \2 = \6 ? 1'b0 : (\5 ? 1'b1 : \2_state);", body, flags=re.M)
         if "altos_" in body:
             sys.exit(f"cells: {name} uses a primitive that has no always block here")
+
+        # Start every register at 0, as the RTL's registers start in a
+        # two-state run, so that a netlist and its RTL begin alike.
+        body = re.sub(r"\breg (int_fwire_IQN_state);", r"reg \1 = 1'b1;", body)
+        body = re.sub(r"\breg (int_fwire_IQ_state);", r"reg \1 = 1'b0;", body)
         modules[name] = body
 
     # write every module once for each flavour

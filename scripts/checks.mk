@@ -191,9 +191,9 @@ area-cases:
 # all of them
 
 OWN_CHECKS := scan-shift-slice scan-shift-top unknown-outputs flat-timing clock-skew ir-drop \
-  slvt-share slice-utilization slice-channels
+  slvt-share slice-utilization slice-channels idle-power
 OWN_CHECK_CASES := scan-shift-cases unknown-outputs-cases flat-timing-cases ir-drop-cases \
-  slvt-share-cases area-cases
+  slvt-share-cases area-cases idle-power-cases
 
 # Run every check, whatever the earlier ones gave, and count them.
 own-checks own-check-cases:
@@ -210,3 +210,43 @@ own-checks own-check-cases:
 .PHONY: scan-shift-slice scan-shift-top scan-shift-cases unknown-outputs unknown-outputs-cases
 .PHONY: flat-timing clock-skew flat-timing-cases ir-drop ir-drop-cases slvt-share slvt-share-cases
 .PHONY: slice-utilization slice-channels area-cases own-checks own-check-cases
+
+# ---------------------------------------------------------------------------
+# idle standard-cell power against full load, on the final netlists
+
+# Power is taken at the typical corner. The SRAMs and the PLL have abstract
+# views alone, so every figure is an estimate.
+POWER := $(BUILD)/power
+POWER_SIMULATOR ?= $(SIMULATE)
+POWER_CELL_MODELS := $(POWER)/cells/asap7_cells.v
+POWER_MODELS := $(sort $(wildcard model/sram/*.sv)) model/tpc_pll.sv
+POWER_LIBS = $(foreach vt,RVT LVT SLVT,\
+  $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  $(CHECK_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib) \
+  $(foreach m,fakeram7_64x256 fakeram_256x128 fakeram7_128x64 fakeram7_256x256 fakeregfile_128x64,\
+    $(CHECK_PLATFORM)/lib/NLDM/$(m).lib) \
+  $(CHECK_PLL_VIEWS)/tpc_pll_tt.lib
+idle_power = python3 scripts/idle_power.py --simulator "$(POWER_SIMULATOR)" --threads $(THREADS) \
+  --netlist-sources $(POWER_CELL_MODELS) $(POWER_MODELS) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) \
+  --bench $(shell cat tb/files.f) --libs $(POWER_LIBS) --netlists $(FLAT_SLICE_NETLIST) $(FLAT_TOP_NETLIST) \
+  --slice-spef $(subst {corner},TT,$(FLAT_SLICE_SPEF)) --top-spef $(subst {corner},TT,$(FLAT_TOP_SPEF)) --routed
+
+$(POWER_CELL_MODELS): scripts/cell_models.py
+	python3 scripts/cell_models.py --kit $(CHECK_PLATFORM)/verilog/stdcell --out $@
+
+idle-power: $(POWER_CELL_MODELS)
+	$(idle_power) --build $(POWER)/check
+
+# The share must fail when the idle window is given the activity of full load.
+idle-power-cases: $(POWER_CELL_MODELS)
+	@mkdir -p $(POWER)/cases
+	! $(idle_power) --activity load=$(firstword $(wildcard $(POWER)/check/load.*)) \
+	  --activity idle=$(firstword $(wildcard $(POWER)/check/load.*)) \
+	  --build $(POWER)/cases/idle_at_load > $(POWER)/cases/idle_at_load.log
+	grep -q 'FAIL idle standard-cell power .* is 100.0% of full load' $(POWER)/cases/idle_at_load.log
+	@echo "idle power: failed on an idle window under full load as it must"
+
+.PHONY: idle-power idle-power-cases
