@@ -113,7 +113,9 @@ First review
      - medium
      - The slice acknowledges only after ``req_ready`` has been low at the port
        for a cycle and every unit is empty; otherwise it declines.
-     - ``idle`` (a request on each layer in each cycle around sleep entry)
+     - ``idle`` (a request on each layer in each cycle around sleep entry,
+       and an answer to an erred header line finishing in each cycle around
+       it)
    * - R11
      - The PLL's keep-out is blocked on every layer and its pins lie on the
        body inside it, so ``clk_out`` cannot be routed.

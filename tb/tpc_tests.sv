@@ -30,6 +30,11 @@ module tpc_tests (
   // lines of one megabyte
   localparam line_t MEGABYTE = 34'h4000;
 
+  // extra memory latency of the first header line in the sleep sweep, and
+  // the number of cycles swept
+  localparam int SLEEP_SWEEP_FIRST = 122;
+  localparam int SLEEP_SWEEP_STEPS = 32;
+
   descriptor_t staged[LAYERS];
   logic [63:0] random_state;
   bit lock_loss_expected = 0;
@@ -1374,6 +1379,30 @@ module tpc_tests (
       clear_layer_statistics();
       wait_quiet(400, "beats held past the idle count");
     end
+
+    check_error_answer_at_sleep();
+  endtask
+
+  // A superblock whose header line erred is answered without a body read,
+  // so its answer can be all that is left in a slice. Sweep the header
+  // line's return over the slice's sleep handshake: the slice must decline
+  // until both beats have left, or its port would hold a beat while the
+  // clock stops and the layer would take it twice.
+  task automatic check_error_answer_at_sleep();
+    descriptor_t compressed;
+    line_t header_line;
+    note("header line errors answered around sleep entry on layer 0");
+    compressed = compressed_surface(34'h0_0880_0000, 64, 34'h0_08C0_0000);
+    program_layer(0, compressed);
+    commit(8'h01);
+    wait_ready(8'h01, 2000);
+    for (int step = 0; step < SLEEP_SWEEP_STEPS; step++) begin
+      header_line = compressed.header + line_t'(step);
+      set_line_error(header_line, 2'(1 + step % 3), 2'b11);
+      line_extra_latency[header_line] = SLEEP_SWEEP_FIRST + step;
+      queue_span(0, 0, 4 * step, 1);
+      wait_quiet(3000, "header line error around sleep entry");
+    end
   endtask
 
   // Back-pressure and random traffic
@@ -1511,9 +1540,19 @@ module tpc_tests (
 
   // End of every run
 
+  // A block that has answered everything must fall asleep, so a slot,
+  // entry or word that a run leaves behind shows here
+  task automatic check_sleep_at_end();
+    note("end of the run: every slice and the top datapath must fall asleep");
+    ahb_write(IDLE_CTRL, 32'h1);
+    core_cycles(600);
+    ahb_expect(STATUS, ALL_ASLEEP, ALL_ASLEEP, "asleep 600 idle cycles after the last answer");
+  endtask
+
   task automatic finish_run();
     wait_quiet(40000, "final drain");
     check_error_register("ERR at the end of the run");
+    check_sleep_at_end();
     note($sformatf("%0d ARs, %0d R beats, %0d response beats checked (%0d with rsp_error), %0d core cycles",
                    ar_count, r_beat_count, tpc_scoreboard::beats_checked,
                    tpc_scoreboard::error_beats_checked, core_cycle));
