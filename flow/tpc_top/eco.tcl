@@ -15,7 +15,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set before [cell_states]
   repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5 {*}$repair_options
-  repair_timing -hold -hold_margin 2 -setup_margin 2
+  repair_timing -hold -hold_margin 6 -setup_margin 2
   if {[route_changes $before] == 0} {
     break
   }

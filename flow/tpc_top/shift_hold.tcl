@@ -6,7 +6,9 @@ source $flow_dir/tpc_top/hold_cells.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# cells on the paths between the trees, then legal places for them
+# the fabric tree level with the core's, then cells on the paths between
+# them, then legal places for both
+balance_test_trees ss
 set added [add_hold_cells shift_hold 8 {estimate_parasitics -placement}]
 detailed_placement
 check_placement
