@@ -256,6 +256,19 @@ no chain ends on a synchronizer's first stage.
      - ``scan_in[39:32]``, ``scan_out[39:32]``
      - 888 to 935
 
+In ``shift`` the test clock reaches the core tree through the core's test mux,
+which stands by the PLL at the end of the trunk, and the fabric tree through
+its own mux by the ports, so the two trees share only the test clock's port
+buffer. After the clock tree, the flow times the top under the shift
+constraints alone. It puts buffers ahead of the fabric mux's test input, which
+only ``shift`` selects, until the fabric tree's mean arrival is within 8 ps of
+the core's. On-chip variation over the unshared trees still takes about 45 ps
+of hold at FF from every path between them, so each path that misses gets hold
+cells (``HB4xp67``) ahead of a pin that no functional path needs: the first
+gate after the launching register of a crossing, a scan input, a reset pin, a
+pin behind a reset or scan port, or an output port's buffer. A last round on
+the routed database adds cells where the extraction still misses.
+
 Slice k takes ``scan_in[8k+7:8k]`` at the top. SDFH has only an inverted
 output, so every chain inverts at each flop. The order of each chain, from
 ``scan_in`` to ``scan_out``, is written to ``build/LEVEL/scan_chains.tsv`` for
