@@ -24,10 +24,10 @@ step() {
   fi
 }
 
-# sign-off of sources, bench and mutants at both levels
+# sign-off of sources, bench, mutants and coverage at both levels
 step lock signoff lock
-step slice-function signoff run signoff/tpc_slice.toml -j "$threads" --only lock,design,bench,mutants --out build/ci/slice-function
-step top-function signoff run signoff/tpc_top.toml -j "$threads" --only lock,design,bench,mutants --out build/ci/top-function
+step slice-function signoff run signoff/tpc_slice.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/slice-function
+step top-function signoff run signoff/tpc_top.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/top-function
 
 # PLL placeholder units and layers
 step pll-gds make pll-check
