@@ -91,13 +91,36 @@ module tpc_tests (
   // Bring-up
 
   task automatic bring_up(bit bypass, bit gating);
+    realtime start;
     note(bypass ? "bring-up in test mode on test_clk" : "bring-up");
+    start = $realtime;
     test_mode = bypass;
     scan_en = 1'b0;
     scan_in = '0;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
-    #40;
+
+    // drop the resets and then test_mode, before the first clock edge
+    // The block's asynchronous clears act on a level in silicon but on an
+    // edge in simulation, and a change at time 0 is an edge only in some
+    // builds. So at the first power-up each pin starts at 1 and falls once
+    // at a later time. With the PLL unlocked, the fall of test_mode clears
+    // the core's lock reset and reset stages, and the fall of both resets
+    // sets the core's power-up flag, which clears the burst count. A later
+    // power-up finds the pins low after a fall already.
+    if (start == 0) begin
+      test_mode = 1'b1;
+      core_rst_n = 1'b1;
+      fab_rst_n = 1'b1;
+      #0.3;
+      core_rst_n = 1'b0;
+      fab_rst_n = 1'b0;
+      #0.3;
+      test_mode = 1'b0;
+      #0.3;
+      test_mode = bypass;
+    end
+    #(start + 40.0 - $realtime);
     tpc_tb.u_memory.power_up();
     fab_rst_n = 1'b1;
     fabric_cycles(4);
