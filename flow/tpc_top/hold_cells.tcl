@@ -11,6 +11,10 @@ set hold_cell_margin 15.0
 # ports whose paths functional mode does not time for hold: the reset pins
 # are asynchronous there, and the scan ports are held or unused
 set hold_cell_ports {core_rst_n fab_rst_n scan_en scan_in*}
+# Paths from those ports keep a wider margin, which costs no functional
+# path: flat timing of both levels counts the port budgets from a register
+# nearer the mean of all, up to 40 ps later at SS than the top alone does.
+set hold_cell_port_margin 45.0
 
 proc driver_iterm {net} {
   foreach iterm [$net getITerms] {
@@ -216,10 +220,22 @@ proc add_hold_cells {prefix most_rounds estimate} {
   set added {}
   set left [dict create]
   for {set round 1} {$round <= $most_rounds} {incr round} {
-    set ends [find_timing_paths -path_delay min -slack_max $::hold_cell_margin -group_path_count 5000 -endpoint_path_count 1]
+    set widest [expr {max($::hold_cell_margin, $::hold_cell_port_margin)}]
+    set ends [find_timing_paths -path_delay min -slack_max $widest -group_path_count 5000 -endpoint_path_count 1]
     set pins [dict create]
     set left [dict create]
+    set under 0
     foreach path_end $ends {
+      set margin $::hold_cell_margin
+      foreach pattern $::hold_cell_ports {
+        if {[string match $pattern [get_full_name [get_property $path_end startpoint]]]} {
+          set margin $::hold_cell_port_margin
+        }
+      }
+      if {[get_property $path_end slack] >= $margin} {
+        continue
+      }
+      incr under
       set pin [hold_cell_pin $path_end]
       if {$pin eq ""} {
         dict set left [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]
@@ -234,8 +250,8 @@ proc add_hold_cells {prefix most_rounds estimate} {
       lappend added [new_buffer $::hold_cell [list $pin] ${prefix}_[llength $added]]
     }
     eval $estimate
-    puts [format "hold cells: round %d, %d paths under %.0f ps, %d cells so far" \
-      $round [llength $ends] $::hold_cell_margin [llength $added]]
+    puts [format "hold cells: round %d, %d paths under their margin, %d cells so far" \
+      $round $under [llength $added]]
   }
   keep_cells $added
   dict for {endpoint slack} $left {
