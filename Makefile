@@ -407,7 +407,16 @@ ci:
 # ---------------------------------------------------------------------------
 # hand-off and sign-off
 
-views: views-slice views-top
+# hand-off views of both levels, gathered in one folder
+HANDOFF := $(BUILD)/handoff
+views: views-slice views-top gds-top
+	@mkdir -p $(HANDOFF)
+	cp $(SLICE_FINAL)/tpc_slice.gds $(SLICE_FINAL)/tpc_slice.lef $(SLICE_FINAL)/tpc_slice.v \
+	  $(SLICE_FINAL)/tpc_slice.spef $(foreach c,ss tt ff,$(SLICE_FINAL)/tpc_slice_$(c).lib) $(HANDOFF)/
+	cp $(TOP_FINAL)/tpc_top.gds $(TOP_FINAL)/tpc_top.lef $(TOP_FINAL)/tpc_top.v \
+	  $(TOP_FINAL)/tpc_top.spef $(foreach c,ss tt ff,$(TOP_FINAL)/tpc_top_$(c).lib) $(HANDOFF)/
+	cp $(CONSTRAINTS) $(HANDOFF)/
+	@echo "views: hand-off views in $(HANDOFF)"
 
 # Every level from a clean checkout to GDS, the sign-off command at each level,
 # the slice first since the top's levels check reads its run, then the

@@ -84,11 +84,17 @@ $(TOP_FINAL)/tpc_top.gds: $(TOP_FINAL)/tpc_top.def flow/tpc_top/merge_gds.py $(P
 $(PLL_GDS): views/pll/tpc_pll.lef flow/pll/make_pll_gds.py
 	$(MAKE) pll-gds
 
-# the top's own hand-off views at each corner
-$(TOP_FINAL)/views.done: $(TOP_FINAL)/tpc_top.def flow/tpc_top/views.tcl
-	$(call layout,tpc_top,views,$(CURDIR)/$(TOP_FINAL)/tpc_top.odb,SS)
-	$(call layout,tpc_top,views,$(CURDIR)/$(TOP_FINAL)/tpc_top.odb,TT)
-	$(call layout,tpc_top,views,$(CURDIR)/$(TOP_FINAL)/tpc_top.odb,FF)
+# The top's own hand-off views, each corner in a session of its own and
+# timed without the driving cell that the constraints put on every input,
+# which the timing model would count into each arc.
+$(TOP_BUILD)/abstract.sdc: $(TOP_SDC) $(CONSTRAINTS)
+	@mkdir -p $(@D)
+	grep -v 'set_driving_cell' $(TOP_SDC) > $@
+
+$(TOP_FINAL)/views.done: $(TOP_FINAL)/tpc_top.def flow/tpc_top/views.tcl $(TOP_BUILD)/abstract.sdc
+	$(call layout,tpc_top,views,$(CURDIR)/$(TOP_FINAL)/tpc_top.odb,SS,$(TOP_BUILD)/abstract.sdc)
+	$(call layout,tpc_top,views,$(CURDIR)/$(TOP_FINAL)/tpc_top.odb,TT,$(TOP_BUILD)/abstract.sdc)
+	$(call layout,tpc_top,views,$(CURDIR)/$(TOP_FINAL)/tpc_top.odb,FF,$(TOP_BUILD)/abstract.sdc)
 	touch $@
 
 cts-top: $(TOP_BUILD)/4_cts.odb
