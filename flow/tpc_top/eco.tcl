@@ -5,16 +5,17 @@ set eco_start 5_2_route
 source $::env(FLOW_DIR)/tpc_top/eco_common.tcl
 
 # Repair only what misses, in rounds, since each detailed route moves the
-# extraction a little.
+# extraction a little. Setup keeps 10 ps in hand, since the sign-off's
+# extraction read a path 2 ps worse than this one did.
 set repair_options {}
 run_hook top_repair
 run_hook top_eco
 for {set round 1} {$round <= 3} {incr round} {
-  if {[sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+  if {[sta::worst_slack -max] >= 10 && [sta::worst_slack -min] >= 0} {
     break
   }
   set before [cell_states]
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 5 {*}$repair_options
+  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5 {*}$repair_options
   repair_timing -hold -hold_margin 6 -setup_margin 2
   if {[route_changes $before] == 0} {
     break

@@ -12,6 +12,10 @@ source $flow_dir/tpc_top/hold_cells.tcl
 set before [cell_states]
 set added [add_hold_cells eco_shift_hold 4 {estimate_parasitics -placement}]
 puts "eco: [llength $added] $hold_cell cells"
+
+# The cells load the scan enable's tree, whose slew then stood 8 ps over
+# the limit at a few scan inputs, so the tree is repaired again.
+repair_design
 if {[route_changes $before] > 0} {
   read_extraction $eco_name
 }
