@@ -96,7 +96,7 @@ run passed:
 ::
 
    PASS  gatesim      22 of 22 items passed
-   PASS  mutants      3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
    PASS  record       23 of 23 items passed, 0 s
    SIGNOFF PASS tpc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 

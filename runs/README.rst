@@ -143,3 +143,23 @@ reach. Area is standard cells, taps and macros, as
      - -
      - -
      - -
+   * - `040 <040-slice-signoff.rst>`_
+     - slice
+     - sign-off of the slice laid out at 54%
+     - 34,816 placed
+     - 0.036
+     - 0
+     - 0.010
+     - -
+     - 0 router, 0 DRC markers
+     - 9,969 um\ :sup:`2` (54%)
+   * - `041 <041-top-signoff.rst>`_
+     - top
+     - shift-mode clocking, ECO rounds, sign-off
+     - 79,754 placed, fill aside
+     - 0.008 (sign-off -0.0002)
+     - 0
+     - 0.021 (shift mode 0.010)
+     - none short of tracks
+     - 2 router markers at one flop
+     - 92,788 um\ :sup:`2` (57%)

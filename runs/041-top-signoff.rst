@@ -1,0 +1,162 @@
+041: top shift-mode clocking, ECO rounds and sign-off
+=====================================================
+
+The top was synthesized and laid out again after the reset-stage change of
+commit f248df2, on the slice of run 040, at 8 threads. Two things changed in
+its flow, both for scan shift, where run 023 had left hold and removal misses
+of up to 99 ps.
+
+Shift-mode clocking
+-------------------
+
+In ``shift`` the test clock reaches the core tree through the core's test mux
+by the PLL and the fabric tree through its own mux by the ports. The two trees
+share only the test clock's port buffer. A probe of the clock-tree database
+under the shift constraints at FF showed the fabric's registers 43 ps earlier
+than the core's, and on-chip variation over the 450 ps of unshared tree took
+another 45 ps from every path between them:
+
+::
+
+   Startpoint: u_desc_cdc.held_descriptor[53]$_DFFE_PP_ (test_clk)
+   Endpoint: u_desc_cdc.copy_descriptor[53]$_DFFE_PP_ (test_clk)
+     355.7 ^ held_descriptor[53]/CLK     465.2 ^ copy_descriptor[53]/CLK
+                                       -69.6   slack (VIOLATED)
+
+A hold repair under the shift constraints alone had met this in run 023 but
+cost 260 ps of functional setup, since it padded the capture registers' data
+pins, which functional paths share. A new stage after the clock tree
+(``flow/tpc_top/shift_hold.tcl``) now times the shift constraints alone at SS
+and FF. It puts two buffers ahead of the fabric mux's test input, which only
+``shift`` selects, to bring the fabric tree level with the core's (862.0 ps
+against 859.9 ps at SS), and then ``HB4xp67`` hold cells ahead of pins that no
+functional path needs: the first gate after a crossing's launching register,
+scan inputs, reset pins, pins behind the reset and scan ports, and output
+buffers. It placed 385 cells. A last round after the functional ECO
+(``eco_shift.tcl``) adds cells where the extraction still misses (28 in this
+run) and repairs the design once more.
+
+The first version of the stage also padded data pins behind input ports. The
+sign-off of that layout then missed functional setup by 101 ps at
+``axi_rdata[115]`` to ``beat_data[115]``, behind one such cell, and the rule
+was dropped. Paths from the reset and scan ports keep 45 ps of margin, since
+flat timing of both levels, whose budgets count from a register nearer the
+mean of all, had missed them by up to 40 ps where the top alone met them.
+
+ECO rounds
+----------
+
+The functional ECO now repeats in up to three rounds while setup is under
+10 ps, and its hold repair keeps 6 ps. The sign-off of the layout before had
+missed setup by 1.5 ps on two endpoints (a slice reset stage into the
+arbiter), and slew by 8 ps on a scan-enable branch that a weak repair buffer
+drove.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Area (um\ :sup:`2`)
+     - Setup (ps)
+     - Hold (ps)
+   * - placement
+     - 90,270 (56%)
+     - -1.3
+     - +27.9
+   * - clock tree
+     - 90,587
+     - -34.3
+     - +5.9
+   * - shift hold (shift constraints)
+     - 90,627
+     - -
+     - -10.3
+   * - global route
+     - 91,651 (57%)
+     - -63.1
+     - +7.7
+   * - detailed route
+     - 91,651
+     - +1.6
+     - -26.5
+   * - ECO, three rounds
+     - 92,784
+     - +7.5
+     - +20.6
+   * - ECO, shift (shift constraints)
+     - 92,788
+     - -
+     - +10.2
+
+Slack here is the flow's own, worst over SS and FF on its extraction. Global
+route left 2,907 gcell edges over the adjusted capacity, none short of tracks,
+and the detailed route left two end-of-line markers on M2 at one flop of the
+in-flight table.
+
+Sign-off
+--------
+
+The whole run ``signoff run signoff/tpc_top.toml -j 3 --record`` was made on
+the final database above, with the routed slice of run 040 and its views and
+GDS. Every figure that rests on the SRAM or PLL views is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - -0.2
+     - +43.3
+   * - func
+     - TT
+     - +139.5
+     - +32.3
+   * - func
+     - FF
+     - +208.5
+     - +13.5
+   * - shift
+     - SS
+     - +3,257
+     - +21.1
+   * - shift
+     - TT
+     - +3,828
+     - +15.9
+   * - shift
+     - FF
+     - +4,137
+     - +0.2
+
+Shift mode now meets hold and removal at every corner, where run 023 missed
+by 99 ps. Three items miss:
+
+::
+
+   fail setup/func/SS: -0.000174 ns (at least 0), u_core_reset.g_slice_reset[0].u_slice_reset_stage.q$_DFF_PP0_/QN
+     to u_datapath.u_arbiter.g_queue[0].u_queue.tail[15]$_DFFE_PP_/D; 1 of 17059 endpoints miss
+   fail drop/VSS: 2.07 % (at most 2), 14.5 mV at u_datapath.u_inflight.u_tags.u_ram (279.364, 193.68)
+   fail rules/Lef58EolKeepOut/M2: 3 in routing/violations.txt: _26805_ and inst:u_datapath.u_inflight.live[232]$_SDFFE_PP0P_
+
+The setup path runs from slice 0's reset stage through the slice (its
+``rst_n`` to ``req_valid`` arc, 344 ps) and across the die to the arbiter's
+queue for that slice, and a hold buffer that the routed ECO put at the
+capture pin adds 31 ps; the layout tool's extraction had read +7.5 ps there.
+The ECO's next change is a setup margin on its hold repair, so that it pads
+no path within 10 ps of its setup limit. The drop on VSS sits at the in-flight
+register file, whose power is the stated figure of its view; VDD drops 1.77%
+and the PLL rails nothing. It needs more strap width over that macro. The routing markers are the two
+that the ECO's detailed route reported at the end of its rounds; the ECO
+should route the nets of any such marker again. All three stand in
+``signoff/pending``.
+
+These checks pass: lock, size, structure, placement, design, equiv, rtl,
+crossings, grid, lvs, parasitics, electrical, corners, power, coverage,
+bench and macros; antenna, frozen and rebuilt do not apply. When this record
+was written the run had not ended ``clocks``, ``sdc``, ``constrained``,
+``exceptions``, ``drc``, ``gatesim``, ``mutants``, ``levels`` and ``record``,
+and their verdicts are not part of it.
