@@ -3,6 +3,7 @@
 module tpc_header_cache (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              pin_rst_n,
 
   // lookups from the walkers
   input  logic [1:0]        lookup_valid,
@@ -346,6 +347,9 @@ module tpc_header_cache (
   assign idle = !(|buffer_busy) && (fill_state == FILL_IDLE) && !compare_valid && !result_stage_valid;
 
   // lookups and fills never share a cycle at the SRAMs
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (fill_state == FILL_IDLE) || (!compare_valid && !(|lookup_grant)));
+  // Wait for the slice's reset pin as well. rst_n is staged from it by a
+  // register without a reset, so at the first clock edge it can read 1
+  // while nothing has been reset yet.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) (fill_state == FILL_IDLE) || (!compare_valid && !(|lookup_grant)));
 
 endmodule

@@ -131,6 +131,7 @@ module tpc_reorder (
     tpc_shift_queue #(.DEPTH(DEPTH), .WIDTH(8)) u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .pin_rst_n(port_rst_n),
       .push(push_to_queue),
       .push_data({pushed_error_only, pushed_last, pushed_slot}),
       .pop(queue_to_head),
@@ -313,7 +314,7 @@ module tpc_reorder (
     assign output_empty[layer] = !inflight_valid[layer] && !buffered && !port_valid[layer];
 
     // the read pick leaves a free entry for every beat in flight
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !inflight_valid[layer] || buffer_count[layer] != 2'd2);
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1) !inflight_valid[layer] || buffer_count[layer] != 2'd2);
   end
 
   // count readers of each slot
@@ -416,8 +417,11 @@ module tpc_reorder (
              && (queue_pop == '0);
 
   // a merge lands on a slot in use, and no slot is read past its last reader
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pushed_merge && slot_idle[pushed_slot]));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pushed_new || slot_idle[pushed_slot]);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !reader_release[0] || !slot_idle[head_slot[0]]);
+  // Wait for the slice's reset pin as well. rst_n is staged from it by a
+  // register without a reset, so at the first clock edge it can read 1
+  // while nothing has been reset yet.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1) !(pushed_merge && slot_idle[pushed_slot]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1) !pushed_new || slot_idle[pushed_slot]);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1) !reader_release[0] || !slot_idle[head_slot[0]]);
 
 endmodule

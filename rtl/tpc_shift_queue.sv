@@ -6,6 +6,7 @@ module tpc_shift_queue #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             pin_rst_n,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
   input  logic             pop,
@@ -55,7 +56,10 @@ module tpc_shift_queue #(
   assign empty = !occupied[0];
 
   // callers keep within the depth
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && occupied[DEPTH-1]));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && empty));
+  // Wait for the slice's reset pin as well. rst_n is staged from it by a
+  // register without a reset, so at the first clock edge it can read 1
+  // while nothing has been reset yet.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) !(push && !pop && occupied[DEPTH-1]));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) !(pop && empty));
 
 endmodule

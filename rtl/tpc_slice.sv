@@ -166,6 +166,7 @@ module tpc_slice #(
     tpc_walker u_walker (
       .clk(clk),
       .rst_n(reset_n),
+      .pin_rst_n(rst_n),
       .span_valid(span_valid[layer]),
       .span_accept(span_accept[layer]),
       .span_tile_row(span_tile_row[layer]),
@@ -197,6 +198,7 @@ module tpc_slice #(
   tpc_header_cache u_header_cache (
     .clk(clk),
     .rst_n(reset_n),
+    .pin_rst_n(rst_n),
     .lookup_valid(lookup_valid),
     .lookup_number(lookup_number),
     .lookup_grant(lookup_grant),

@@ -452,6 +452,7 @@ module tpc_tracker #(
   tpc_shift_queue #(.DEPTH(ENTRIES), .WIDTH(ID)) u_send_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .pin_rst_n(port_rst_n),
     .push(place_done && place_allocate),
     .push_data(free_entry),
     .pop(send_take && !retry_any),
@@ -479,6 +480,7 @@ module tpc_tracker #(
   tpc_shift_queue #(.DEPTH(ENTRIES), .WIDTH(ID)) u_grant_queue (
     .clk(clk),
     .rst_n(rst_n),
+    .pin_rst_n(port_rst_n),
     .push(sent),
     .push_data(out_entry),
     .pop(grant_valid_q),
@@ -596,9 +598,12 @@ module tpc_tracker #(
              && !write_valid && !header_valid && !grant_valid_q;
 
   // checks of the design's assumptions
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !grant_valid_q || !grant_empty);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (data_match & (data_match - 1'b1)) == '0);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !place_valid || (((target & entry_valid) & ((target & entry_valid) - 1'b1)) == '0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !alloc_valid || !(&buffer_busy));
+  // Wait for the slice's reset pin as well. rst_n is staged from it by a
+  // register without a reset, so at the first clock edge it can read 1
+  // while nothing has been reset yet.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1) !grant_valid_q || !grant_empty);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1) (data_match & (data_match - 1'b1)) == '0);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1) !place_valid || (((target & entry_valid) & ((target & entry_valid) - 1'b1)) == '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || port_rst_n !== 1'b1) !alloc_valid || !(&buffer_busy));
 
 endmodule

@@ -3,6 +3,7 @@
 module tpc_walker (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        pin_rst_n,
 
   // spans from the port registers
   input  logic        span_valid,
@@ -301,6 +302,9 @@ module tpc_walker (
   assign idle = !take_valid && !product_valid && !walk_valid && !pending_valid && !emit_valid;
 
   // a lookup result only comes back for a lookup that is in flight
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !result_valid || walk_busy);
+  // Wait for the slice's reset pin as well. rst_n is staged from it by a
+  // register without a reset, so at the first clock edge it can read 1
+  // while nothing has been reset yet.
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pin_rst_n !== 1'b1) !result_valid || walk_busy);
 
 endmodule
