@@ -133,7 +133,7 @@ GDS. Every figure that rests on the SRAM or PLL views is an estimate.
      - +0.2
 
 Shift mode now meets hold and removal at every corner, where run 023 missed
-by 99 ps. Three items miss:
+by 99 ps. Three layout items miss:
 
 ::
 
@@ -154,9 +154,35 @@ that the ECO's detailed route reported at the end of its rounds; the ECO
 should route the nets of any such marker again. All three stand in
 ``signoff/pending``.
 
+``gatesim`` failed all 22 items: every run, from every start and on both
+netlists, stopped at the first core edge after lock (1785 ns) on a slice
+assertion (``tpc_tracker.sv:601``, ``tpc_walker.sv:304``). A traced rebuild of
+the check showed the slice pin held low, as the top's reset stage should, but
+the slice's assertions are disabled only by its staged reset, a register
+without a reset that can start at 1 and follows the pin one edge later. The
+hardware is reset one edge later and gates its ports with the pin, so only the
+checks were wrong. Commit 64c9be9 also holds them off while the pin is low; a
+copy of the check's build then passed 44 of 44 runs on the routed netlist, and
+the RTL bench from random starts, which had failed 44 of 44, passes too. The
+sign-off's gatesim check has not been run again for this record.
+
 These checks pass: lock, size, structure, placement, design, equiv, rtl,
 crossings, grid, lvs, parasitics, electrical, corners, power, coverage,
 bench and macros; antenna, frozen and rebuilt do not apply. When this record
 was written the run had not ended ``clocks``, ``sdc``, ``constrained``,
-``exceptions``, ``drc``, ``gatesim``, ``mutants``, ``levels`` and ``record``,
+``exceptions``, ``drc``, ``mutants``, ``levels`` and ``record``,
 and their verdicts are not part of it.
+
+A trial after the run
+---------------------
+
+A layout with M5 straps every 1.344 um over the register file, which took its
+M4-M5 vias from 123 to 519 and its M5-M6 vias from 16 to 70, and with the
+routed ECO routing the nets of any router marker again, was taken to its final
+database but not kept. Under the shift constraints the flow's extraction then
+missed hold by up to 27.6 ps at data pins behind ``ahb_hwdata`` and
+``axi_rvalid``, which the shift-hold cells may not pad since functional paths
+share them. In the kept layout those paths meet shift-mode hold only through
+the margin of the functional hold repair (+0.2 ps at FF in the sign-off), a
+weakness of the flow: shift-mode input holds need a repair that times both
+modes. The trial's drop was not measured.
