@@ -164,7 +164,11 @@ hardware is reset one edge later and gates its ports with the pin, so only the
 checks were wrong. Commit 64c9be9 also holds them off while the pin is low; a
 copy of the check's build then passed 44 of 44 runs on the routed netlist, and
 the RTL bench from random starts, which had failed 44 of 44, passes too. The
-sign-off's gatesim check has not been run again for this record.
+check run again on its own (``--only gatesim``) passes:
+
+::
+
+   PASS  gatesim      22 of 22 items passed, 499 s
 
 These checks pass: lock, size, structure, placement, design, equiv, rtl,
 crossings, grid, lvs, parasitics, electrical, corners, power, coverage,
