@@ -21,7 +21,7 @@ The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/` up to commit 6630986. Those
+Figures come from the runs named, recorded in `runs/` up to commit a0cc2b5. Those
 that rest on the fakeram SRAM views (typical corner only) or the PLL views are
 estimates.
 
@@ -33,14 +33,14 @@ estimates.
 | Outline | 2:1, slices in a row on the south edge | top 575.1 x 287.6 um; slice 133.1 x 143.1 um | doc/floorplan.rst, run 040 |
 | Slice utilization | 54% | 54.0% | run 040, `make slice-utilization` |
 | Channels between slices | at most 12 um | 10.3 um | `make slice-channels` |
-| Routing layers | slice M1-M6, top M1-M7 | met | sign-off routing check, runs 040, 041 |
+| Routing layers | slice M1-M6, top M1-M7 | met (the layer items of the routing check) | sign-off, runs 040, 041 |
 | SLVT share | at most 35% | slice 3.1%, top 11.8%, all 5.6% | `make slvt-share` |
 | Core clock skew | at most 100 ps across both levels | 54.2 ps at SS, 42.6 ps at FF over 36,030 registers of both levels | `make clock-skew` |
 | Static IR drop | core 3% over both levels (slice 1%, top 2%); PLL 2% | slice 0.56%; top VDD 1.77%, VSS 2.07%; PLL 0.00% (estimate) | runs 040, 041, `make ir-drop` |
 | Idle power | at most 15% of full load | 1.81 mW against 50.8 mW, 3.6% (estimate) | `make idle-power` |
 | Cells | slice 25,000, top 15,000 planned | slice 25,369, top own 32,346 (synthesized) | run 001, run 040 |
-| Mutants | at least 85% of all, 70% of control | slice 26 of 30 and 18 of 20; top 29 of 30 and 18 of 20 in a run of the bench before record 041 | sign-off, run 040 |
-| Coverage | at least 90% of lines and branches | slice 100% and 99.7%, top passes | sign-off, runs 040, 041 |
+| Mutants | at least 85% of all, 70% of control | slice 26 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | sign-off, run 040; CI at commit 9013ca1 |
+| Coverage | at least 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | sign-off, runs 040, 041; CI at commit 9013ca1 |
 
 ## Closed and open
 
