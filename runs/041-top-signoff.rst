@@ -170,12 +170,29 @@ check run again on its own (``--only gatesim``) passes:
 
    PASS  gatesim      22 of 22 items passed, 499 s
 
+The run ended with this verdict:
+
+::
+
+   PASS  drc          3 of 3 items passed, 13582 s
+   PASS  mutants      3 of 3 items passed, 10815 s
+   ERROR sdc          0 of 1 items passed, 9789 s
+           error run: openroad had not finished after 60 minutes
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail tpc_slice: build/signoff/tpc_slice/report.json says PASS, but changed since: rtl/tpc_shift_queue.sv, ...
+   SIGNOFF FAIL tpc_top (not signed off): 20 passed; failed: gatesim, routing, ir, slack, clocks, sdc,
+     constrained, exceptions, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+``sdc``, ``exceptions``, ``clocks`` and ``constrained`` share one timing
+audit session, which did not end within the command's time-out while the
+machine ran three other jobs; in the partial runs before this one on the same
+constraints they passed (22, 3, 10 and 19 items). ``levels`` fails because
+the slice's assertion correction of commit 64c9be9 came after the slice's
+run of record 040, so the slice must be run whole again on the same layout.
 These checks pass: lock, size, structure, placement, design, equiv, rtl,
-crossings, grid, lvs, parasitics, electrical, corners, power, coverage,
-bench and macros; antenna, frozen and rebuilt do not apply. When this record
-was written the run had not ended ``clocks``, ``sdc``, ``constrained``,
-``exceptions``, ``drc``, ``mutants``, ``levels`` and ``record``,
-and their verdicts are not part of it.
+crossings, grid, lvs, parasitics, electrical, corners, power, coverage, bench,
+macros, drc, mutants and goals; antenna, frozen and rebuilt do not apply. The
+figures went to ``runs/signoff.csv``.
 
 A trial after the run
 ---------------------

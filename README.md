@@ -14,9 +14,10 @@ signed off**: its whole sign-off run misses functional setup by 0.17 ps at one
 endpoint, static drop on VSS by 0.07 points (2.07% against 2%, an estimate)
 and the routing rules at one flop, where the router left three end-of-line
 markers on M2. Its gate simulation failed on slice assertions that commit
-64c9be9 corrects, and passes 22 of 22 items when run again on its own. Every
-other check that had ended when this was written passes; drc, mutants, levels
-and record had not ended.
+64c9be9 corrects, and passes 22 of 22 items when run again on its own. The
+timing audit behind the sdc, exceptions, clocks and constrained checks timed
+out under load, and the levels check needs the slice run whole again after
+that correction. Every other check passes, drc and mutants among them.
 The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -71,6 +72,9 @@ Open (each with its figure in `signoff/pending`):
 - Flat timing of both levels: functional setup -39.6 ps at SS on four
   scan-input paths into slice 3, where the functional bound from the scan_in
   ports reaches into the slice (`make flat-timing`).
+- The slice's whole sign-off run again after the assertion correction, for
+  the top's levels check, and the top's timing audit (sdc, exceptions, clocks,
+  constrained), which timed out under load in run 041.
 - The summed static drop over both levels (`make ir-drop`) waits for the top's
   whole sign-off run.
 - The AXI and layer ports are timed against a core clock that does not leave
