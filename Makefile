@@ -35,10 +35,10 @@ CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 # Rewrite a stamp only when the hash of its inputs changes, so that a stage
-# is redone on new content and not on new dates.
+# is redone on new content and not on new dates, wherever the checkout is.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) /dev/null; echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) /dev/null | sed 's| $(CURDIR)/| |'; echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: inputs of $(basename $(notdir $@)) changed"; fi
 endef
 
@@ -51,6 +51,9 @@ FORCE:
 RTL := $(sort $(wildcard rtl/*.sv))
 SLICE_RTL := $(filter-out rtl/tpc_top.sv,$(RTL))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
+# each level's stages are redone on its own constraints alone
+SLICE_CONSTRAINTS := $(filter constraints/tpc_slice.%,$(CONSTRAINTS))
+TOP_CONSTRAINTS := $(filter constraints/tpc_top.%,$(CONSTRAINTS))
 
 # Until the constraints are written, a clock alone times the logic
 SLICE_SDC := $(or $(wildcard constraints/tpc_slice.func.sdc),$(BUILD)/synth/tpc_slice.clock.sdc)
@@ -86,7 +89,7 @@ SYNTH_SLICE := $(SLICE)/synth/tpc_slice.v
 SYNTH_TOP := $(TOP)/synth/tpc_top.v
 
 $(STAMPS)/synth-slice.sha: FORCE $(SLICE_SDC)
-	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) $(CONSTRAINTS) tools/synth.tcl,)
+	$(call stamp,$(SLICE_RTL) $(SLICE_SDC) $(SLICE_CONSTRAINTS) tools/synth.tcl,)
 
 $(SYNTH_SLICE): $(STAMPS)/synth-slice.sha
 	@mkdir -p $(@D)
@@ -101,7 +104,7 @@ TOP_SYNTH_RTL := $(RTL) $(if $(PLL_TIMING),,$(wildcard model/tpc_pll.sv))
 TOP_BLACKBOX := tpc_slice $(if $(PLL_TIMING),,tpc_pll)
 
 $(STAMPS)/synth-top.sha: FORCE $(TOP_SDC) $(SLICE)/abstract.done
-	$(call stamp,$(TOP_SYNTH_RTL) $(TOP_SDC) $(CONSTRAINTS) $(call slice_lib,ss) $(PLL_TIMING) tools/synth.tcl,)
+	$(call stamp,$(TOP_SYNTH_RTL) $(TOP_SDC) $(TOP_CONSTRAINTS) $(call slice_lib,ss) $(PLL_TIMING) tools/synth.tcl,)
 
 $(SYNTH_TOP): $(STAMPS)/synth-top.sha
 	@mkdir -p $(@D)
@@ -136,7 +139,7 @@ tpc_top_sdc := $(TOP_SDC)
 
 # slice floorplan, scan flops and power grid
 $(STAMPS)/floorplan-slice.sha: FORCE $(SYNTH_SLICE)
-	$(call stamp,$(SYNTH_SLICE) $(SLICE_SDC) $(CONSTRAINTS) $(SLICE_FLOW_COMMON) flow/scan_swap.tcl \
+	$(call stamp,$(SYNTH_SLICE) $(SLICE_SDC) $(SLICE_CONSTRAINTS) $(SLICE_FLOW_COMMON) flow/scan_swap.tcl \
 	  $(addprefix flow/tpc_slice/,setup.tcl floorplan.tcl pdn.tcl),)
 
 $(SLICE)/2_floorplan.odb: $(STAMPS)/floorplan-slice.sha
@@ -144,7 +147,7 @@ $(SLICE)/2_floorplan.odb: $(STAMPS)/floorplan-slice.sha
 
 # slice global placement, scan chains and flow checks
 $(STAMPS)/global-place-slice.sha: FORCE $(SLICE)/2_floorplan.odb
-	$(call stamp,$(SLICE)/2_floorplan.odb $(SLICE_SDC) $(CONSTRAINTS) $(SLICE_FLOW_COMMON) flow/scan_stitch.tcl \
+	$(call stamp,$(SLICE)/2_floorplan.odb $(SLICE_SDC) $(SLICE_CONSTRAINTS) $(SLICE_FLOW_COMMON) flow/scan_stitch.tcl \
 	  flow/checks.tcl $(addprefix flow/tpc_slice/,setup.tcl place.tcl),)
 
 $(SLICE)/3_1_global_place.odb: $(STAMPS)/global-place-slice.sha
@@ -152,7 +155,7 @@ $(SLICE)/3_1_global_place.odb: $(STAMPS)/global-place-slice.sha
 
 # slice repair and legal placement
 $(STAMPS)/place-slice.sha: FORCE $(SLICE)/3_1_global_place.odb
-	$(call stamp,$(SLICE)/3_1_global_place.odb $(SLICE_SDC) $(CONSTRAINTS) $(SLICE_FLOW_COMMON) \
+	$(call stamp,$(SLICE)/3_1_global_place.odb $(SLICE_SDC) $(SLICE_CONSTRAINTS) $(SLICE_FLOW_COMMON) \
 	  $(addprefix flow/tpc_slice/,setup.tcl detail_place.tcl),)
 
 $(SLICE)/3_place.odb: $(STAMPS)/place-slice.sha
@@ -165,7 +168,7 @@ BOTH_CORNERS := CORNERS="SS FF"
 BUILT_TREE := CORNERS="SS FF" CLOCK_TREE_BUILT=1
 
 $(STAMPS)/cts-slice.sha: FORCE $(SLICE)/3_place.odb
-	$(call stamp,$(SLICE)/3_place.odb $(SLICE_SDC) $(CONSTRAINTS) $(SLICE_FLOW_COMMON) \
+	$(call stamp,$(SLICE)/3_place.odb $(SLICE_SDC) $(SLICE_CONSTRAINTS) $(SLICE_FLOW_COMMON) \
 	  $(addprefix flow/tpc_slice/,setup.tcl cts.tcl),)
 
 $(SLICE)/4_cts.odb: $(STAMPS)/cts-slice.sha
@@ -173,14 +176,14 @@ $(SLICE)/4_cts.odb: $(STAMPS)/cts-slice.sha
 
 # slice global route, with repair on its wires, then detailed route and fill
 $(STAMPS)/global-route-slice.sha: FORCE $(SLICE)/4_cts.odb
-	$(call stamp,$(SLICE)/4_cts.odb $(SLICE_SDC) $(CONSTRAINTS) $(SLICE_FLOW_COMMON) \
+	$(call stamp,$(SLICE)/4_cts.odb $(SLICE_SDC) $(SLICE_CONSTRAINTS) $(SLICE_FLOW_COMMON) \
 	  $(addprefix flow/tpc_slice/,setup.tcl global_route.tcl),)
 
 $(SLICE)/5_1_global_route.odb: $(STAMPS)/global-route-slice.sha
 	$(call layout,tpc_slice,global_route,$(CURDIR)/$(SLICE)/4_cts.odb,,,$(BUILT_TREE))
 
 $(STAMPS)/route-slice.sha: FORCE $(SLICE)/5_1_global_route.odb
-	$(call stamp,$(SLICE)/5_1_global_route.odb $(SLICE_SDC) $(CONSTRAINTS) $(SLICE_FLOW_COMMON) \
+	$(call stamp,$(SLICE)/5_1_global_route.odb $(SLICE_SDC) $(SLICE_CONSTRAINTS) $(SLICE_FLOW_COMMON) \
 	  $(addprefix flow/tpc_slice/,setup.tcl route.tcl),)
 
 $(SLICE)/5_route.odb: $(STAMPS)/route-slice.sha
@@ -190,7 +193,7 @@ $(SLICE)/5_route.odb: $(STAMPS)/route-slice.sha
 # own constraints, then func
 SLICE_SHIFT_SDC := constraints/tpc_slice.shift.sdc
 $(STAMPS)/eco-slice.sha: FORCE $(SLICE)/5_route.odb
-	$(call stamp,$(SLICE)/5_route.odb $(SLICE_SDC) $(CONSTRAINTS) $(SLICE_FLOW_COMMON) \
+	$(call stamp,$(SLICE)/5_route.odb $(SLICE_SDC) $(SLICE_CONSTRAINTS) $(SLICE_FLOW_COMMON) \
 	  $(addprefix flow/tpc_slice/,setup.tcl eco.tcl eco_shift.tcl),)
 
 $(SLICE)/6_eco.odb: $(STAMPS)/eco-slice.sha
@@ -203,7 +206,7 @@ $(SLICE)/6_eco.odb: $(STAMPS)/eco-slice.sha
 SLICE_FINAL := $(SLICE)/final
 
 $(STAMPS)/final-slice.sha: FORCE $(SLICE)/6_eco.odb
-	$(call stamp,$(SLICE)/6_eco.odb $(SLICE_SDC) $(CONSTRAINTS) $(SLICE_FLOW_COMMON) \
+	$(call stamp,$(SLICE)/6_eco.odb $(SLICE_SDC) $(SLICE_CONSTRAINTS) $(SLICE_FLOW_COMMON) \
 	  $(addprefix flow/tpc_slice/,setup.tcl final.tcl),)
 
 $(SLICE_FINAL)/tpc_slice.odb: $(STAMPS)/final-slice.sha
@@ -248,7 +251,7 @@ views-slice: $(SLICE_FINAL)/views.done
 SLICE_ABSTRACT_DB := $(SLICE)/3_place.odb
 SLICE_VIEWS := $(SLICE_LEF) $(foreach c,ss tt ff,$(call slice_lib,$(c)))
 
-$(SLICE)/abstract.sdc: $(SLICE_SDC) $(CONSTRAINTS)
+$(SLICE)/abstract.sdc: $(SLICE_SDC) $(SLICE_CONSTRAINTS)
 	@mkdir -p $(@D)
 	grep -v 'set_driving_cell' $(SLICE_SDC) > $@
 
@@ -265,24 +268,26 @@ $(SLICE_VIEWS): $(SLICE)/abstract.done
 abstract-slice: $(SLICE)/abstract.done
 
 # top floorplan with its slices, SRAMs and PLL, and its power grid
-TOP_LAYOUT_VIEWS := $(SLICE_LEF) $(call slice_lib,ss) $(PLL_LEF) $(call pll_lib,ss)
+# The layout reads the routed slice's views (TOP_SLICE_VIEWS), at every corner.
+TOP_LAYOUT_VIEWS := $(TOP_SLICE_LEF) $(foreach c,ss tt ff,$(TOP_SLICE_VIEWS)/tpc_slice_$(c).lib) \
+  $(PLL_LEF) $(foreach c,ss tt ff,$(call pll_lib,$(c)))
 
-$(STAMPS)/floorplan-top.sha: FORCE $(SYNTH_TOP) $(SLICE)/abstract.done
-	$(call stamp,$(SYNTH_TOP) $(TOP_SDC) $(CONSTRAINTS) $(TOP_LAYOUT_VIEWS) $(FLOW_COMMON) flow/scan_swap.tcl \
+$(STAMPS)/floorplan-top.sha: FORCE $(SYNTH_TOP) $(TOP_SLICE_VIEWS)/views.done
+	$(call stamp,$(SYNTH_TOP) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_LAYOUT_VIEWS) $(FLOW_COMMON) flow/scan_swap.tcl \
 	  $(addprefix flow/tpc_top/,setup.tcl floorplan.tcl pdn.tcl),)
 
 $(TOP)/2_floorplan.odb: $(STAMPS)/floorplan-top.sha
 	$(call layout,tpc_top,floorplan,)
 
 $(STAMPS)/global-place-top.sha: FORCE $(TOP)/2_floorplan.odb
-	$(call stamp,$(TOP)/2_floorplan.odb $(TOP_SDC) $(CONSTRAINTS) $(TOP_LAYOUT_VIEWS) $(FLOW_COMMON) \
+	$(call stamp,$(TOP)/2_floorplan.odb $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_LAYOUT_VIEWS) $(FLOW_COMMON) \
 	  flow/scan_stitch.tcl flow/checks.tcl $(addprefix flow/tpc_top/,setup.tcl place.tcl),)
 
 $(TOP)/3_1_global_place.odb: $(STAMPS)/global-place-top.sha
 	$(call layout,tpc_top,place,$(CURDIR)/$(TOP)/2_floorplan.odb)
 
 $(STAMPS)/place-top.sha: FORCE $(TOP)/3_1_global_place.odb
-	$(call stamp,$(TOP)/3_1_global_place.odb $(TOP_SDC) $(CONSTRAINTS) $(TOP_LAYOUT_VIEWS) $(FLOW_COMMON) \
+	$(call stamp,$(TOP)/3_1_global_place.odb $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_LAYOUT_VIEWS) $(FLOW_COMMON) \
 	  $(addprefix flow/tpc_top/,setup.tcl detail_place.tcl),)
 
 $(TOP)/3_place.odb: $(STAMPS)/place-top.sha

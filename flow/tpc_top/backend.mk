@@ -4,17 +4,17 @@
 # so the targets below name their own.
 TOP_BUILD := $(BUILD)/tpc_top
 TOP_FINAL := $(TOP_BUILD)/final
-TOP_STAGE_COMMON = $(TOP_SDC) $(CONSTRAINTS) $(TOP_LAYOUT_VIEWS) $(FLOW_COMMON) flow/tpc_top/setup.tcl
+TOP_STAGE_COMMON = $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_LAYOUT_VIEWS) $(FLOW_COMMON) flow/tpc_top/setup.tcl
 
-# The slice views that the top is built from. The routed slice's views take
-# over from the placed slice's once they exist, and a change of them starts
-# the top again from its floorplan.
-TOP_SLICE_VIEWS := $(if $(wildcard $(BUILD)/tpc_slice/final/views.done),$(BUILD)/tpc_slice/final,$(BUILD)/tpc_slice)
+# The top's layout is built on the routed slice's views, so the slice is
+# routed first, and a change of its views starts the top again from its
+# floorplan. Synthesis of the top reads the placed slice's abstract.
+TOP_SLICE_VIEWS := $(BUILD)/tpc_slice/final
 override SLICE_VIEW_DIR := $(CURDIR)/$(TOP_SLICE_VIEWS)
 TOP_SLICE_LEF := $(TOP_SLICE_VIEWS)/tpc_slice.lef
 TOP_MACRO_LEFS = $(CELL_LEFS) $(foreach m,$(TOP_MACROS),$(PLATFORM_DIR)/lef/$(m).lef) $(TOP_SLICE_LEF) $(PLL_LEF)
 
-$(STAMPS)/slice-views-top.sha: FORCE
+$(STAMPS)/slice-views-top.sha: FORCE $(TOP_SLICE_VIEWS)/views.done
 	$(call stamp,$(TOP_SLICE_LEF) $(foreach c,ss tt ff,$(TOP_SLICE_VIEWS)/tpc_slice_$(c).lib),$(TOP_SLICE_VIEWS))
 
 $(TOP_BUILD)/2_floorplan.odb: $(STAMPS)/slice-views-top.sha
@@ -73,12 +73,11 @@ $(STAMPS)/final-top.sha: FORCE $(TOP_BUILD)/5_4_eco_shift.odb
 $(TOP_FINAL)/tpc_top.def: $(STAMPS)/final-top.sha
 	$(call layout,tpc_top,final,$(CURDIR)/$(TOP_BUILD)/5_4_eco_shift.odb)
 
-# GDS of the top with the slices, SRAMs and PLL merged in. Until the routed
-# slice has its GDS, the slices stay empty cells and the merge says so.
-$(TOP_FINAL)/tpc_top.gds: $(TOP_FINAL)/tpc_top.def flow/tpc_top/merge_gds.py $(PLL_GDS)
+# GDS of the top with the slices, SRAMs and PLL merged in
+$(TOP_FINAL)/tpc_top.gds: $(TOP_FINAL)/tpc_top.def flow/tpc_top/merge_gds.py $(PLL_GDS) $(SLICE_GDS)
 	$(PLL_KLAYOUT_PYTHON) flow/tpc_top/merge_gds.py --def $< --output $@ \
 	  --lefs $(TOP_MACRO_LEFS) \
-	  --gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PLL_GDS) $(wildcard $(SLICE_GDS)) \
+	  --gds $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(PLL_GDS) $(SLICE_GDS) \
 	  --layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 $(PLL_GDS): views/pll/tpc_pll.lef flow/pll/make_pll_gds.py
@@ -87,7 +86,7 @@ $(PLL_GDS): views/pll/tpc_pll.lef flow/pll/make_pll_gds.py
 # The top's own hand-off views, each corner in a session of its own and
 # timed without the driving cell that the constraints put on every input,
 # which the timing model would count into each arc.
-$(TOP_BUILD)/abstract.sdc: $(TOP_SDC) $(CONSTRAINTS)
+$(TOP_BUILD)/abstract.sdc: $(TOP_SDC) $(TOP_CONSTRAINTS)
 	@mkdir -p $(@D)
 	grep -v 'set_driving_cell' $(TOP_SDC) > $@
 
