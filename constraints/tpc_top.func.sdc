@@ -74,8 +74,13 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 # scan ports, west edge
 # scan_in and scan_out carry nothing while scan_en is 0, but the scan flops
 # keep their check on the scan input. The chain ends are bounded like an
-# asynchronous pin.
-set_max_delay 943 -ignore_clock_latency -from [get_ports scan_in*]
+# asynchronous pin: one core period to the capturing flop's clock. The
+# bound from scan_in counts that clock's latency, since the slice's timing
+# view counts the latency inside the slice into its scan_in check and the
+# bound must read the same in the top alone and across both levels; with
+# the latency left out, flat timing missed it by 39.6 ps on four chains of
+# u_slice3 where the top alone met it.
+set_max_delay 943 -from [get_ports scan_in*]
 # The same bound from the chains' last flops to the scan_out pins.
 set_max_delay 943 -ignore_clock_latency -to [get_ports scan_out*]
 
