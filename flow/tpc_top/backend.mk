@@ -24,11 +24,11 @@ SLICE_GDS := $(SLICE_FINAL)/tpc_slice.gds
 PLL_GDS := $(PLL_BUILD)/tpc_pll.gds
 
 # Stages that repair setup and hold load SS and FF together.
-$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_2_shift_hold.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_4_eco_shift.odb $(TOP_FINAL)/tpc_top.def: private export CORNERS = SS FF
+$(TOP_BUILD)/4_cts.odb $(TOP_BUILD)/4_2_shift_hold.odb $(TOP_BUILD)/5_1_grt.odb $(TOP_BUILD)/5_4_eco_shift.odb $(TOP_BUILD)/5_5_eco_modes.odb $(TOP_FINAL)/tpc_top.def: private export CORNERS = SS FF
 
 # clock tree, timing repair at SS and FF
 $(STAMPS)/cts-top.sha: FORCE $(TOP_BUILD)/3_place.odb
-	$(call stamp,$(TOP_BUILD)/3_place.odb $(TOP_STAGE_COMMON) flow/tpc_top/cts.tcl flow/tpc_top/repair.tcl,)
+	$(call stamp,$(TOP_BUILD)/3_place.odb $(TOP_STAGE_COMMON) flow/tpc_top/cts.tcl flow/tpc_top/repair.tcl flow/tpc_top/input_hold.tcl,)
 
 $(TOP_BUILD)/4_cts.odb: $(STAMPS)/cts-top.sha
 	$(call layout,tpc_top,cts,$(CURDIR)/$(TOP_BUILD)/3_place.odb)
@@ -57,21 +57,22 @@ $(TOP_BUILD)/5_2_route.odb: $(STAMPS)/route-top.sha
 	$(call layout,tpc_top,route,$(CURDIR)/$(TOP_BUILD)/5_1_grt.odb)
 
 # last timing fixes on the routed database: functional mode, then hold in
-# shift mode under the shift constraints alone
+# shift mode under the shift constraints alone, then hold under both modes
 $(STAMPS)/eco-top.sha: FORCE $(TOP_BUILD)/5_2_route.odb
 	$(call stamp,$(TOP_BUILD)/5_2_route.odb $(TOP_STAGE_COMMON) $(TOP_SHIFT_SDC) \
-	  $(addprefix flow/tpc_top/,eco.tcl eco_common.tcl eco_shift.tcl hold_cells.tcl repair.tcl),)
+	  $(addprefix flow/tpc_top/,eco.tcl eco_common.tcl eco_shift.tcl eco_modes.tcl hold_cells.tcl input_hold.tcl repair.tcl),)
 
-$(TOP_BUILD)/5_4_eco_shift.odb: $(STAMPS)/eco-top.sha
+$(TOP_BUILD)/5_5_eco_modes.odb: $(STAMPS)/eco-top.sha
 	$(call layout,tpc_top,eco,$(CURDIR)/$(TOP_BUILD)/5_2_route.odb)
 	$(call layout,tpc_top,eco_shift,$(CURDIR)/$(TOP_BUILD)/5_3_eco.odb,,$(TOP_SHIFT_SDC))
+	$(call layout,tpc_top,eco_modes,$(CURDIR)/$(TOP_BUILD)/5_4_eco_shift.odb,,,SHIFT_SDC=$(TOP_SHIFT_SDC))
 
 # fill, final database, DEF and netlist
-$(STAMPS)/final-top.sha: FORCE $(TOP_BUILD)/5_4_eco_shift.odb
-	$(call stamp,$(TOP_BUILD)/5_4_eco_shift.odb $(TOP_STAGE_COMMON) flow/tpc_top/final.tcl,)
+$(STAMPS)/final-top.sha: FORCE $(TOP_BUILD)/5_5_eco_modes.odb
+	$(call stamp,$(TOP_BUILD)/5_5_eco_modes.odb $(TOP_STAGE_COMMON) flow/tpc_top/final.tcl,)
 
 $(TOP_FINAL)/tpc_top.def: $(STAMPS)/final-top.sha
-	$(call layout,tpc_top,final,$(CURDIR)/$(TOP_BUILD)/5_4_eco_shift.odb)
+	$(call layout,tpc_top,final,$(CURDIR)/$(TOP_BUILD)/5_5_eco_modes.odb)
 
 # GDS of the top with the slices, SRAMs and PLL merged in
 $(TOP_FINAL)/tpc_top.gds: $(TOP_FINAL)/tpc_top.def flow/tpc_top/merge_gds.py $(PLL_GDS) $(SLICE_GDS)
@@ -100,7 +101,7 @@ cts-top: $(TOP_BUILD)/4_cts.odb
 shift-hold-top: $(TOP_BUILD)/4_2_shift_hold.odb
 global-route-top: $(TOP_BUILD)/5_1_grt.odb
 route-top: $(TOP_BUILD)/5_2_route.odb
-eco-top: $(TOP_BUILD)/5_4_eco_shift.odb
+eco-top: $(TOP_BUILD)/5_5_eco_modes.odb
 final-top: $(TOP_FINAL)/tpc_top.def
 gds-top: $(TOP_FINAL)/tpc_top.gds
 views-top: $(TOP_FINAL)/views.done

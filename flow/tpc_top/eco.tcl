@@ -6,7 +6,11 @@ source $::env(FLOW_DIR)/tpc_top/eco_common.tcl
 
 # Repair only what misses, in rounds, since each detailed route moves the
 # extraction a little. Setup keeps 10 ps in hand, since the sign-off's
-# extraction read a path 2 ps worse than this one did.
+# extraction read a path 2 ps worse than this one did, and hold repair
+# keeps the same 10 ps of setup: with 2 ps, a hold buffer left one
+# functional path 0.17 ps short at sign-off (run 041).
+source $flow_dir/tpc_top/input_hold.tcl
+add_input_hold_room
 set repair_options {}
 run_hook top_repair
 run_hook top_eco
@@ -16,7 +20,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set before [cell_states]
   repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5 {*}$repair_options
-  repair_timing -hold -hold_margin 6 -setup_margin 2
+  repair_timing -hold -hold_margin 6 -setup_margin 10
   if {[route_changes $before] == 0} {
     break
   }

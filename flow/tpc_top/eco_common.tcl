@@ -67,6 +67,54 @@ proc route_changes {before} {
   detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $::build_dir/${::eco_name}_drc.rpt -droute_end_iter 64 -verbose 1
   puts "eco: [dict size $touched] nets routed again"
+
+  # Route the nets of any marker that the router leaves once more, from
+  # scratch, since a marker stays where its wires stay: the nets that the
+  # report names, and every net on a cell that it names. Run 041 kept three
+  # markers at one flop's pin this way.
+  for {set attempt 1} {$attempt <= 2} {incr attempt} {
+    set report [open $::build_dir/${::eco_name}_drc.rpt]
+    set sources [regexp -all -inline {(?:net|inst):[^ \n]+} [read $report]]
+    close $report
+    set nets [dict create]
+    foreach source [lsort -unique $sources] {
+      # The report writes names as the database keeps them; a plain
+      # spelling is tried too.
+      lassign [split $source :] kind name
+      set found {}
+      foreach spelling [list $name [string map {\\ {}} $name]] {
+        if {$kind eq "net"} {
+          lappend found [$block findNet $spelling]
+        } else {
+          set inst [$block findInst $spelling]
+          if {$inst ne "NULL"} {
+            foreach iterm [$inst getITerms] {
+              lappend found [$iterm getNet]
+            }
+          }
+        }
+      }
+      foreach net $found {
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] $net
+        }
+      }
+    }
+    if {[dict size $nets] == 0} {
+      break
+    }
+    global_route -start_incremental
+    dict for {name net} $nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+      -output_drc $::build_dir/${::eco_name}_drc.rpt -droute_end_iter 64 -verbose 1
+    puts "eco: [dict size $nets] nets at router markers routed again"
+  }
   return [llength $changed]
 }
 

@@ -14,7 +14,7 @@ check_placement
 source $flow_dir/tpc_top/report.tcl
 set_propagated_clock [all_clocks]
 foreach scene [string tolower $corners] {
-  read_spef -corner $scene $build_dir/5_4_eco_shift.spef
+  read_spef -corner $scene $build_dir/5_5_eco_modes.spef
 }
 report_worst_slack -max
 report_worst_slack -min

@@ -35,8 +35,16 @@ define_pdn_grid -name slices -macro -cells {tpc_slice} -voltage_domains CORE
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 
 # SRAM supply pins on M4, joined to the M5 straps
-define_pdn_grid -name sram -macro -cells {fakeram7_256x256 fakeregfile_128x64} -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+define_pdn_grid -name sram -macro -cells {fakeram7_256x256} -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# The in-flight register file is 8.4 um wide, so the core's M5 straps, 5.4 um
+# apart, cross its M4 supply rails once or twice, and its drop stood at
+# 2.07% against 2%. Its own M5 straps cross them every 1.344 um.
+define_pdn_grid -name regfile -macro -cells {fakeregfile_128x64} -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid regfile -layer M5 -width 0.120 -spacing 0.552 -pitch 1.344 -offset 1.0
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
 
 pdngen
 

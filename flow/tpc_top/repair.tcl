@@ -3,6 +3,8 @@
 # Setup first, then hold with a little setup kept in hand, then setup
 # again on what the hold buffers took.
 run_hook top_repair
+source $flow_dir/tpc_top/input_hold.tcl
+add_input_hold_room
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 5 -setup_margin 5
