@@ -1,6 +1,10 @@
 # Top level: implementation settings
 include = "signoff/tpc_top.limits.toml"
 design = "design.json"
+# The top's timing audit (sdc, exceptions, clocks, constrained) ran past
+# its time-out in run 041, with 80,000 placed cells and other runs beside
+# it: every tool gets twice its time.
+patience = 2
 
 [files]
 synth = "build/tpc_top/synth/tpc_top.v"
