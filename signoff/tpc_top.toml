@@ -3,8 +3,9 @@ include = "signoff/tpc_top.limits.toml"
 design = "design.json"
 # The top's timing audit (sdc, exceptions, clocks, constrained) ran past
 # its time-out in run 041, with 80,000 placed cells and other runs beside
-# it: every tool gets twice its time.
-patience = 2
+# it, and took about 13 s a port in run 043, where twice the time did not
+# cover its 1,000 or so ports: every tool gets six times its time.
+patience = 6
 
 [files]
 synth = "build/tpc_top/synth/tpc_top.v"
