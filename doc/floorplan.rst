@@ -216,6 +216,11 @@ the slice's rails and M5 and M6 straps. Above them, M7 straps of 0.544 um stand
 every 10.8 um and land on the slices' M6 pins, M8 straps of 1.6 um stand every
 25 um, and M9 straps of 1.6 um every 50 um for each rail.
 
+The in-flight register file is 8.4 um wide, so the core's M5 straps, 5.4 um
+apart, cross its M4 supply rails only once or twice, and its VSS drop stood at
+2.07% against the top's 2% (run 041). It has M5 straps of its own, 0.12 um
+every 1.344 um, joined to its M4 rails and to the M6 straps above.
+
 The mesh is fed at flip-chip bumps. Each rail has bumps on a 50 um grid, VDD
 and VSS columns 25 um apart, and each bump lands on an M9 strap of its net. The
 M9 straps are the top's supply pins, so the bump locations are the crossings of
@@ -268,6 +273,14 @@ cells (``HB4xp67``) ahead of a pin that no functional path needs: the first
 gate after the launching register of a crossing, a scan input, a reset pin, a
 pin behind a reset or scan port, or an output port's buffer. A last round on
 the routed database adds cells where the extraction still misses.
+
+Paths from data inputs that functional mode also uses take none of these
+cells. The functional hold repair gives the AHB inputs, which have 2.5 ns for
+setup, 30 ps of room for shift mode, and a last ECO times both modes at SS
+and FF in one session and pads the rest only where every scene keeps 10 ps of
+setup. The layer response-ready inputs into the slices meet neither window
+from the top alone (run 043): through the slice's timing view their
+shift-mode hold at FF needs more delay than their functional setup leaves.
 
 Slice k takes ``scan_in[8k+7:8k]`` at the top. SDFH has only an inverted
 output, so every chain inverts at each flop. The order of each chain, from
