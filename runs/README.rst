@@ -163,3 +163,23 @@ reach. Area is standard cells, taps and macros, as
      - none short of tracks
      - 2 router markers at one flop
      - 92,788 um\ :sup:`2` (57%)
+   * - `042 <042-slice-signoff-again.rst>`_
+     - slice
+     - sign-off again on the RTL of commit 64c9be9, same layout
+     - 34,816 placed
+     - 0.036
+     - 0
+     - 0.010
+     - -
+     - 0 router, 0 DRC markers
+     - 9,969 um\ :sup:`2` (54%)
+   * - `043 <043-top-signoff.rst>`_
+     - top
+     - register-file straps, hold ECO under both modes, sign-off
+     - 83,776 placed, fill aside
+     - 0.008 (sign-off -0.0001)
+     - 0
+     - 0.014 (shift mode -0.004; sign-off -0.011)
+     - none short of tracks
+     - 0 router markers
+     - 93,151 um\ :sup:`2` (58%)

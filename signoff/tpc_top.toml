@@ -3,8 +3,9 @@ include = "signoff/tpc_top.limits.toml"
 design = "design.json"
 # The top's timing audit (sdc, exceptions, clocks, constrained) ran past
 # its time-out in run 041, with 80,000 placed cells and other runs beside
-# it, and took about 13 s a port in run 043, where twice the time did not
-# cover its 1,000 or so ports: every tool gets six times its time.
+# it, and in run 043, at twice the time, it reached about 2,100 of the top's
+# 2,813 pins in functional mode, at 3.4 s a pin, before its two hours ran
+# out: every tool gets six times its time.
 patience = 6
 
 [files]
