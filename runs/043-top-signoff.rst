@@ -256,7 +256,18 @@ their own:
   before its two hours (twice the tools' time) ran out, as it had run past
   one hour in run 041. The configuration now gives every tool six times its
   time, and a run of those four checks alone with it had started. All four
-  stand undecided in ``signoff/pending``.
+  stand undecided in ``signoff/pending``. On the synthesized netlist, with
+  ideal clocks and no parasitics (``--early``, as CI runs it), the same
+  constraints pass them in 90 s:
+
+  ::
+
+     PASS  constrained  19 of 19 items passed, 88 s
+     PASS  exceptions   3 of 3 items passed, 88 s
+     PASS  sdc          24 of 24 items passed, 91 s
+
+  An early run leaves out what the layout adds, so this does not stand in
+  for the audit of the routed top.
 
 Mutants of the top passed in CI on the same RTL (29 of 30, and 18 of 20 in
 control, commit 69ec9d7), and ``levels`` reads the slice's run 042, made on the
