@@ -240,8 +240,8 @@ the SRAMs rest on the SRAMs' and PLL's views, so they are estimates.
 Checks that had not ended
 -------------------------
 
-When this record was written, three hours into the whole run, its mutants,
-drc, macros, levels and timing-audit checks had not reported. Two ran on
+When this record was first written, three hours into the whole run, its
+mutants, drc, macros, levels and timing-audit checks had not reported. Two ran on
 their own:
 
 - drc, on the same GDS (``--only drc -j 10``, own folder), passes:
@@ -269,6 +269,14 @@ their own:
   An early run leaves out what the layout adds, so this does not stand in
   for the audit of the routed top.
 
-Mutants of the top passed in CI on the same RTL (29 of 30, and 18 of 20 in
-control, commit 69ec9d7), and ``levels`` reads the slice's run 042, made on the
-same RTL and GDS; neither is a result of this run.
+The whole run's mutants then passed, three hours and 19 minutes in, with one
+survivor over all modules (``tpc_reset_sync.sv:12``, the fabric power-up
+flag's second stage never reset), as in CI on the same RTL (29 of 30, and 18
+of 20 in control, commits 69ec9d7 and 2764410):
+
+::
+
+   PASS  mutants      3 of 3 items passed, 11920 s
+
+``levels`` reads the slice's run 042, made on the same RTL and GDS; it is not
+yet a result of this run.

@@ -20,9 +20,9 @@ The routing rules and the static drop, which missed in run 041, now pass
 their stale pending rows), and so does drc in a run of its own. The timing
 audit behind the sdc, exceptions, clocks and constrained checks ran past its
 time-out again, after about 2,100 of the top's 2,813 pins; it now has six
-times the tools' time. When run 043 was recorded the whole run was still
-running its mutants, drc, audit and levels checks, so there is no verdict of
-a whole top run yet.
+times the tools' time. Mutants pass in the whole run. When run 043 was
+recorded the whole run was still running its drc, macros, audit and levels
+checks, so there is no verdict of a whole top run yet.
 The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -46,8 +46,8 @@ estimates.
 | Static IR drop | core 3% over both levels (slice 1%, top 2%); PLL 2% | slice 0.56%; top VDD 1.29%, VSS 1.51%; summed over both levels VDD 1.85%, VSS 2.04%; PLL 0.00% (estimate) | runs 042, 043, `make ir-drop` |
 | Idle power | at most 15% of full load | 1.85 mW against 51.1 mW, 3.6% (estimate) | `make idle-power` |
 | Cells | slice 25,000, top 15,000 planned | slice 25,369, top own 32,346 (synthesized) | run 001, run 040 |
-| Mutants | at least 85% of all, 70% of control | slice 26 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | sign-off, run 042; CI at commit 69ec9d7 |
-| Coverage | at least 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | sign-off, runs 042, 043; CI at commit 69ec9d7 |
+| Mutants | at least 85% of all, 70% of control | slice 26 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | sign-off, runs 042 and 043; CI at commit 2764410 |
+| Coverage | at least 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | sign-off, runs 042, 043; CI at commit 2764410 |
 
 ## Closed and open
 
@@ -63,7 +63,7 @@ Closed:
 - Slice sign-off: the whole run passes (`SIGNOFF PASS tpc_slice`, run 042 on
   the RTL after commit 64c9be9, the same layout and figures as run 040).
 - CI (`.ci/run`, the README's test command) passes 9 of 9 steps in a fresh
-  clone with an empty HOME, at commit 69ec9d7.
+  clone with an empty HOME, at commits 69ec9d7 and 2764410.
 - The top's static drop (VDD 1.29%, VSS 1.51% against 2%, an estimate) and
   its routing rules, which missed in run 041.
 - The project's own checks (`make own-checks`): scan shift through all 40
@@ -85,10 +85,9 @@ Open (each with its figure in `signoff/pending`):
 - The top's timing audit (sdc, exceptions, clocks, constrained): undecided,
   past its time-out in runs 041 and 043. A run with six times the tools'
   time had started when run 043 was recorded.
-- A whole top run that ends: run 043's mutants, drc, audit and levels had not
-  reported when it was recorded. Its drc passes in a run of its own, its
-  mutants pass in CI (29 of 30), and levels reads the slice's run 042 on the
-  same RTL.
+- A whole top run that ends: run 043's drc, macros, audit and levels had not
+  reported when it was recorded. Its drc passes in a run of its own, and
+  levels reads the slice's run 042 on the same RTL.
 - The AXI and layer ports are timed against a core clock that does not leave
   the block (doc/integration.rst).
 - Four slice mutants survive, listed with the test that would catch each in
