@@ -50,6 +50,11 @@ set north_outputs [get_ports {req_valid req_line* req_kind err* sleep_ack}]
 set_input_delay {*}$outside -max 250 $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
 set_output_delay {*}$outside -max 200 $north_outputs
+# req_valid runs to the arbiter's queues in the top's datapath, across the
+# die, not to a register beside the slice: that route took 387 ps at SS in
+# run 043, where rst_n to req_valid through this slice bound the top's
+# functional setup. It takes 400 ps.
+set_output_delay {*}$outside -max 400 [get_ports req_valid]
 set_output_delay {*}$outside -min -40 $north_outputs
 
 # reset, from the top's reset stage placed beside the pin
@@ -63,6 +68,19 @@ set layer_inputs [get_ports {layer*_req_valid layer*_req_row* layer*_req_tile* l
 set layer_outputs [get_ports {layer*_req_ready layer*_rsp_valid layer*_rsp_data* layer*_rsp_last layer*_rsp_error}]
 set_input_delay {*}$outside -max 490 $layer_inputs
 set_input_delay {*}$outside -min -30 $layer_inputs
+# rsp_ready's window is set by the top as measured in run 043, where the top
+# read it through the slice's timing view. Functional setup at SS left the top
+# 25 to 29 ps less than the slice's own slack at this pin, since the top's
+# port buffer and its clock offset to the slice's registers add up to more
+# than the budget above, so rsp_ready takes 520 ps. Shift-mode hold at FF
+# left the top 32 ps less than the slice's own hold slack, since in that mode
+# the ports count from test_clk's mean arrival, which lies earlier against
+# the slice's clock pin (-10.8 ps at FF in run 043), so rsp_ready also takes
+# 30 ps more hold room. At the top, the other layer inputs kept 11 ps or more
+# of functional setup in the layout tool's extraction, and 7.9 ps or more of
+# shift-mode hold in sign-off's.
+set_input_delay {*}$outside -max 520 [get_ports {layer*_rsp_ready}]
+set_input_delay {*}$outside -min -60 [get_ports {layer*_rsp_ready}]
 set_output_delay {*}$outside -max 500 $layer_outputs
 # The layer outputs take the north edge's early budget of -40 ps, which the
 # slice's port limits set for every port, rather than their own -30 ps.

@@ -135,11 +135,21 @@ Each figure below is rounded outwards to 10 ps. Shares are of the 943 ps period.
      - strip 104 + setup 40 + skew 50
      - -40 ps
      - -(hold 8 + skew 50 - strip 19)
+   * - ``req_valid``
+     - 400 ps (42.4%)
+     - the top's route to its arbiter, 387 ps in run 043, rounded up
+     - -40 ps
+     - as the north outputs
    * - layer inputs
      - 490 ps (52.0%)
      - top 380 + buffer 54 + wire 1 + skew 50
      - -30 ps
      - top 0 + buffer 21 - skew 50
+   * - ``layerN_rsp_ready``
+     - 520 ps (55.1%)
+     - layer inputs + 30, from the top's layout (below)
+     - -60 ps
+     - layer inputs - 30, from the top's layout (below)
    * - layer outputs
      - 500 ps (53.0%)
      - buffer 66 + wire 2 + top 380 + skew 50
@@ -160,6 +170,28 @@ The north inputs are ``req_ready``, ``gnt_*``, ``ret_*``, ``cfg_*`` and
 ``sleep_req``, the north outputs ``req_valid``, ``req_line``, ``req_kind``,
 ``err`` and ``sleep_ack``. The layer ports are every ``layer0_*`` and
 ``layer1_*`` port. ``scan_en`` and ``test_mode`` are held by case analysis.
+
+Two ports took budgets from the top's layout in run 043, where the top read
+the slice through its timing view:
+
+- ``req_valid`` does not end on a register beside the slice, as the north
+  outputs were planned to, but in the arbiter's queues across the die. From
+  the slice's pin to the arbiter's register the top took 387 ps at SS, and the
+  path from the top's reset stage through ``rst_n`` and ``req_valid`` missed
+  functional setup by 0.11 ps at sign-off. ``req_valid`` takes 400 ps, which
+  leaves the slice's own registers 212 ps of slack on it and makes the slice
+  shorten the ``rst_n`` to ``req_valid`` path.
+- At ``layerN_rsp_ready`` the top's functional setup at SS came out 25 to
+  29 ps below the slice's own setup slack, since the top's port buffer and
+  the clock offset between the top's registers and the slice's add up to more
+  than the planned buffer and skew. Shift-mode hold at FF came out 32 ps below
+  the slice's own hold slack, since in that mode the ports count from
+  ``test_clk``'s mean arrival, which lies earlier against the slice's clock
+  pin than ``core_clk``'s (-10.8 ps at FF). ``rsp_ready`` reaches the
+  reorder buffer's pointer, valid and error registers and the clock gates'
+  enables without a register, so both ends of its window bind. It takes
+  520 ps and -60 ps. The other layer inputs kept 11 ps or more of setup and
+  7.9 ps or more of hold at the top, and keep their budgets.
 
 After the uncertainty, a north input leaves the slice 665 ps to its register
 and a north output 715 ps from its register. A layer input leaves 425 ps and a
