@@ -100,6 +100,41 @@ proc load_design {design lefs libraries} {
 }
 
 # Save a stage: database for the next stage, DEF and netlist for the open tools
+# The kit's resistance of each cut layer, in ohms, from the platform's RC
+# settings. Those settings are in kilo-ohms, and sourcing them leaves the
+# database's cut layers at a thousandth of the figure.
+proc kit_cut_resistances {} {
+  set file [open $::platform_dir/setRC.tcl]
+  set text [read $file]
+  close $file
+  set cuts [dict create]
+  foreach {line name kohms} [regexp -all -inline -line {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $text] {
+    dict set cuts $name [expr {$kohms * 1000.0}]
+  }
+  if {[dict size $cuts] == 0} {
+    error "no cut resistance in $::platform_dir/setRC.tcl"
+  }
+  return $cuts
+}
+
+# Extraction with the kit's cut resistances in ohms, as sign-off's
+# extraction sets them; the database keeps its own values. On the slice of
+# run 043 the extracted wires came out the same either way.
+proc extract_rc {} {
+  set tech [ord::get_db_tech]
+  set saved {}
+  dict for {name ohms} [kit_cut_resistances] {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL"} continue
+    lappend saved $layer [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  foreach {layer ohms} $saved {
+    $layer setResistance $ohms
+  }
+}
+
 proc write_stage {name} {
   set base $::build_dir/$name
   write_db $base.odb

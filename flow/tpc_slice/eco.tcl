@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 
 # extracted parasitics, read at every corner
 proc read_extracted {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  extract_rc
   write_spef $::build_dir/$name.spef
   foreach corner [dict keys $::corner_libraries] {
     read_spef -corner $corner $::build_dir/$name.spef

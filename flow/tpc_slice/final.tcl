@@ -11,7 +11,7 @@ write_verilog $final_dir/tpc_slice.v
 puts "flow: wrote $final_dir/tpc_slice.odb, .def and .v"
 
 # one set of extraction rules serves every corner of the kit
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_rc
 write_spef $final_dir/tpc_slice.spef
 puts "flow: wrote $final_dir/tpc_slice.spef"
 

@@ -8,7 +8,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # time the routed wires
 proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  extract_rc
   write_spef $::build_dir/$name.spef
   foreach scene [string tolower $::corners] {
     read_spef -corner $scene $::build_dir/$name.spef

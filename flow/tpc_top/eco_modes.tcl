@@ -45,12 +45,20 @@ proc report_mode_scenes {label suffix} {
 define_mode_scenes $build_dir/$eco_start.spef ""
 report_mode_scenes "before" ""
 
+# Functional setup is repaired here too, to 10 ps in hand. In run 044 this
+# session read functional setup at SS 1.4 ps above nothing while sign-off
+# read 0.9 ps below, and the single-mode session of the stage before read
+# 8.0 ps: the budgets' reference register is chosen across every scene
+# loaded, and this session, with all four, comes nearest to sign-off's one
+# corner at a time.
 set before [cell_states]
+repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 5
+report_mode_scenes "setup repaired" ""
 repair_timing -hold -hold_margin 8 -setup_margin 10
 repair_design
 report_mode_scenes "repaired, before routing" ""
 if {[route_changes $before] > 0} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_rc
   write_spef $build_dir/$eco_name.spef
   define_mode_scenes $build_dir/$eco_name.spef _routed
   report_mode_scenes "routed" _routed

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/tpc_top/setup.tcl
 set_propagated_clock [all_clocks]
 
 # Liberty of this corner alone, from the extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_rc
 write_spef $build_dir/final/tpc_top.spef
 read_spef $build_dir/final/tpc_top.spef
 write_timing_model -library_name tpc_top_$view $build_dir/final/tpc_top_$view.lib
