@@ -183,3 +183,23 @@ reach. Area is standard cells, taps and macros, as
      - none short of tracks
      - 0 router markers
      - 93,151 um\ :sup:`2` (58%)
+   * - `046 <046-top-signoff.rst>`_
+     - slice
+     - budgets for req_valid and layerN_rsp_ready, rebuilt, sign-off
+     - 34,136 placed
+     - 0.011
+     - 0
+     - 0.010
+     - -
+     - 0 DRC markers
+     - 9,913 um\ :sup:`2` (54%)
+   * - `046 <046-top-signoff.rst>`_
+     - top
+     - setup repair in the ECO under both modes, sign-off
+     - 78,114 in the final netlist
+     - 0.008 (sign-off -0.0013 at scan_out[28])
+     - 0
+     - 0.011 (shift mode; sign-off 0.035, shift 0.082)
+     - -
+     - 0 DRC markers
+     - -
