@@ -99,7 +99,6 @@ proc load_design {design lefs libraries} {
   set_wire_rc -clock -layer M5
 }
 
-# Save a stage: database for the next stage, DEF and netlist for the open tools
 # The kit's resistance of each cut layer, in ohms, from the platform's RC
 # settings. Those settings are in kilo-ohms, and sourcing them leaves the
 # database's cut layers at a thousandth of the figure.
@@ -135,6 +134,7 @@ proc extract_rc {} {
   }
 }
 
+# Save a stage: database for the next stage, DEF and netlist for the open tools
 proc write_stage {name} {
   set base $::build_dir/$name
   write_db $base.odb
