@@ -61,7 +61,7 @@ Closed:
 - Top functional setup of register paths and shift-mode hold, which missed
   in run 043 (run 046).
 - CI (`.ci/run`, the README's test command) passes 9 of 9 steps in a fresh
-  clone with an empty HOME, at commits 69ec9d7 and 2764410.
+  clone with an empty HOME, at commits 69ec9d7, 2764410 and 92c07c4.
 - The top's static drop (VDD 1.29%, VSS 1.51% against 2%, an estimate) and
   its routing rules, which missed in run 041.
 - The project's own checks (`make own-checks`): scan shift through all 40
