@@ -74,7 +74,12 @@ bench and macros pass too.) From the timing reports of this run:
 
 The timing audit behind sdc, exceptions, clocks and constrained, and levels
 after it, had not reported 2 h 45 min into the run; they stand undecided in
-``signoff/pending``, and there is no verdict of a whole top run yet.
+``signoff/pending``, and there is no verdict of a whole top run yet. Counted
+from the audit's tables 3 h 20 min into the run, its functional-mode session
+had swept 2,681 pins once and 209 a second time, the second sweep at about
+17 s a pin (35 pins in 10 minutes, one core busy), and shift mode had ended
+its first sweep of 2,705 pins. At that rate the second sweep alone needs
+about 12 hours.
 
 The project's own checks
 ------------------------
@@ -106,9 +111,14 @@ Next
 ----
 
 The scan outputs carry nothing in functional mode, but the bound on them
-stands: the top's ECO should keep its 10 ps of setup on the port paths from
-the slices' ``scan_out`` pins as it does on register paths, where the
-four-scene session read +9.5 ps and sign-off -1.3 ps. The audit needs a whole
-run that ends.
+stands. On the failing path the slice's view gives 546.6 ps from its clock
+pin to ``scan_out[4]``: 254.9 ps of data path inside the slice (two hold
+buffers among it) and the slice's clock insertion, which the view counts in
+while the top's bound ignores the top's own latency. The top's 17 repeaters
+then take 397.7 ps across 464 um, from slice 3 at the east end to the scan
+pins on the west edge. The flow's four-scene session reads +9.5 ps on this
+path, under its 10 ps setup margin, so its repair ran on it and left it
+there. The next change is in the top's layout: upper layers or wider wires
+for the long scan-output nets. The audit needs a whole run that ends.
 
 .. image:: 046-top-signoff.png
