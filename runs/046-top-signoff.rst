@@ -118,7 +118,10 @@ while the top's bound ignores the top's own latency. The top's 17 repeaters
 then take 397.7 ps across 464 um, from slice 3 at the east end to the scan
 pins on the west edge. The flow's four-scene session reads +9.5 ps on this
 path, under its 10 ps setup margin, so its repair ran on it and left it
-there. The next change is in the top's layout: upper layers or wider wires
-for the long scan-output nets. The audit needs a whole run that ends.
+there. Every stage of that chain has a slew of 13 to 21 ps and takes 22 to 28 ps,
+about 27 um apart, which reads as more repeaters than the wire needs; the
+layouts were not probed further in this run. The next change is in the top's
+layout, for the long scan-output nets: fewer repeaters, or upper layers or
+wider wires. The audit needs a whole run that ends.
 
 .. image:: 046-top-signoff.png
