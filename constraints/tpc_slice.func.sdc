@@ -91,5 +91,8 @@ set_output_delay {*}$outside -min -40 $layer_outputs
 # keep their check on the scan input. They are bounded like an asynchronous
 # pin, with the top's route from the west edge taken off the core period.
 set_max_delay 510 -ignore_clock_latency -from [get_ports scan_in*]
-# The same bound towards the top's scan_out pins.
-set_max_delay 520 -ignore_clock_latency -to [get_ports scan_out*]
+# Towards the top's scan_out pins, the top's bound counts the slice's own
+# clock insertion (about 290 ps at SS), since the slice's timing view puts it
+# into every arc to scan_out, so the bound here is the period less the top's
+# route and that insertion.
+set_max_delay 230 -ignore_clock_latency -to [get_ports scan_out*]

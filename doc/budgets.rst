@@ -161,8 +161,8 @@ Each figure below is rounded outwards to 10 ps. Shares are of the 943 ps period.
      -
      - no hold check
    * - ``scan_out``
-     - bound of 520 ps to the pin
-     - 943 - route 416
+     - bound of 230 ps to the pin
+     - 943 - route 416 - slice clock insertion 290
      -
      - no hold check
 
@@ -170,6 +170,17 @@ The north inputs are ``req_ready``, ``gnt_*``, ``ret_*``, ``cfg_*`` and
 ``sleep_req``, the north outputs ``req_valid``, ``req_line``, ``req_kind``,
 ``err`` and ``sleep_ack``. The layer ports are every ``layer0_*`` and
 ``layer1_*`` port. ``scan_en`` and ``test_mode`` are held by case analysis.
+
+``scan_out`` took its budget from the top's layout in run 048. The bound of
+520 ps that the slice had kept left out the slice's own clock insertion: the
+top's bound on ``scan_out`` is taken from the slice's clock pin, and the
+slice's timing view counts the insertion inside the slice (about 285 ps at
+SS) into every arc to ``scan_out``. In run 046, ``scan_out[28]``, from the
+farthest slice to the west pins, missed the top's bound by 1.3 ps at sign-off:
+546 ps in the slice's view (260 ps of data path) and 398 ps of route. With
+943 - 416 - 290 = 237 ps, rounded to 230, the slice's scan outputs take 202
+to 223 ps, the view's arc for ``scan_out[28]`` shortens and the top reads
++43.8 ps on it in the layout tool's extraction (run 048).
 
 Two ports took budgets from the top's layout in run 043, where the top read
 the slice through its timing view:
