@@ -433,4 +433,20 @@ signoff: final-slice views-slice gds-top views-top
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-.PHONY: views signoff
+# The top's timing audit (sdc, exceptions, clocks, constrained) does not end
+# within a working session at this size (signoff/pending), so a session runs
+# every other check of the top with its own output folder, and the project's
+# stand-ins for the audit's four and for levels, which the whole run reaches
+# only after the audit.
+TOP_SESSION_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,\
+placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,electrical,slack,rebuilt,levels,goals,\
+faults,record
+TOP_SESSION_OUT := $(BUILD)/signoff-top-session
+signoff-session: final-slice views-slice gds-top views-top
+	@status=0; \
+	signoff run signoff/tpc_slice.toml -j $(THREADS) || status=1; \
+	signoff run signoff/tpc_top.toml --only $(TOP_SESSION_CHECKS) -j $(THREADS) --out $(TOP_SESSION_OUT) || status=1; \
+	$(MAKE) own-checks TOP_SIGNOFF_OUT=$(TOP_SESSION_OUT) || status=1; \
+	exit $$status
+
+.PHONY: views signoff signoff-session
