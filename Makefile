@@ -436,8 +436,7 @@ signoff: final-slice views-slice gds-top views-top
 # The top's timing audit (sdc, exceptions, clocks, constrained) does not end
 # within a working session at this size (signoff/pending), so a session runs
 # every other check of the top with its own output folder, and the project's
-# stand-ins for the audit's four and for levels, which the whole run reaches
-# only after the audit.
+# stand-in for the audit's four among the own checks.
 TOP_SESSION_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,\
 placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,electrical,slack,rebuilt,levels,goals,\
 faults,record

@@ -188,8 +188,8 @@ area-cases:
 	@echo "area targets: failed on the halved core and the wide channel as they must"
 
 # ---------------------------------------------------------------------------
-# constraints and the slice's own run, in place of the top's timing audit and
-# levels check, which do not end within a working session at this size
+# constraints, in place of the top's timing audit (sdc, exceptions, clocks,
+# constrained), which does not end within a working session at this size
 
 constraint_check = python3 scripts/constraint_check.py --limits signoff/tpc_top.limits.toml \
   --platform $(CHECK_PLATFORM) --pll-views $(CHECK_PLL_VIEWS) --threads $(THREADS) \
@@ -213,29 +213,15 @@ top-constraints-cases:
 	grep -q 'exception without a reason above it at .*tpc_top.func.sdc:94' $(CHECKS)/cases/constraints.log
 	@echo "constraints: failed on the eased budget and the bare exception as it must"
 
-slice-level:
-	python3 scripts/level_runs.py --report $(SLICE_SIGNOFF_OUT)/report.json --gds $(BUILD)/tpc_slice/final/tpc_slice.gds
-
-# The check must fail on a slice report whose GDS digest differs.
-slice-level-cases:
-	@mkdir -p $(CHECKS)/cases
-	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
-	  report["inputs"][sys.argv[3]] = "0" * 64; json.dump(report, open(sys.argv[2], "w"))' \
-	  $(SLICE_SIGNOFF_OUT)/report.json $(CHECKS)/cases/level_other_gds.json $(BUILD)/tpc_slice/final/tpc_slice.gds
-	! python3 scripts/level_runs.py --report $(CHECKS)/cases/level_other_gds.json \
-	  --gds $(BUILD)/tpc_slice/final/tpc_slice.gds > $(CHECKS)/cases/level_other_gds.log
-	grep -q 'tpc_slice.gds changed since the run' $(CHECKS)/cases/level_other_gds.log
-	@echo "levels: failed on the report of another GDS as it must"
-
-.PHONY: top-constraints top-constraints-cases slice-level slice-level-cases
+.PHONY: top-constraints top-constraints-cases
 
 # ---------------------------------------------------------------------------
 # all of them
 
 OWN_CHECKS := scan-shift-slice scan-shift-top unknown-outputs flat-timing clock-skew ir-drop \
-  slvt-share slice-utilization slice-channels idle-power top-constraints slice-level
+  slvt-share slice-utilization slice-channels idle-power top-constraints
 OWN_CHECK_CASES := scan-shift-cases unknown-outputs-cases flat-timing-cases ir-drop-cases \
-  slvt-share-cases area-cases idle-power-cases top-constraints-cases slice-level-cases
+  slvt-share-cases area-cases idle-power-cases top-constraints-cases
 
 # Run every check, whatever the earlier ones gave, and count them.
 own-checks own-check-cases:
