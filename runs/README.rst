@@ -203,3 +203,23 @@ reach. Area is standard cells, taps and macros, as
      - -
      - 0 DRC markers
      - -
+   * - `048 <048-top-signoff.rst>`_
+     - slice
+     - scan_out bound 230 ps, rebuilt, sign-off
+     - 34,411 in the final netlist
+     - 0.007
+     - 0
+     - 0.010
+     - -
+     - 0 DRC markers
+     - 9,922 um\ :sup:`2` (54%)
+   * - `048 <048-top-signoff.rst>`_
+     - top
+     - rebuilt on the slice of run 048, sign-off without the timing audit
+     - 76,788 in the final netlist
+     - 0.004 (sign-off)
+     - 0
+     - 0.016 (sign-off, shift mode at FF)
+     - -
+     - 0 DRC markers
+     - -

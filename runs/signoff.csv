@@ -7,19 +7,19 @@ tpc_slice,bench_load_start_ns,2792.9
 tpc_slice,bench_read_beats_per_kcycle,1000
 tpc_slice,bench_slice_read_beats_per_kcycle,418
 tpc_slice,bench_three_surface_read_beats_per_kcycle,999
-tpc_slice,cell_area_um2,4979.92
+tpc_slice,cell_area_um2,4989.36
 tpc_slice,core_area_um2,18463.7
 tpc_slice,die_area_um2,19055.8
 tpc_slice,excepted_endpoints,16
 tpc_slice,exceptions,5
-tpc_slice,hold_slack_ns,0.009611
-tpc_slice,max_delays_ns,1.03
+tpc_slice,hold_slack_ns,0.010155
+tpc_slice,max_delays_ns,0.74
 tpc_slice,period_ns,0.943
-tpc_slice,power_mw,20.4593
-tpc_slice,setup_slack_ns,0.01141
+tpc_slice,power_mw,20.3625
+tpc_slice,setup_slack_ns,0.007167
 tpc_slice,synth_cells,25363
 tpc_slice,timed_endpoints,40695
-tpc_slice,wire_length_um,264764
+tpc_slice,wire_length_um,266543
 tpc_top,bench_cycles,8574
 tpc_top,bench_idle_end_ns,14854.1
 tpc_top,bench_idle_start_ns,12023.7
