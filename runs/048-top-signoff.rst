@@ -94,7 +94,16 @@ the four of the timing audit, with ``-j 6`` and its own ``--out``:
 (lock, size, structure, design, placement, grid, crossings, macros,
 parasitics and corners pass too.) ``record`` compared with the top's figures
 of run 043, which were never recorded again; the same checks were run once
-more with ``--record`` to write this run's figures.
+more, with ``-j 8 --record``, to write this run's figures:
+
+::
+
+   PASS  slack        45 of 45 items passed, 594 s
+   PASS  drc          3 of 3 items passed, 2666 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PARTIAL tpc_top (not signed off): 25 passed; not applicable: frozen, antenna, rebuilt, faults, record; not run: clocks, sdc, constrained, exceptions
+
+Every check that ran passed again, with the same slack.
 
 From the slack check: functional setup at SS +4.3 ps (``axi_rvalid`` to the
 AXI master's burst count), the worst scan output +14.3 ps (scan_out[17],

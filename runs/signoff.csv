@@ -28,12 +28,12 @@ tpc_top,bench_load_start_ns,2792.9
 tpc_top,bench_read_beats_per_kcycle,1000
 tpc_top,bench_slice_read_beats_per_kcycle,418
 tpc_top,bench_three_surface_read_beats_per_kcycle,999
-tpc_top,cell_area_um2,8008.4
+tpc_top,cell_area_um2,8383.75
 tpc_top,core_area_um2,161662
 tpc_top,die_area_um2,165370
-tpc_top,hold_slack_ns,0.000247
+tpc_top,hold_slack_ns,0.015603
 tpc_top,period_ns,26.04
-tpc_top,power_mw,112.968
-tpc_top,setup_slack_ns,-0.000174
-tpc_top,synth_cells,32487
-tpc_top,wire_length_um,734652
+tpc_top,power_mw,112.376
+tpc_top,setup_slack_ns,0.004287
+tpc_top,synth_cells,32681
+tpc_top,wire_length_um,727239
