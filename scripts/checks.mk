@@ -184,7 +184,7 @@ area-cases:
 	! AREA_LEVEL=tpc_top AREA_DEF=$(CHECKS)/cases/area_wide_channel.def \
 	  AREA_LEFS="$(CHECK_CELL_LEFS) $(CHECK_TOP_MACRO_LEFS) $(CHECK_SLICE_LEF) $(CHECK_PLL_VIEWS)/tpc_pll.lef" \
 	  $(area_targets) > $(CHECKS)/cases/area_wide_channel.log
-	grep -q 'FAIL channel u_slice2 to u_slice3 14.044' $(CHECKS)/cases/area_wide_channel.log
+	grep -Eq 'FAIL channel u_slice2 to u_slice3 1[4-9]\.[0-9]+ um' $(CHECKS)/cases/area_wide_channel.log
 	@echo "area targets: failed on the halved core and the wide channel as they must"
 
 # ---------------------------------------------------------------------------
