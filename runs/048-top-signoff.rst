@@ -164,6 +164,12 @@ top's report of this run), all pass:
    unknown: PASS 20 control outputs known in all 10630 checks from 20.0 ns to 2677.5 ns
    constraints: PASS, 0 of 2 modes failed
 
+``make own-check-cases`` (each check on its bad input) then passed 7 of 8:
+the channel case failed because it expected the 14.044 um of an older
+floorplan, while the check had failed as it must at 14.260 um; with the
+expected text widened to any width from 14 um (commit 29c26ed), the case
+passes.
+
 Flat shift-mode hold at FF rose from +0.5 ps (run 046) to +19.8 ps. Drop,
 power and the paths through the SRAMs are estimates.
 
