@@ -134,10 +134,15 @@ SDC with an eased AXI output budget and an exception without its reason):
    constraints: PASS func: 3 clocks, 5444 port delays against the limits, 8 exceptions, 82 ports bounded by set_max_delay; 0 findings
    constraints: PASS shift: 2 clocks, 5610 port delays against the limits, 0 exceptions, 0 ports bounded by set_max_delay; 0 findings
 
-It does not judge unconstrained register endpoints: the timer's own list of
-them, in shift mode, held about 35,000 data pins of registers whose paths
-its reports time (``u_cfg_sender.addr_q[0]``'s D pin, 9,497 ps of slack),
-so that list was left out rather than trusted.
+It does not judge unconstrained register endpoints. In shift mode the
+timer's list of them held about 35,000 register data pins: the five root
+clock gates (the four slices' and the datapath's) have their test enable held
+at 1 in that mode, and the open timer passes no clock edge through such a
+gate, so the registers behind them are untimed there (a D pin in slice 2:
+no path, constrained or not). Sign-off times them, and its slack check
+passes in shift mode. The project's flat timing has the same gap in shift
+mode: it times only the registers outside those gates, which is listed as a
+weakness in the README.
 
 The project's own checks
 ------------------------

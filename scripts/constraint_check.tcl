@@ -6,8 +6,9 @@
 # every exception applied, which ports lack a delay, which registers lack a
 # clock or have two, and whether there are loops or unexpanded generated
 # clocks. Unconstrained register endpoints are not asked for: in shift mode
-# the timer's list of them held the data pins of registers that a report
-# times (run 048), so that list is not used here.
+# the timer passes no clock edge through the root clock gates, whose test
+# enable is held at 1, so every register behind them would be listed
+# (run 048).
 
 set mode $::env(CC_MODE)
 puts "cc: mode $mode"

@@ -79,9 +79,16 @@ Open (each with its figure in `signoff/pending`):
   periods, uncertainties and propagation, registers with one clock, port
   budgets, drivers and loads against the limits, each exception's reason,
   named ends and matched paths, and ports without delays, in both modes. It
-  leaves out unconstrained register endpoints (the timer's list of them was
-  seen to be wrong in shift mode), derates, budgets counted from the tree,
-  clock slew, and settings that help the layout. There is therefore no
+  leaves out unconstrained register endpoints, derates, budgets counted
+  from the tree, clock slew, and settings that help the layout. In shift
+  mode the open timer passes no clock edge through the five root clock gates
+  (slices and datapath), whose test enable is held at 1, so it leaves their
+  registers untimed and lists them as unconstrained; sign-off times them,
+  and its slack check passes in shift mode.
+- A weakness of the own flat timing, found in run 048: for the same reason,
+  in shift mode it times only the registers outside those five clock gates.
+  Shift-mode timing of the slices and the datapath rests on the sign-off's
+  slack checks at both levels. There is therefore no
   whole-run verdict of the top, and `make signoff`, which runs the command
   whole, does not end within a session; `make signoff-session` runs every
   other check.
