@@ -61,7 +61,8 @@ Closed:
   the slice's scan_out bound now counts the slice's own clock insertion
   (doc/budgets.rst).
 - CI (`.ci/run`, the README's test command) passes 9 of 9 steps in a fresh
-  clone with an empty HOME, at commits 69ec9d7, 2764410, 92c07c4 and 81b570c.
+  clone with an empty HOME, at commits 69ec9d7, 2764410, 92c07c4, 81b570c and
+  2ec33fe.
 - The project's own checks (`make own-checks`), all passing in run 048: scan
   shift through all 40 chains of the final netlists, four-state outputs
   after reset, flat timing of both levels in both modes at SS and FF, core
