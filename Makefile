@@ -49,7 +49,8 @@ FORCE:
 # sources and constraints
 
 RTL := $(sort $(wildcard rtl/*.sv))
-SLICE_RTL := $(filter-out rtl/tpc_top.sv,$(RTL))
+# the top's own module and its clock output buffer stay out of the slice
+SLICE_RTL := $(filter-out rtl/tpc_top.sv rtl/tpc_clock_buffer.sv,$(RTL))
 CONSTRAINTS := $(sort $(wildcard constraints/*.sdc))
 # each level's stages are redone on its own constraints alone
 SLICE_CONSTRAINTS := $(filter constraints/tpc_slice.%,$(CONSTRAINTS))

@@ -31,6 +31,7 @@
       "rtl/tpc_reset_stage.sv",
       "rtl/tpc_clock_gate.sv",
       "rtl/tpc_clock_mux.sv",
+      "rtl/tpc_clock_buffer.sv",
       "rtl/tpc_regfile_128x64.sv",
       "rtl/tpc_req_queue.sv",
       "rtl/tpc_arbiter.sv",

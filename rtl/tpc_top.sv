@@ -5,6 +5,7 @@ module tpc_top (
   input  logic         ref_clk,
   input  logic         fab_clk,
   input  logic         test_clk,
+  output logic         core_clk_out,
   input  logic         core_rst_n,
   input  logic         fab_rst_n,
   input  logic         test_mode,
@@ -235,6 +236,12 @@ module tpc_top (
     .clk_test  (test_clk),
     .test_mode (test_mode),
     .clk_out   (core_clock)
+  );
+
+  // core clock to the neighbours, ahead of the trunk and never gated
+  tpc_clock_buffer u_core_clock_out (
+    .clk          (core_clock),
+    .buffered_clk (core_clk_out)
   );
 
   tpc_clock_mux u_fab_clock_mux (
