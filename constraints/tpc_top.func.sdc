@@ -5,6 +5,13 @@
 # from ref_clk and the divider sets the ratio at run time.
 create_clock -name core_clk -period 943 [get_pins u_pll/clk_out]
 
+# core clock output
+# core_clk_out carries the test mux output to the neighbours, whose trees are
+# built from it. It clocks nothing here and has no output delay, since the
+# port budgets count from the mean arrival of core_clk at the port registers.
+set core_mux_output [get_pins -of_objects [get_nets -of_objects [get_pins u_core_clock_out.u_buffer/A]] -filter "direction == output"]
+create_generated_clock -name core_clk_out -source $core_mux_output -master_clock core_clk -divide_by 1 [get_ports core_clk_out]
+
 # fabric and reference clocks
 create_clock -name fab_clk -period 2500 [get_ports fab_clk]
 create_clock -name ref_clk -period 26040 [get_ports ref_clk]

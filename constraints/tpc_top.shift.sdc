@@ -5,6 +5,11 @@
 # and fab_clk are not created in this mode.
 create_clock -name test_clk -period 10000 [get_ports test_clk]
 
+# core clock output, on test_clk through the core test mux
+# It clocks nothing here and has no output delay.
+set core_mux_output [get_pins -of_objects [get_nets -of_objects [get_pins u_core_clock_out.u_buffer/A]] -filter "direction == output"]
+create_generated_clock -name core_clk_out -source $core_mux_output -master_clock test_clk -divide_by 1 [get_ports core_clk_out]
+
 # reference clock, which still runs the PLL
 create_clock -name ref_clk -period 26040 [get_ports ref_clk]
 
@@ -52,5 +57,9 @@ set test_inputs [get_ports {axi_arready axi_rdata* axi_rid* axi_rresp* axi_rlast
   core_rst_n fab_rst_n scan_en scan_in*}]
 set_input_delay {*}$test_outside -max 5000 $test_inputs
 set_input_delay {*}$test_outside -min 0 $test_inputs
-set_output_delay {*}$test_outside -max 5000 [all_outputs]
-set_output_delay {*}$test_outside -min 0 [all_outputs]
+# The data outputs are named, so that core_clk_out gets no delay.
+set test_outputs [get_ports {axi_araddr* axi_arid* axi_arlen* axi_arsize* axi_arburst* axi_arvalid axi_rready
+  layer*_req_ready layer*_rsp_valid layer*_rsp_data* layer*_rsp_last layer*_rsp_error
+  ahb_hreadyout ahb_hrdata* ahb_hresp scan_out*}]
+set_output_delay {*}$test_outside -max 5000 $test_outputs
+set_output_delay {*}$test_outside -min 0 $test_outputs

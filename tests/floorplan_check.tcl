@@ -300,7 +300,7 @@ if {$level eq "tpc_top"} {
       check_pins "layer $layer" "layer${layer}_*" bottom $from $to
     }
   }
-  foreach pin {ahb_* ref_clk fab_clk test_clk core_rst_n fab_rst_n test_mode scan_en scan_in* scan_out*} {
+  foreach pin {ahb_* ref_clk core_clk_out fab_clk test_clk core_rst_n fab_rst_n test_mode scan_en scan_in* scan_out*} {
     check_pins $pin $pin left 0.0 1.0
   }
 

@@ -77,11 +77,16 @@ proc tree_buffer {name x y input_net} {
 }
 
 # take the sinks off the core clock net
-# Every pin on the net but the mux output moves to a tap. Sinks go to the
-# tap of the slice below them, split halfway between the taps.
+# Every pin on the net but the mux output and the clock output buffer moves
+# to a tap. Sinks go to the tap of the slice below them, split halfway
+# between the taps.
+set clock_out_buffer [$block findInst u_core_clock_out.u_buffer]
+if {$clock_out_buffer eq "NULL" || [[$clock_out_buffer findITerm A] getNet] ne $core_net} {
+  error "clock tree: the core clock output buffer is not on the core clock net"
+}
 set sinks {}
 foreach iterm [$core_net getITerms] {
-  if {$iterm ne $mux_pin} {
+  if {$iterm ne $mux_pin && [$iterm getInst] ne $clock_out_buffer} {
     lappend sinks $iterm
   }
 }

@@ -103,7 +103,8 @@ for {set index 1} {$index < 4} {incr index} {
 
 # Pins by interface: AXI at the middle of the north edge, each layer's port
 # under the half of the slice that serves it, in layer order, and the AHB,
-# clocks, resets and test ports on the west edge, ref_clk beside the PLL.
+# clocks, resets and test ports on the west edge, ref_clk and core_clk_out
+# beside the PLL.
 proc span {side from to} {
   return [format "%s:%.3f-%.3f" $side $from $to]
 }
@@ -123,7 +124,7 @@ for {set layer 0} {$layer < 8} {incr layer} {
   set to [expr {$from + $slice_width / 2 - 2}]
   set_io_pin_constraint -pin_names [port_names layer${layer}_*] -region [span bottom $from $to]
 }
-set_io_pin_constraint -pin_names [port_names ref_clk] -region [span left $pll_bottom $pll_top]
+set_io_pin_constraint -pin_names [concat [port_names ref_clk] [port_names core_clk_out]] -region [span left $pll_bottom $pll_top]
 set_io_pin_constraint -pin_names [port_names ahb_*] -region [span left [expr {$pll_top + 2}] [expr {$core_top - 2}]]
 set_io_pin_constraint -pin_names [concat [port_names fab_clk] [port_names test_clk] [port_names *_rst_n] \
   [port_names test_mode] [port_names scan_en]] -region [span left [expr {$slice_top - 20}] [expr {$pll_bottom - 1}]]
