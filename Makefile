@@ -23,6 +23,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/tpc_top/backend.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
 
 # Liberty of the three flavours at one corner (SS, TT, FF)
 cell_libs = $(foreach vt,RVT LVT SLVT,\

@@ -29,3 +29,7 @@ uncertainty_ns = [0.008, 0.028]
 macro_mw.fakeram7_128x64 = 1.5
 macro_mw.fakeram_256x128 = 1.5
 macro_mw.fakeram7_64x256 = 1.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 19100

@@ -36,6 +36,20 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
+[[timing.clock]]
+name = "core_clk_out"
+modes = ["func"]
+optional = true
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "core_clk_out"
+modes = ["shift"]
+optional = true
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
 [[timing.port]]
 name = "axi_*"
 modes = ["func"]
@@ -75,3 +89,7 @@ macro_mw.tpc_pll = 3.0
 [[goal]]
 figure = "bench_read_beats_per_kcycle"
 min = 950
+
+[[goal]]
+figure = "die_area_um2"
+max = 165500
