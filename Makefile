@@ -24,6 +24,8 @@ include tools/tools.mk
 -include flow/tpc_top/backend.mk
 -include scripts/checks.mk
 -include scripts/handoff.mk
+-include scripts/docs.mk
+-include scripts/pace.mk
 
 # Liberty of the three flavours at one corner (SS, TT, FF)
 cell_libs = $(foreach vt,RVT LVT SLVT,\
