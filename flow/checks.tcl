@@ -63,8 +63,26 @@ proc unused_input {name} {
   return [expr {$net ne "NULL" && [llength [$net getITerms]] == 0}]
 }
 
+# A clock output port (core_clk_out) is the source of a generated clock
+# and ends no data path, so it has no output delay.
+proc clock_source_port {name} {
+  set port [get_ports -quiet $name]
+  if {$port eq "" || [get_property $port direction] ne "output"} {
+    return 0
+  }
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      if {[get_full_name $source] eq $name} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set gap_lines {}
 set bounded_endpoints 0
+set clock_outputs 0
 set unused_inputs 0
 set section ""
 foreach line [split $timing_gaps "\n"] {
@@ -84,11 +102,15 @@ foreach line [split $timing_gaps "\n"] {
       incr unused_inputs
       continue
     }
+    if {[clock_source_port [string trim $line]]} {
+      incr clock_outputs
+      continue
+    }
     set line "unconstrained endpoint [string trim $line]"
   }
   lappend gap_lines $line
 }
-puts "checks: $bounded_endpoints endpoints bounded by set_max_delay alone, $unused_inputs unused inputs"
+puts "checks: $bounded_endpoints endpoints bounded by set_max_delay alone, $unused_inputs unused inputs, $clock_outputs clock outputs"
 foreach line [lrange $gap_lines 0 19] {
   fault "timing: [string trim $line]"
 }
