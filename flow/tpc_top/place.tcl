@@ -21,6 +21,11 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.85, max(0.45, $cell_area / $free_area + 0.15))}]
 puts [format "flow: cells fill %.1f%% of the rows, placement density %.2f" [expr {100 * $cell_area / $free_area}] $density]
 
+# The clock output is driven by its own clock buffer alone, so its net is
+# kept from port buffering and repair.
+set clock_out_net [[[ord::get_db_block] findBTerm core_clk_out] getNet]
+set_dont_touch [get_nets [$clock_out_net getName]]
+
 # a buffer on every port, so that no pin drives a register or a slice
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 
