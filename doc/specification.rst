@@ -297,34 +297,180 @@ through a lockup latch, and never end on a synchronizer's first stage. In
 Sizes
 -----
 
+The table gives the cells and registers of each unit of the top, of one slice
+and of the block with its four slices. Cells are standard cells, counted apart
+from the SRAMs, the PLL and the slices, and registers are the register bits
+that synthesis kept. The figures are those of the synthesized netlists of run
+048 (commit 647bbf4), whose RTL differs from the current one only by the core
+clock output buffer. The table is generated: ``make unit-sizes`` reads the two
+synthesized netlists, their results and the top's register record, fails
+unless the units add up to the cells and registers that synthesis reported,
+and writes the table here.
+
+.. unit-sizes begin
+
 .. list-table::
    :header-rows: 1
 
-   * - Level
-     - Planned cells
-     - Synthesized cells (run 001)
-     - SRAMs
-   * - ``tpc_slice``
-     - 25,000
-     - 25,158
-     - ``fakeram7_128x64``, ``fakeram_256x128``, two ``fakeram7_64x256``
-   * - ``tpc_top`` own logic
-     - 15,000
-     - 32,346
+   * - Unit
+     - Instance
+     - Cells
+     - Registers
+     - Macros
+   * - In-flight table
+     - ``u_datapath.u_inflight``
+     - 19,013
+     - 3,881
+     - ``fakeregfile_128x64``
+   * - Staging buffer
+     - ``u_datapath.u_staging``
+     - 1,591
+     - 526
+     - two ``fakeram7_256x256``
+   * - Multicast
+     - ``u_datapath.u_multicast``
+     - 3,927
+     - 830
+     - -
+   * - AXI read master
+     - ``u_datapath.u_axi_master``
+     - 2,094
+     - 682
+     - -
+   * - Request arbiter
+     - ``u_datapath.u_arbiter``
+     - 1,215
+     - 330
+     - -
+   * - Grant repeaters and busy flag
+     - ``u_datapath``, own
+     - 243
+     - 53
+     - -
+   * - Logic shared by the datapath's units
+     - ``u_datapath``
+     - 564
+     - 0
+     - -
+   * - Top datapath
+     - ``u_datapath``
+     - 28,647
+     - 6,302
      - two ``fakeram7_256x256``, ``fakeregfile_128x64``
-   * - Total
-     - 115,000
-     - 133,000
-     - 19
+   * - Descriptor registers
+     - ``u_ahb_regs``
+     - 2,249
+     - 754
+     - -
+   * - Descriptor crossing
+     - ``u_desc_cdc``
+     - 946
+     - 206
+     - -
+   * - Status crossing
+     - ``u_status_cdc``
+     - 193
+     - 63
+     - -
+   * - Configuration sender
+     - ``u_cfg_sender``
+     - 179
+     - 43
+     - -
+   * - Idle controller
+     - ``u_idle``
+     - 317
+     - 57
+     - -
+   * - Core reset
+     - ``u_core_reset``
+     - 25
+     - 9
+     - -
+   * - Core lock reset synchronizer
+     - ``u_core_reset_sync``
+     - 3
+     - 2
+     - -
+   * - Fabric reset synchronizer
+     - ``u_fab_reset_sync``
+     - 4
+     - 2
+     - -
+   * - Fabric power-up flag
+     - ``u_fab_power_up_flag``
+     - 3
+     - 2
+     - -
+   * - Core ready synchronizer
+     - ``u_core_alive_sync``
+     - 5
+     - 2
+     - -
+   * - Root clock gates
+     - ``u_*_clock_gate``
+     - 5
+     - 0
+     - -
+   * - Test clock muxes
+     - ``u_core_clock_mux``, ``u_fab_clock_mux``
+     - 3
+     - 0
+     - -
+   * - Logic shared by the other units
+     - -
+     - 73
+     - 0
+     - -
+   * - Buffers of constant outputs
+     - -
+     - 29
+     - 0
+     - -
+   * - Top, own logic
+     - ``tpc_top``
+     - 32,681
+     - 7,442
+     - 3 SRAMs, ``tpc_pll``
+   * - One slice
+     - ``tpc_slice``
+     - 25,363
+     - 7,370
+     - 4 SRAMs
+   * - Block, with 4 slices
+     - -
+     - 134,133
+     - 36,922
+     - 19 SRAMs, ``tpc_pll``
+
+.. unit-sizes end
+
+The top is synthesized flat, so its netlist names only registers, clock gates
+and macros by their place in the hierarchy. Each other cell is given to a unit
+by its connections: to the unit whose registers it feeds, or, where it feeds
+several units or only the slices and ports, to the unit whose registers drive
+it. Logic between two units therefore counts with the unit that receives it,
+and the few cells that several units both feed and drive are listed as shared.
 
 ``TRACKER_ENTRIES`` is the sizing parameter. The first synthesis tried 24 to 48
 entries, and 24, the least that the throughput budget allows, brings the slice
-nearest its planned size; each entry costs about 250 cells. Below 24 there is
-too little room for replays and retries at full load.
+nearest its planned 25,000 cells; each entry costs about 250 cells. Below 24
+there is too little room for replays and retries at full load.
 
-The top's own logic is about twice its first estimate. Most of it is the
-in-flight table's per-entry state in flops (valid, state, slice mask, beats
-sent, error, replays and age for 256 entries, so that the return path never
-reads the SRAM) and the 256-bit registers of the fixed return pipeline. The
-planned size of the top's own logic is therefore corrected to 32,000 cells, and
-the block to about 133,000. Nothing was added or removed to reach a size.
+The plan gave each slice 25,000 cells, the top 15,000 of its own and the block
+115,000. The slice came out close to its plan at 25,363 cells, but the top has
+more than twice as many as planned. The planned sizes are therefore the
+synthesized ones: 32,681 cells and 7,442 registers for the top's own logic, and
+134,133 cells and 36,922 registers for the block. Nothing was added or removed
+to reach a size.
+
+The first estimate went wrong on the in-flight table. Its per-entry state is
+kept in flops so that the return path never reads the SRAM: a slice mask, a
+replay mask, state, age, a live flag and an error flag for each of 256
+entries, 3,584 of the table's 3,881 registers. The logic that updates every entry and picks
+replays among them brings the table to 19,013 cells, more than the estimate
+for the whole top. Most of the rest is the 256-bit return path (the R beat in
+the AXI read master, the centre and two repeater registers of the multicast,
+and the two replay beats of the staging buffer) and the descriptors: eight of
+90 bits in the descriptor registers on the fabric side, and the held and the
+copied descriptor of the crossing.
