@@ -232,6 +232,15 @@ above it. The flow makes the PLL's own M9 supply pins the top-level pins of thos
 two nets, and the core straps stop at the PLL's abstract, which includes its
 10 um keep-out. The PLL rail's drop limit is 2%.
 
+The PLL rail's drop in the sign-off of run 048, 0.0003% (2 uV) on VDD_PLL and
+on VSS_PLL, which ``make ir-drop`` prints as 0.000%, is an estimate that covers
+only the PLL's two M9 stripes of each net, since the bump lands on these
+stripes and no wire of the top lies between them. The analysis holds each
+stripe at the supply along its whole length and draws the PLL's stated 3 mW at
+0.7 V (3.02 mW with its leakage, about 4.3 mA) at one node of the PLL. The
+PLL's M8 stripes and inner grid are not in its abstract, so the drop from the
+stripes to the PLL's circuits is neither modelled nor held to the 2% limit.
+
 Scan
 ----
 
