@@ -231,6 +231,35 @@ output when ``test_mode`` is 1, and a second one does the same for ``fab_clk``.
 The mux is a plain one because ``test_mode`` is a strap that changes only in
 reset, and a handshaking mux could not leave a stopped PLL output at power-up.
 
+The core clock also leaves the block on ``core_clk_out``, beside ``ref_clk`` on
+the west edge, so that the AXI interconnect and the layer pipes can build their
+clock trees from it. It is taken at the core test mux's output and driven by a
+clock buffer of its own (``tpc_clock_buffer``) ahead of the trunk, with no
+clock gate in its path. It therefore carries ``test_clk`` while ``test_mode``
+is 1 and keeps running in panel self-refresh. The SDC of each mode creates
+``core_clk_out`` on the port as a clock generated from the test mux output,
+divided by 1. It clocks no register of the block and has no output delay in
+either mode.
+
+The AXI and layer port budgets, 425 ps and 380 ps, count from the mean arrival
+of ``core_clk`` at the port registers, as before. The neighbours' trees are
+built from ``core_clk_out`` and must track the insertion from the clock root to
+those registers, whose figures the integration notes give. Because the test
+mux is a plain mux, a change of ``test_mode`` gives ``core_clk_out`` a short
+cycle, so ``test_mode`` changes only while ``core_rst_n`` is low and the
+neighbours are held in reset.
+
+The top's Liberty model cannot carry arcs for the ports on ``core_clk``. That
+clock starts on the PLL's inner pin, and the model writer relates arcs only to
+clock ports. The AXI and layer ports are therefore handed over for timing as
+netlist, SPEF and SDC.
+
+A clock forwarded from the balanced tree at the north and south edges was
+weighed and not chosen. The layer port registers sit inside the slices, behind
+about 285 ps of slice insertion at SS, so a clock taken at a tap of the top's
+tree would reach the south pins about 235 ps ahead of them, and the layer
+outputs would lose that much of their 380 ps budget.
+
 .. list-table::
    :header-rows: 1
 
@@ -239,10 +268,11 @@ reset, and a handshaking mux could not leave a stopped PLL output at power-up.
      - Clocks
    * - ``func``
      - ``test_mode`` 0, ``scan_en`` 0
-     - ``core_clk`` 0.943 ns, ``fab_clk`` 2.5 ns, ``ref_clk`` 26.04 ns
+     - ``core_clk`` 0.943 ns, ``core_clk_out`` generated from it, ``fab_clk``
+       2.5 ns, ``ref_clk`` 26.04 ns
    * - ``shift``
      - ``test_mode`` 1, ``scan_en`` free
-     - ``test_clk`` 10 ns on every domain
+     - ``test_clk`` 10 ns on every domain, ``core_clk_out`` generated from it
 
 Uncertainty is 28 ps for setup and 8 ps for hold on every clock, with 5% OCV on
 cells and nets. Setup is signed off at SS (0.63 V, 100 C) and hold at SS and FF.
