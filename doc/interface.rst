@@ -11,6 +11,50 @@ outcome or says that the order is free.
 Clocks and resets
 -----------------
 
+The clock, reset and test ports are on the west edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``ref_clk``
+     - in
+     - 1
+     - PLL reference clock
+   * - ``core_clk_out``
+     - out
+     - 1
+     - the core clock, for the trees of the AXI interconnect and the layer
+       pipes
+   * - ``fab_clk``
+     - in
+     - 1
+     - fabric clock
+   * - ``test_clk``
+     - in
+     - 1
+     - test clock
+   * - ``core_rst_n``, ``fab_rst_n``
+     - in
+     - 1
+     - core and fabric resets
+   * - ``test_mode``
+     - in
+     - 1
+     - 1 selects ``test_clk`` for every domain and bypasses the PLL
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 40
+     - scan chains, slice k on bits 8k+7 to 8k and the top's own flops on
+       bits 39 to 32
+
 .. list-table::
    :header-rows: 1
 
@@ -26,6 +70,11 @@ Clocks and resets
      - PLL output, or ``test_clk`` when ``test_mode`` is 1
      - 0.943 ns
      - AXI port, layer ports, slices and the top datapath
+   * - ``core_clk_out``
+     - ``core_clk`` after the test mux, through a buffer of its own, never
+       gated
+     - that of ``core_clk``
+     - nothing in the block, but the neighbours' trees start from it
    * - ``fab_clk``
      - west pin, or ``test_clk`` when ``test_mode`` is 1
      - 2.5 ns
@@ -39,6 +88,20 @@ The PLL output period is ``ref_clk`` times (DIV + 1) / 5. The reset value of DIV
 137, gives 943.5 ps. ``fab_clk`` and ``core_clk`` are asynchronous to each other.
 The AXI and layer ports are synchronous to ``core_clk``; the AHB port is
 synchronous to ``fab_clk``.
+
+``core_clk_out`` leaves the block ahead of the core clock's trunk and is never
+gated, so it carries ``test_clk`` while ``test_mode`` is 1 and keeps running
+while the slices and the top datapath sleep. Build the trees of the AXI
+interconnect and of the layer pipes from it. The input and output delays of
+the AXI ports (425 ps) and of the layer ports (380 ps) count from the mean
+arrival of ``core_clk`` at the block's port registers, not from
+``core_clk_out``, so your trees must track the block's own tree from the
+point where ``core_clk_out`` leaves it to those registers. The integration
+notes give that insertion at SS, TT and FF.
+
+Change ``test_mode`` only while ``core_rst_n`` is low and every neighbour
+clocked from ``core_clk_out`` is held in reset. The test mux is a plain mux,
+and a change at any other time can give ``core_clk_out`` a short cycle.
 
 ``core_rst_n`` and ``fab_rst_n`` are asynchronous, active low. What each reset
 does:
