@@ -202,7 +202,7 @@ Pins
    * - South, under the east half of slice k
      - ``layer{2k+1}_*``
    * - West, beside the PLL
-     - ``ref_clk``
+     - ``ref_clk``, ``core_clk_out``
    * - West, above the PLL
      - ``ahb_*``
    * - West, beside the slice row
