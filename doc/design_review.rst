@@ -4,8 +4,9 @@ Design review
 The plan was reviewed before design work by working concrete cases through it:
 areas and pin counts against the floorplan, timing budgets across the level
 boundary and the corners, the clock and power plans, and the design's own
-hazards. A second review of the plan followed with five more cases. Each finding
-below was fixed in the specification, or is listed as open with its reason. The
+hazards. A second review of the plan followed with five more cases, and a later
+review worked four cases through the core clock output. Each finding below was
+fixed in the specification, or is listed as open with its reason. The
 last column names the testbench run (``+test=NAME`` of ``tb/tpc_tb.sv``), model
 or flow check that covers it; doc/models.rst lists the model runs.
 
@@ -167,11 +168,10 @@ Second review
      - The AXI and layer ports are synchronous to ``core_clk``, which never
        leaves the block, so a neighbour cannot meet the port timing.
      - medium
-     - Open. The port budgets count from the core clock's mean arrival at the
-       port registers, as the specification's limits state; forwarding the
-       clock changes that timing model and is left to agreement with chip
-       integration. Listed in signoff/pending and in doc/integration.rst.
-     - none yet
+     - The block now drives ``core_clk_out``, from which the neighbours build
+       their trees. The port budgets still count from the core clock's mean
+       arrival at the port registers, as the specification's limits state.
+     - C1 to C4 of the core clock output review
    * - S3
      - An error frees an entry that still has a replay queued from a late
        request, and the waiting layer hangs.
@@ -197,3 +197,72 @@ Second review
        synchronizer, so the ports, the count and the logic enter reset at one
        edge.
      - ``core_reset``
+
+Core clock output review
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The insertion from the clock root to the port registers is about 610 ps
+       at SS and 180 ps at FF, half in wires and half in cells, and
+       ``core_clk_out`` leaves ahead of it. A layer pipe whose tree is mostly
+       cells tracks it at one corner only. Balanced at SS, it clocks about
+       35 ps late at FF and misses hold on ``layer0_rsp_*`` by about 30 ps.
+       Balanced at FF, it clocks 90 ps early at SS.
+     - medium
+     - The budgets stay and count from the mean arrival at the port
+       registers. The integration notes give the insertion at SS, TT and FF
+       with its wire and cell shares and its spread, so that the parent's
+       tree can track it, and the residual is the parent's to close. A clock
+       forwarded from each slice's own tree was weighed and not chosen.
+     - ``make clock-insertion``, which measures the insertion and its spread
+       at SS, TT and FF on the routed layouts for the integration notes
+   * - C2
+     - The top's Liberty model relates setup, hold and clock-to-output arcs
+       to clock ports only. ``core_clk`` starts on the PLL's inner pin and
+       ``core_clk_out`` clocks no register, so the model holds no arc for the
+       2,636 AXI and layer pins, and a parent that times the block with it
+       sees nothing fail.
+     - high
+     - The ports on the core clock are handed over as netlist, SPEF and SDC,
+       and the integration notes say which arcs the top's Liberty model holds.
+     - ``make top-liberty-arcs``, which lists the arcs of the top's Liberty
+       model for the integration notes to match
+   * - C3
+     - The shift-mode SDC set its output delays on ``[all_outputs]``, which
+       now takes in ``core_clk_out``. Its hold check against the mean arrival
+       misses by about 500 ps at SS, and hold repair would pad the clock
+       output.
+     - medium
+     - ``core_clk_out`` has no output delay in either mode, and the shift
+       mode lists its data outputs by name.
+     - shift-mode sign-off and ``make top-constraints``, which show no delay
+       on ``core_clk_out``
+   * - C4
+     - ``test_mode`` rises 200 ps into the PLL clock's high phase while
+       ``test_clk`` is low, and the neighbours get a 200 ps cycle on
+       ``core_clk_out``.
+     - low
+     - ``test_mode`` changes only while ``core_rst_n`` is low and the
+       neighbours are held in reset, as the interface specification and the
+       integration notes state.
+     - none beyond the rule. The testbench changes ``test_mode`` only at
+       power-up while both resets are low, and no assertion checks the rule
+       yet.
+
+The same review found these sound:
+
+- an ungated clock output in panel self-refresh, because the layer pipes need
+  a clock to raise a request, and it costs tens of microwatts
+- the static drop and the clock skew, which the output leaves unchanged
+- scan shift, which runs on the same test mux and tree
+- the sign-off's port and constraint checks, which exempt a port that is the
+  source of a clock
