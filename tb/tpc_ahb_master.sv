@@ -12,8 +12,6 @@ module tpc_ahb_master (
   input  logic        hreadyout,
   input  logic [31:0] hrdata,
   input  logic        hresp,
-  output logic        pll_enable,
-  output logic [7:0]  pll_divider,
   input  logic        power_up_request
 );
 
@@ -39,8 +37,7 @@ module tpc_ahb_master (
   int issued;
   int completed;
   logic [31:0] results[int];
-  bit mirror_pending;
-  logic [31:0] mirror_value;
+  logic [31:0] pll_ctrl_written;
   longint unsigned fabric_cycle;
 
   initial begin
@@ -52,8 +49,7 @@ module tpc_ahb_master (
     captured = '0;
     issued = 0;
     completed = 0;
-    mirror_pending = 0;
-    mirror_value = '0;
+    pll_ctrl_written = 32'h0000_8900;
     fabric_cycle = 0;
     hsel = 1'b0;
     haddr = '0;
@@ -105,16 +101,11 @@ module tpc_ahb_master (
 
   assign hready = hreadyout;
 
-  // apply a PLL_CTRL write at the edge that ends its data phase
-  always @(posedge clk or posedge power_up_request) begin
-    if (power_up_request) begin
-      pll_enable <= 1'b0;
-      pll_divider <= 8'd137;
-    end else if (mirror_pending) begin
-      pll_enable <= mirror_value[0];
-      pll_divider <= mirror_value[15:8];
-    end
-    mirror_pending = 0;
+  // A power-up clears PLL_CTRL to EN = 0 and DIV = 137, so the PLL is not
+  // locked after it (interface specification, power-up)
+  always @(posedge power_up_request) begin
+    pll_ctrl_written = 32'h0000_8900;
+    pll_lock_read = 0;
   end
 
   always @(posedge clk) begin
@@ -128,6 +119,10 @@ module tpc_ahb_master (
       if (data_valid) begin
         if (!data_operation.write) begin
           results[int'(data_operation.number)] = captured;
+          // the bench's knowledge of the lock is the last PLL_STATUS read
+          if (data_operation.address[11:2] == 10'h001 && !fabric_reset_window) begin
+            pll_lock_read = (captured[0] === 1'b1);
+          end
         end
         completed = int'(data_operation.number);
       end
@@ -161,11 +156,14 @@ module tpc_ahb_master (
       fail($sformatf("HRDATA unknown reading %03h", data_operation.address));
     end
 
-    // the bench's copy of PLL_CTRL follows every write that the block takes
-    if (advance && data_valid && data_operation.write && data_operation.address == 12'h000
+    // A PLL_CTRL write that the block takes and that clears EN or changes
+    // DIV loses the lock (interface specification, loss of lock)
+    if (advance && data_valid && data_operation.write && data_operation.address[11:2] == 10'h000
         && data_operation.size == 3'd2 && !fabric_reset_window) begin
-      mirror_pending = 1;
-      mirror_value = data_operation.data;
+      if (!data_operation.data[0] || data_operation.data[15:8] != pll_ctrl_written[15:8]) begin
+        pll_lock_read = 0;
+      end
+      pll_ctrl_written = data_operation.data;
     end
   end
 

@@ -34,30 +34,36 @@ module tpc_axi_memory (
   bit id_outstanding[256];
   bit line_outstanding[line_t];
 
+  // the block's outputs as they were just before each rising edge
+  clocking port @(posedge clk);
+    default input #1step;
+    input araddr, arid, arlen, arsize, arburst, arvalid, rready;
+  endclocking
+
   logic [63:0] random_state;
   bit ar_waiting;
   logic [60:0] ar_held;
   bit r_presenting;
-  bit ar_pending;
-  bit r_pending;
-  longint unsigned pending_cycle;
   int r_burst;
   bit r_stray;
   int r_low_run;
-  bit restart_edge_seen;
+
+  // bench state as it was at the falling edge before a rising edge
+  longint unsigned edge_cycle;
+  bit edge_window;
+  bit edge_running;
 
   initial begin
     random_state = 64'h0;
     ar_waiting = 0;
     ar_held = '0;
     r_presenting = 0;
-    ar_pending = 0;
-    r_pending = 0;
-    pending_cycle = 0;
     r_burst = 0;
     r_stray = 0;
     r_low_run = 0;
-    restart_edge_seen = 0;
+    edge_cycle = 0;
+    edge_window = 1;
+    edge_running = 0;
     for (int id = 0; id < 256; id++) begin
       id_outstanding[id] = 0;
     end
@@ -215,54 +221,75 @@ module tpc_axi_memory (
     end
   endfunction
 
-  // Drive and sample at the falling edge of the core clock
+  // Take the handshakes at the rising edge of core_clk_out, from the values
+  // that the ports held just before it, as the interconnect's flops do. A
+  // clock that stops gives no edge, so nothing offered before the stop is
+  // taken; the first edge after it samples the block in reset.
+  always @(port) begin
+    // an AR not taken must hold
+    if (ar_waiting && !edge_window) begin
+      if (port.arvalid !== 1'b1 || {port.araddr, port.arid, port.arlen, port.arsize, port.arburst} !== ar_held) begin
+        fail("ARVALID or AR fields changed before ARREADY");
+      end
+    end
+    if (edge_running && !edge_window && $isunknown({port.arvalid, port.rready})) begin
+      fail("ARVALID or RREADY unknown");
+    end
+
+    // AR channel
+    ar_waiting = 0;
+    if (port.arvalid === 1'b1) begin
+      if ($isunknown({port.araddr, port.arid, port.arlen, port.arsize, port.arburst})) begin
+        fail("ARVALID with unknown address or control");
+      end
+      ar_held = {port.araddr, port.arid, port.arlen, port.arsize, port.arburst};
+      if (arready) begin
+        take_address(port.araddr, port.arid, port.arlen, port.arsize, port.arburst, edge_cycle);
+      end else begin
+        ar_waiting = 1;
+      end
+    end
+
+    // R channel: a presented beat holds until taken
+    r_presenting = 0;
+    if (rvalid) begin
+      if (port.rready === 1'b1) begin
+        retire_beat(edge_cycle);
+      end else begin
+        r_presenting = 1;
+      end
+    end
+
+    // RREADY stays high outside reset but for two-cycle pauses
+    if (port.rready !== 1'b1 && !edge_window && edge_running) begin
+      r_low_run = r_low_run + 1;
+      rready_low_cycles = rready_low_cycles + 1;
+      if (r_low_run == 3) begin
+        fail("RREADY low for more than two cycles outside reset");
+      end
+    end else begin
+      r_low_run = 0;
+    end
+  end
+
+  // Drive at the falling edge, half a cycle after the edge
   always @(negedge clk) begin
     if (random_state == 0) begin
       random_state = stream_seed(8);
     end
+    edge_cycle = core_cycle;
+    edge_window = core_reset_window;
+    edge_running = core_clock_running;
 
-    // Clear drop_pending at the first falling edge after the clock restarts,
-    // because only the handshake sampled before the stop is void. The block
-    // leaves reset and ends owed bursts long before the PLL_STATUS poll in
-    // the tests returns. The layer agents read the flag at the same rising
-    // edge, so it is not cleared there.
-    if (restart_edge_seen) begin
-      drop_pending = 0;
-      restart_edge_seen = 0;
-    end
-
-    // an AR not taken must hold
-    if (ar_waiting && !core_reset_window) begin
-      if (arvalid !== 1'b1 || {araddr, arid, arlen, arsize, arburst} !== ar_held) begin
-        fail("ARVALID or AR fields changed before ARREADY");
-      end
-    end
-
-    // AR channel
+    // AR channel; an interconnect held in reset takes nothing
     arready = 1'b1;
     if (!core_ports_live || core_cycle < ar_block_until) begin
       arready = 1'b0;
     end else if (ar_stall_percent > 0 && draw(random_state, 100) < ar_stall_percent) begin
       arready = 1'b0;
     end
-    if (core_clock_running && !core_reset_window && $isunknown({arvalid, rready})) begin
-      fail("ARVALID or RREADY unknown");
-    end
-    ar_waiting = 0;
-    ar_pending = 0;
-    if (arvalid === 1'b1) begin
-      if ($isunknown({araddr, arid, arlen, arsize, arburst})) begin
-        fail("ARVALID with unknown address or control");
-      end
-      if (arready) begin
-        ar_pending = 1;
-      end else begin
-        ar_waiting = 1;
-      end
-      ar_held = {araddr, arid, arlen, arsize, arburst};
-    end
 
-    // R channel: a presented beat holds until taken
+    // R channel: choose the next beat once the last one is taken
     if (!r_presenting) begin
       rvalid = 1'b0;
       r_stray = 0;
@@ -277,38 +304,6 @@ module tpc_axi_memory (
           end
         end
       end
-    end
-    r_pending = rvalid && rready === 1'b1;
-    r_presenting = rvalid && rready !== 1'b1;
-    pending_cycle = core_cycle;
-
-    // RREADY stays high outside reset but for two-cycle pauses
-    if (rready !== 1'b1 && !core_reset_window && core_clock_running) begin
-      r_low_run = r_low_run + 1;
-      rready_low_cycles = rready_low_cycles + 1;
-      if (r_low_run == 3) begin
-        fail("RREADY low for more than two cycles outside reset");
-      end
-    end else begin
-      r_low_run = 0;
-    end
-  end
-
-  // Record the handshakes at the rising edge, which a stopping core clock
-  // may never give
-  always @(posedge clk) begin
-    if (drop_pending) begin
-      ar_pending = 0;
-      r_pending = 0;
-      restart_edge_seen = 1;
-    end
-    if (ar_pending) begin
-      take_address(ar_held[60:21], ar_held[20:13], ar_held[12:5], ar_held[4:2], ar_held[1:0], pending_cycle);
-      ar_pending = 0;
-    end
-    if (r_pending) begin
-      retire_beat(pending_cycle);
-      r_pending = 0;
     end
   end
 
@@ -332,6 +327,8 @@ module tpc_axi_memory (
     bursts_owed_before_reset = 0;
     r_presenting = 0;
     ar_waiting = 0;
+    rvalid = 1'b0;
+    arready = 1'b0;
   endfunction
 
   function automatic int owed();

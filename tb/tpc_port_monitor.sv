@@ -3,6 +3,7 @@
 module tpc_port_monitor (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        test_mode,
   input  logic        fab_clk,
   input  logic        fab_rst_n,
   input  logic [17:0] handshakes
@@ -49,6 +50,7 @@ module tpc_port_monitor (
   always @(posedge core_clk) begin
     core_cycle = core_cycle + 1;
     last_core_edge = $realtime;
+    core_clock_edge = $realtime;
     if (!core_rst_n) begin
       core_edges_low = core_edges_low + 1;
     end else if (core_edges_high < 1000) begin
@@ -62,6 +64,17 @@ module tpc_port_monitor (
       fabric_edges_high = fabric_edges_high + 1;
     end
     fabric_reset_window = !fab_rst_n || fabric_edges_high < 3;
+  end
+
+  // test_mode is a strap: it selects the clock of the core and of
+  // core_clk_out, so it may change only while core_rst_n is low and the
+  // neighbours on core_clk_out are held in reset. Time 0 sets the pins'
+  // first values and is no change.
+  always @(test_mode) begin
+    if ($realtime > 0.0 && (core_rst_n !== 1'b0 || core_ports_live)) begin
+      fail($sformatf("test_mode changed to %b while core_rst_n is %b and the core-side neighbours are %s",
+                     test_mode, core_rst_n, core_ports_live ? "out of reset" : "held in reset"));
+    end
   end
 
   // record when the block's core outputs move

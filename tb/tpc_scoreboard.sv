@@ -143,8 +143,9 @@ package tpc_scoreboard;
     return " (no line read so far carries it)";
   endfunction
 
-  // Check one response beat taken at a layer port
-  function automatic void check(int layer, logic [255:0] data, logic last, logic error);
+  // Check one response beat taken at a layer port in a core cycle
+  function automatic void check(int layer, logic [255:0] data, logic last, logic error,
+                                longint unsigned cycle);
     beat_t item;
     longint unsigned wait_cycles;
     beats_checked = beats_checked + 1;
@@ -176,7 +177,7 @@ package tpc_scoreboard;
                      layer, item.line, item.beat, data, item.data, describe_data(item.line, data)));
     end
     if (item.last) begin
-      wait_cycles = core_cycle - item.presented;
+      wait_cycles = cycle - item.presented;
       if (wait_cycles > longest_wait[layer]) begin
         longest_wait[layer] = wait_cycles;
       end

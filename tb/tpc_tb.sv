@@ -71,34 +71,27 @@ module tpc_tb;
     forever #5.0 test_clk = ~test_clk;
   end
 
-  // The core clock is made inside the block, so the bench runs its own copy
-  // of the PLL model from the same reference and the same PLL_CTRL value.
-  wire       bench_pll_clk;
-  wire       bench_pll_lock;
-  wire       pll_enable;
-  wire [7:0] pll_divider;
-  wire       core_clk;
+  // The block's core clock leaves it on core_clk_out, the core clock after
+  // the core test mux, never gated: test_clk while test_mode is 1, else the
+  // PLL's output, which runs only while the PLL is locked. Every core-side
+  // neighbour of the bench (AXI memory, layer pipes, port monitor, scoreboard
+  // and the tests' core cycle waits) is clocked by that pin. The fabric side
+  // is clocked by the fab_clk pin, or test_clk while test_mode is 1, as the
+  // fabric would be.
+  wire       core_clk_out;
   wire       bench_fab_clk;
   logic      power_up_request;
 
-  tpc_pll u_bench_pll (
-    .ref_clk (ref_clk),
-    .clk_out (bench_pll_clk),
-    .cfg_clk (fab_clk),
-    .cfg_div (pll_divider),
-    .cfg_en  (pll_enable),
-    .lock    (bench_pll_lock)
-  );
-
-  assign core_clk = test_mode ? test_clk : bench_pll_clk;
   assign bench_fab_clk = test_mode ? test_clk : fab_clk;
 
   always_comb begin
     power_up_request = !core_rst_n && !fab_rst_n;
   end
 
-  always @(posedge core_clk) begin
-    core_clock_running = test_mode || bench_pll_lock;
+  // the core clock is taken as running from PLL_STATUS.LOCK as read over
+  // AHB, or from test_mode, where lock is taken as 1
+  always @(test_mode or pll_lock_read) begin
+    core_clock_running = test_mode === 1'b1 || pll_lock_read;
   end
 
   // block under test
@@ -106,6 +99,7 @@ module tpc_tb;
     .ref_clk       (ref_clk),
     .fab_clk       (fab_clk),
     .test_clk      (test_clk),
+    .core_clk_out  (core_clk_out),
     .core_rst_n    (core_rst_n),
     .fab_rst_n     (fab_rst_n),
     .test_mode     (test_mode),
@@ -229,7 +223,7 @@ module tpc_tb;
 
   // AXI memory
   tpc_axi_memory u_memory (
-    .clk     (core_clk),
+    .clk     (core_clk_out),
     .araddr  (axi_araddr),
     .arid    (axi_arid),
     .arlen   (axi_arlen),
@@ -258,8 +252,6 @@ module tpc_tb;
     .hreadyout        (ahb_hreadyout),
     .hrdata           (ahb_hrdata),
     .hresp            (ahb_hresp),
-    .pll_enable       (pll_enable),
-    .pll_divider      (pll_divider),
     .power_up_request (power_up_request)
   );
 
@@ -268,7 +260,7 @@ module tpc_tb;
     tpc_layer_agent #(
       .LAYER (layer)
     ) u_agent (
-      .clk       (core_clk),
+      .clk       (core_clk_out),
       .req_valid (req_valid[layer]),
       .req_ready (req_ready[layer]),
       .req_row   (req_row[layer]),
@@ -284,8 +276,9 @@ module tpc_tb;
 
   // reset and clock checks at the core ports
   tpc_port_monitor u_monitor (
-    .core_clk   (core_clk),
+    .core_clk   (core_clk_out),
     .core_rst_n (core_rst_n),
+    .test_mode  (test_mode),
     .fab_clk    (bench_fab_clk),
     .fab_rst_n  (fab_rst_n),
     .handshakes ({axi_arvalid, axi_rready, req_ready, rsp_valid})
@@ -293,7 +286,7 @@ module tpc_tb;
 
   // tests
   tpc_tests u_tests (
-    .core_clk   (core_clk),
+    .core_clk   (core_clk_out),
     .fab_clk    (bench_fab_clk),
     .ref_clk    (ref_clk),
     .core_rst_n (core_rst_n),
@@ -301,8 +294,7 @@ module tpc_tb;
     .test_mode  (test_mode),
     .scan_en    (scan_en),
     .scan_in    (scan_in),
-    .req_ready  (req_ready),
-    .pll_lock   (bench_pll_lock)
+    .req_ready  (req_ready)
   );
 
 endmodule

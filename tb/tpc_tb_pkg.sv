@@ -33,8 +33,17 @@ package tpc_tb_pkg;
   string test_name = "workload";
   longint unsigned seed = 1;
 
-  // core clock cycles, counted at each rising edge of the bench's core clock
+  // core clock cycles, counted at each rising edge of the block's
+  // core_clk_out, which clocks every core-side agent of the bench
   longint unsigned core_cycle = 0;
+  // time of the last rising edge of core_clk_out
+  realtime core_clock_edge = 0.0;
+
+  // What a neighbour knows of the core clock: PLL_STATUS.LOCK as the bench
+  // last read it over AHB, cleared by a PLL_CTRL write that loses lock (EN
+  // cleared or DIV changed) and by a power-up; the bench takes the clock as
+  // running while that reads 1 or test_mode is 1 (lock taken as 1 there).
+  bit pll_lock_read = 0;
   bit core_clock_running = 0;
 
   // failure count and log
@@ -223,14 +232,18 @@ package tpc_tb_pkg;
   bit core_reset_window = 1;
   bit fabric_reset_window = 1;
 
-  // set by the tests while the PLL has lost lock, which resets the core at
-  // once and stops its clock; a handshake seen before the stop never happens
+  // set by the tests from a PLL_CTRL write that loses lock, or a power-up,
+  // until the core is out of reset again: the core enters reset at once and
+  // its clock stops, and the agents sample on that clock, so a handshake
+  // offered before the stop simply never completes
   bit lock_loss_window = 0;
-  bit drop_pending = 0;
 
-  // cleared until the core reset is first released: at power-up the core
-  // clock starts with the core in reset, and the block's registers may hold
-  // anything until its reset has acted, so the drivers take no handshake
+  // The reset of the core-side neighbours (AXI memory and layer agents):
+  // cleared while they are held in reset at a power-up, set when the core
+  // reset is released. At power-up the core clock starts with the core in
+  // reset, and the block's registers may hold anything until its reset has
+  // acted, so the neighbours take no handshake. test_mode may change only
+  // while this is 0 and core_rst_n is low.
   bit core_ports_live = 0;
 
   function automatic void clear_layer_statistics();

@@ -9,8 +9,7 @@ module tpc_tests (
   output logic        test_mode,
   output logic        scan_en,
   output logic [39:0] scan_in,
-  input  logic [7:0]  req_ready,
-  input  logic        pll_lock
+  input  logic [7:0]  req_ready
 );
 
   import tpc_tb_pkg::*;
@@ -37,7 +36,6 @@ module tpc_tests (
 
   descriptor_t staged[LAYERS];
   logic [63:0] random_state;
-  bit lock_loss_expected = 0;
   int run_watchdog_us;
 
   // Address of a descriptor word
@@ -53,6 +51,37 @@ module tpc_tests (
 
   task automatic fabric_cycles(int count);
     repeat (count) @(negedge fab_clk);
+  endtask
+
+  // core_clk_out as a neighbour sees it
+
+  // Wait until core_clk_out has had no rising edge for quiet ns
+  task automatic wait_core_clock_stopped(realtime quiet, realtime limit, string what);
+    realtime start;
+    start = $realtime;
+    while ($realtime - core_clock_edge < quiet) begin
+      if ($realtime - start >= limit) begin
+        fail($sformatf("%s: core_clk_out still toggles %0.1f ns later (last rising edge at %0.3f ns)",
+                       what, $realtime - start, core_clock_edge));
+        return;
+      end
+      #1.0;
+    end
+  endtask
+
+  // Wait for a number of rising edges of core_clk_out
+  task automatic wait_core_clock_running(int edges, realtime limit, string what);
+    realtime start;
+    longint unsigned first;
+    start = $realtime;
+    first = core_cycle;
+    while (core_cycle < first + longint'(edges)) begin
+      if ($realtime - start >= limit) begin
+        abort($sformatf("%s: core_clk_out gave %0d rising edges in %0.1f ns, expected %0d",
+                        what, core_cycle - first, $realtime - start, edges));
+      end
+      #0.1;
+    end
   endtask
 
   // Register access
@@ -94,34 +123,39 @@ module tpc_tests (
     realtime start;
     note(bypass ? "bring-up in test mode on test_clk" : "bring-up");
     start = $realtime;
-    test_mode = bypass;
     scan_en = 1'b0;
     scan_in = '0;
-    core_rst_n = 1'b0;
-    fab_rst_n = 1'b0;
 
-    // drop the resets and then test_mode, before the first clock edge
     // The block's asynchronous clears act on a level in silicon but on an
     // edge in simulation, and a change at time 0 is an edge only in some
     // builds. So at the first power-up each pin starts at 1 and falls once
     // at a later time. With the PLL unlocked, the fall of test_mode clears
     // the core's lock reset and reset stages, and the fall of both resets
     // sets the core's power-up flag, which clears the burst count. A later
-    // power-up finds the pins low after a fall already.
+    // power-up finds the resets low after a fall already.
     if (start == 0) begin
       test_mode = 1'b1;
       core_rst_n = 1'b1;
       fab_rst_n = 1'b1;
       #0.3;
-      core_rst_n = 1'b0;
-      fab_rst_n = 1'b0;
+    end
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+
+    // the core-side neighbours are held in reset with the block, and the
+    // interconnect forgets its owed bursts as the whole system starts again
+    core_ports_live = 0;
+    tpc_tb.u_memory.power_up();
+
+    // test_mode, a strap, changes only now
+    if (start == 0) begin
       #0.3;
       test_mode = 1'b0;
-      #0.3;
-      test_mode = bypass;
     end
+    #0.3;
+    test_mode = bypass;
+
     #(start + 40.0 - $realtime);
-    tpc_tb.u_memory.power_up();
     fab_rst_n = 1'b1;
     fabric_cycles(4);
     ahb_expect(PLL_CTRL, 32'h0000_FF01, 32'h0000_8900, "PLL_CTRL after power-up");
@@ -129,14 +163,15 @@ module tpc_tests (
     ahb_expect(COMMIT, 32'hFF, 32'h0, "COMMIT after power-up");
     if (!bypass) begin
       ahb_expect(PLL_STATUS, 32'h1, 32'h0, "PLL_STATUS before the PLL is enabled");
-      // start the write just after a reference edge, so that the block's PLL
-      // and the bench's copy see the enable in the same reference cycle
-      @(posedge ref_clk);
+      // the core clock does not run until the PLL is enabled and locks
+      if ($realtime - core_clock_edge < 20.0) begin
+        fail($sformatf("core_clk_out toggles before the PLL is enabled (rising edge at %0.3f ns)", core_clock_edge));
+      end
       ahb_write(PLL_CTRL, PLL_ON);
       ahb_poll(PLL_STATUS, 32'h1, 32'h1, 400, "PLL lock");
-      if (!pll_lock) begin
-        abort("the bench's PLL copy is not locked with the block's PLL");
-      end
+      wait_core_clock_running(8, 20.0, "core clock once the PLL reports lock");
+    end else begin
+      wait_core_clock_running(8, 100.0, "core clock on test_clk in test mode");
     end
     core_rst_n = 1'b1;
     core_ports_live = 1;
@@ -495,12 +530,13 @@ module tpc_tests (
     note("power-up again in mid-traffic");
     queue_full_load(60, 16);
     core_cycles(240);
-    lock_loss_expected = 1;
+    lock_loss_window = 1;
+    core_reset_window = 1;
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
-    wait (pll_lock == 1'b0);
-    lock_loss_expected = 0;
-    core_ports_live = 0;
+    // PLL_CTRL clears, so the PLL loses lock and the core clock stops, while
+    // both resets are still low
+    wait_core_clock_stopped(20.0, 250.0, "both resets low with fab_clk running");
     cancel_requests();
     tpc_scoreboard::flush();
     bring_up(0, 0);
@@ -526,7 +562,6 @@ module tpc_tests (
       if (iteration == 1) begin
         lose_lock(32'h0000_8300);
         fabric_cycles(20);
-        @(posedge ref_clk);
         ahb_write(PLL_CTRL, 32'h0000_8301);
       end else begin
         lose_lock(iteration == 0 ? 32'h0000_8301 : PLL_ON);
@@ -550,7 +585,6 @@ module tpc_tests (
       fail("STATUS.CORE_READY set while the PLL is not locked");
     end
     expect_ports_inactive("core reset released before the PLL locks");
-    @(posedge ref_clk);
     ahb_write(PLL_CTRL, PLL_ON);
     regain_lock();
     queue_full_load(100, 4);
@@ -558,35 +592,24 @@ module tpc_tests (
   endtask
 
   // Write PLL_CTRL so that the PLL loses lock, which resets the core at once
+  // and stops its clock. The bench learns the loss as a neighbour does, by
+  // reading PLL_STATUS.LOCK; from the write on, the core may enter reset at
+  // any edge, so the port checks that assume a running core rest.
   task automatic lose_lock(logic [31:0] value);
     note($sformatf("PLL_CTRL %08h with %0d bursts owed", value, bursts_owed));
-    lock_loss_expected = 1;
+    lock_loss_window = 1;
+    core_reset_window = 1;
     ahb_write(PLL_CTRL, value);
-    wait (pll_lock == 1'b0);
-    lock_loss_expected = 0;
+    ahb_poll(PLL_STATUS, 32'h1, 32'h0, 40, "PLL lock lost after a PLL_CTRL write");
     tpc_scoreboard::flush();
     tpc_tb.u_memory.mark_reset();
-    #0.2;
     expect_ports_inactive("core reset by the loss of lock");
   endtask
-
-  // The clock stops at the loss of lock, so a handshake seen at the last
-  // falling edge never happens
-  always @(negedge pll_lock) begin
-    if (lock_loss_expected) begin
-      drop_pending = 1;
-      lock_loss_window = 1;
-      core_reset_window = 1;
-    end
-  end
 
   // Wait for lock and for the core to come out of reset
   task automatic regain_lock();
     ahb_poll(PLL_STATUS, 32'h1, 32'h1, 400, "PLL lock again");
-    if (!pll_lock) begin
-      abort("the bench's PLL copy is not locked with the block's PLL");
-    end
-    core_cycles(8);
+    wait_core_clock_running(8, 20.0, "core clock once the PLL reports lock again");
     lock_loss_window = 0;
     ahb_poll(STATUS, CORE_READY, CORE_READY, 200, "core ready after the PLL locks again");
   endtask
