@@ -254,9 +254,10 @@ Core clock output review
      - ``test_mode`` changes only while ``core_rst_n`` is low and the
        neighbours are held in reset, as the interface specification and the
        integration notes state.
-     - none beyond the rule. The testbench changes ``test_mode`` only at
-       power-up while both resets are low, and no assertion checks the rule
-       yet.
+     - none beyond the rule. The testbench changes ``test_mode`` only while
+       ``core_rst_n`` is low and its core-side agents are held in reset, and
+       its port monitor fails any run in which ``test_mode`` changes
+       otherwise.
 
 The same review found these sound:
 
