@@ -40,7 +40,7 @@ class Group:
 
 
 def parse(path):
-    """Groups and simple attributes; complex attributes are read and dropped"""
+    """Groups and simple attributes, with complex attributes read and dropped"""
     with open(path) as handle:
         stream = tokens(handle.read(), path)
     root = Group("", [])
