@@ -110,7 +110,8 @@ clock-skew:
 
 # Timing must fail with the clocks propagated through the placed levels,
 # whose clock nets have no tree yet; so must the skew, which a placement
-# cannot give at all.
+# cannot give at all. Shift mode must fail with the kit's clock gate views,
+# which pass no rising edge through the root clock gates.
 flat-timing-cases:
 	@mkdir -p $(CHECKS)/cases
 	! python3 scripts/flat_timing.py --check skew --platform $(CHECK_PLATFORM) --pll-views $(CHECK_PLL_VIEWS) \
@@ -120,7 +121,10 @@ flat-timing-cases:
 	  --pll-views $(CHECK_PLL_VIEWS) --threads $(THREADS) $(flat_placed) \
 	  --build $(CHECKS)/cases/skew_propagated > $(CHECKS)/cases/skew_propagated.log
 	grep -q 'FAIL core clock skew SS' $(CHECKS)/cases/skew_propagated.log
-	@echo "flat timing and skew: failed on the placed levels as they must"
+	! $(flat_timing) --check timing --modes shift --corners SS --kit-clock-gates \
+	  --build $(CHECKS)/cases/kit_clock_gates > $(CHECKS)/cases/kit_clock_gates.log
+	grep -Eq 'FAIL shift SS: .* [1-9][0-9]* of [0-9]+ registers untimed' $(CHECKS)/cases/kit_clock_gates.log
+	@echo "flat timing and skew: failed on the placed levels and the kit's clock gates as they must"
 
 # ---------------------------------------------------------------------------
 # static drop over both levels, from the sign-off reports

@@ -17,15 +17,47 @@ def fail(message):
     sys.exit(1)
 
 
-def libraries(platform, pll_views, corner):
+# The kit's clock gates (ICG*) have three arcs from CLK to GCLK: a falling
+# one when "(ENA) + (!ENA * SE)", a falling one when "(!ENA * !SE)", and a
+# rising and falling one with no condition. The timer drops the arc without
+# a condition wherever another arc between the same pins has a condition
+# that is 1, so with SE held at 1 (the root gates in shift mode) only the
+# falling edge passes and the registers behind the gate are left untimed.
+# The copy drops the first condition, which leaves the arcs of functional
+# mode, where SE is 0, as they were.
+GATE_CONDITION = re.compile(r'(related_pin : "CLK";\n)\s*sdf_cond : "\(ENA\) \| \(~ENA & SE\)";\n'
+                            r'(\s*timing_sense : positive_unate;\n\s*timing_type : combinational_fall;\n)'
+                            r'\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\n')
+
+
+def mend_clock_gates(kit, folder):
+    text = pathlib.Path(kit).read_text()
+    gates = len(re.findall(r"^\s*cell \(ICG", text, re.M))
+    text, mended = GATE_CONDITION.subn(r"\1\2", text)
+    if mended != gates:
+        fail(f"{kit}: {mended} clock gate arcs mended for {gates} clock gates")
+    folder.mkdir(parents=True, exist_ok=True)
+    copy = folder / pathlib.Path(kit).name
+    partial = copy.with_name(copy.name + ".part")
+    partial.write_text(text)
+    os.replace(partial, copy)
+    return str(copy)
+
+
+def libraries(platform, pll_views, corner, gate_views=None):
+    """Liberty files of a corner, the SEQ ones mended into gate_views if given"""
     folder = f"{platform}/lib/NLDM"
     files = []
     for flavour in ("RVT", "LVT", "SLVT"):
+        sequential = f"{folder}/asap7sc7p5t_SEQ_{flavour}_{corner}_nldm_220123.lib"
+        if gate_views:
+            need(sequential)
+            sequential = mend_clock_gates(sequential, pathlib.Path(gate_views))
         files += [f"{folder}/asap7sc7p5t_AO_{flavour}_{corner}_nldm_211120.lib.gz",
                   f"{folder}/asap7sc7p5t_INVBUF_{flavour}_{corner}_nldm_220122.lib.gz",
                   f"{folder}/asap7sc7p5t_OA_{flavour}_{corner}_nldm_211120.lib.gz",
                   f"{folder}/asap7sc7p5t_SIMPLE_{flavour}_{corner}_nldm_211120.lib.gz",
-                  f"{folder}/asap7sc7p5t_SEQ_{flavour}_{corner}_nldm_220123.lib"]
+                  sequential]
     # the fakerams have one typical view, which the sessions derate by 10%
     files += [f"{folder}/{macro}.lib" for macro in
               ("fakeram7_64x256", "fakeram_256x128", "fakeram7_128x64", "fakeram7_256x256", "fakeregfile_128x64")]
@@ -53,7 +85,7 @@ def run(command, environment, log, timeout):
     return text
 
 
-def estimate(args, build):
+def estimate(args, build, gate_views):
     """SPEF of each level from its placement, once for all corners"""
     lefs = args.cell_lefs.split()
     spef = {}
@@ -63,7 +95,7 @@ def estimate(args, build):
         need(definition, *extra_lefs, *extra_libs)
         spef[level] = str(build / f"{level}.estimate.spef")
         run(["openroad", "-no_init", "-no_splash", "-exit", "-threads", str(args.threads), str(SCRIPTS / "estimate_spef.tcl")],
-            {"ESTIMATE_LIBS": " ".join(libraries(args.platform, args.pll_views, "SS") + extra_libs),
+            {"ESTIMATE_LIBS": " ".join(libraries(args.platform, args.pll_views, "SS", gate_views) + extra_libs),
              "ESTIMATE_LEFS": " ".join(lefs + extra_lefs), "ESTIMATE_DEF": definition,
              "ESTIMATE_SPEF": spef[level], "PLATFORM_DIR": args.platform},
             build / f"{level}.estimate.log", 1800)
@@ -91,6 +123,7 @@ def main():
     parser.add_argument("--corners", default="SS,FF")
     parser.add_argument("--skew-limit", type=float, default=100.0, help="ps")
     parser.add_argument("--propagate", action="store_true", help="propagate the clocks on a placement")
+    parser.add_argument("--kit-clock-gates", action="store_true", help="load the kit's clock gate views unmended")
     parser.add_argument("--build", required=True)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -103,11 +136,18 @@ def main():
     modes = ["func"] if args.check == "skew" else args.modes.split(",")
     corners = args.corners.split(",")
 
+    if args.kit_clock_gates:
+        gate_views = None
+        print("flat: the kit's clock gate views, unmended")
+    else:
+        gate_views = build / "liberty"
+        print(f"flat: clock gate views mended in {gate_views}")
+
     if args.routed:
         spef = None
         kind = "extracted parasitics, clocks propagated through the built trees"
     else:
-        spef = estimate(args, build)
+        spef = estimate(args, build, gate_views)
         kind = "parasitics estimated from placement, so every figure is an estimate"
         kind += ", clocks propagated through unbuilt trees" if args.propagate else ", ideal clocks"
     print(f"flat: {kind}")
@@ -119,7 +159,7 @@ def main():
             top_spef = args.top_spef.format(corner=corner) if args.routed else spef["tpc_top"]
             slice_spef = args.slice_spef.format(corner=corner) if args.routed else spef["tpc_slice"]
             sdc = args.sdc.format(mode=mode)
-            libs = libraries(args.platform, args.pll_views, corner)
+            libs = libraries(args.platform, args.pll_views, corner, gate_views)
             need(top_spef, slice_spef, sdc, *libs)
             out = build / f"{mode}_{corner}"
             text = run(["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(SCRIPTS / "flat_timing.tcl")],
@@ -133,7 +173,11 @@ def main():
                 fail(f"no result line in {out}.log")
             setup, hold, tns = (float(value) for value in match.groups()[:3])
             unannotated, partial = int(match.group(4)), int(match.group(5))
-            results.append((mode, corner, setup, hold, tns, unannotated, partial, out))
+            registers = {level: (int(timed), int(untimed)) for level, timed, untimed in
+                         re.findall(r"^flat: registers (\S+) timed (\d+) untimed (\d+)", text, re.M)}
+            if set(registers) != {"tpc_top", *SLICES}:
+                fail(f"no register count of each level in {out}.log")
+            results.append((mode, corner, setup, hold, tns, unannotated, partial, registers, out))
             skew = re.search(r"^flat: skew \S+ (\S+) over (\d+) registers, (.*)$", text, re.M)
             if mode == "func":
                 if not skew:
@@ -142,13 +186,18 @@ def main():
 
     failed = 0
     if args.check == "timing":
-        for mode, corner, setup, hold, tns, unannotated, partial, out in results:
+        for mode, corner, setup, hold, tns, unannotated, partial, registers, out in results:
             # An estimate skips some nets that a macro drives, so only an
             # extraction is held to annotating every loaded net.
-            ok = setup >= 0 and hold >= 0 and (unannotated == 0 or not args.routed)
+            untimed = sum(count for _, count in registers.values())
+            total = sum(timed + count for timed, count in registers.values())
+            ok = setup >= 0 and hold >= 0 and (unannotated == 0 or not args.routed) and untimed == 0 \
+                and all(timed for timed, _ in registers.values())
             failed += not ok
+            levels = ", ".join(f"{level} {timed} of {timed + count}" for level, (timed, count) in registers.items())
             print(f"flat: {'PASS' if ok else 'FAIL'} {mode} {corner}: setup {setup:+.1f} ps (TNS {tns:.1f} ps), "
-                  f"hold {hold:+.1f} ps, {unannotated} loaded nets without parasitics, "
+                  f"hold {hold:+.1f} ps, {untimed} of {total} registers untimed ({levels} timed), "
+                  f"{unannotated} loaded nets without parasitics, "
                   f"{partial} top nets into a slice partly annotated; paths in {out}")
     else:
         for corner, spread, sinks, where in skews:

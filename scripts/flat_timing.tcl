@@ -96,6 +96,53 @@ set tns [sta::total_negative_slack_cmd max]
 puts [format "flat: result %s %s setup %.1f hold %.1f tns %.1f loaded_unannotated %d partial %d" \
   $mode $corner [expr {1e12 * $setup}] [expr {1e12 * $hold}] [expr {1e12 * $tns}] [llength $loaded] $partial]
 
+# Clock edges that a register's clock pin acts on, from its Liberty arcs
+proc active_edges {pin} {
+  set cell [get_lib_cells -of_objects [get_cells -of_objects $pin]]
+  set port [get_property $pin lib_pin_name]
+  set key "[get_name $cell]/$port"
+  if {![info exists ::active_edges($key)]} {
+    set edges {}
+    foreach arc_set [$cell timing_arc_sets] {
+      set from [$arc_set from]
+      if {$from eq "NULL" || [$from name] ne $port || [$arc_set role] ni {"Reg Clk to Q" setup}} continue
+      foreach arc [$arc_set timing_arcs] {
+        lappend edges [$arc from_edge_name]
+      }
+    }
+    set ::active_edges($key) [lsort -unique $edges]
+  }
+  return $::active_edges($key)
+}
+
+# Count the registers of each level whose clock pin sees the edge they act
+# on. A pin that a clock reaches with the other edge alone has no check.
+set timed [dict create tpc_top 0 u_slice0 0 u_slice1 0 u_slice2 0 u_slice3 0]
+set untimed $timed
+set file [open $out/untimed.rpt w]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  set level tpc_top
+  regexp {^(u_slice[0-3])/} $name -> level
+  set edges [active_edges $pin]
+  set seen [llength $edges]
+  foreach edge $edges {
+    if {[get_property $pin arrival_max_$edge] in {INF -INF}} {
+      set seen 0
+    }
+  }
+  if {$seen} {
+    dict incr timed $level
+  } else {
+    dict incr untimed $level
+    puts $file "$name [join $edges /]"
+  }
+}
+close $file
+foreach level [dict keys $timed] {
+  puts "flat: registers $level timed [dict get $timed $level] untimed [dict get $untimed $level]"
+}
+
 # Spread of the core clock over the registers of both levels, each at the
 # middle of its early and late arrival so that the derates do not count.
 # Macros and clock gates are no sinks of the tree.
