@@ -89,7 +89,8 @@
       "+test=stale",
       "+test=idle",
       "+test=backpressure",
-      "+test=bypass"
+      "+test=bypass",
+      "+test=power_up"
     ],
     "timescale": "1ns/1ps"
   },

@@ -11,8 +11,9 @@ BENCH_SOURCES := $(sort $(wildcard rtl/*.sv)) model/tpc_pll.sv \
 BENCH_BINARY := $(BENCH_BUILD)/verilator/Vtpc_tb
 
 # Every run, as sign-off names them; keep design JSON's bench plusargs equal
+# (sign-off takes twelve runs at most)
 BENCH_RUNS := workload core_reset lock_loss fabric_reset errors joins \
-  full_sets stale idle backpressure bypass
+  full_sets stale idle backpressure bypass power_up
 BENCH_QUICK_RUNS := workload errors joins
 
 # A run passes when its last line is BENCH PASS

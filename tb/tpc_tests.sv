@@ -1568,6 +1568,115 @@ module tpc_tests (
     memory_latency = 100;
   endtask
 
+  // Power-up again: both resets low together with fab_clk running
+
+  // Hold both resets low with fab_clk running: PLL_CTRL clears (EN = 0,
+  // DIV = 137), so the PLL loses lock and the core clock stops while the
+  // resets are still low, and it does not run again until the PLL is
+  // enabled and locks (interface specification, power-up). order 0 drops
+  // both resets together, 1 the core reset first, 2 the fabric reset first.
+  task automatic power_up_again(int order, realtime hold);
+    realtime both_low;
+    realtime stopped;
+    note($sformatf("power-up in mid-traffic, %s, with %0d bursts owed",
+                   order == 0 ? "both resets together" : (order == 1 ? "core reset first" : "fabric reset first"),
+                   bursts_owed));
+    lock_loss_window = 1;
+    core_reset_window = 1;
+    if (order == 1) begin
+      core_rst_n = 1'b0;
+      fabric_cycles(7);
+    end else if (order == 2) begin
+      fab_rst_n = 1'b0;
+      fabric_cycles(5);
+    end
+    core_rst_n = 1'b0;
+    fab_rst_n = 1'b0;
+    both_low = $realtime;
+    if (test_mode !== 1'b1) begin
+      wait_core_clock_stopped(20.0, 250.0, "both resets low with fab_clk running");
+      stopped = $realtime;
+      expect_ports_inactive("both resets low");
+      #(both_low + hold - $realtime);
+      if (core_clock_edge > stopped) begin
+        fail($sformatf("core_clk_out ran again at %0.3f ns with both resets still low", core_clock_edge));
+      end
+    end else begin
+      // test_clk clocks the core in test mode, through both resets
+      wait_core_clock_running(8, 100.0, "core clock on test_clk with both resets low");
+      #(both_low + hold - $realtime);
+      expect_ports_inactive("both resets low in test mode");
+    end
+    cancel_requests();
+    tpc_scoreboard::flush();
+  endtask
+
+  // The period of core_clk_out over a number of rising edges, in ns
+  task automatic measure_core_clock(int edges, output realtime period);
+    realtime first;
+    @(posedge core_clk);
+    first = $realtime;
+    repeat (edges) @(posedge core_clk);
+    period = ($realtime - first) / real'(edges);
+  endtask
+
+  task automatic run_power_up();
+    realtime period;
+    bring_up(0, 0);
+    for (int iteration = 0; iteration < 3; iteration++) begin
+      // a divider other than the reset value, which the power-up restores
+      note("PLL_CTRL with DIV 131");
+      lose_lock(32'h0000_8301);
+      regain_lock();
+      lock_loss_window = 0;
+      measure_core_clock(64, period);
+      // 943.5 ps at DIV 137 (interface specification), so 26.04 x 5 / 132
+      // ns at DIV 131 (doc/pll.rst)
+      if (period < 0.983 || period > 0.990) begin
+        fail($sformatf("core_clk_out period %0.4f ns at DIV 131, expected 26.04 x 5 / 132 = 0.986 ns", period));
+      end
+      set_up_distinct_surfaces(34'h1_8000_0000 + line_t'(iteration) * 34'h0_0100_0000, iteration);
+      queue_full_load(16 * iteration, 16);
+      core_cycles(200 + 31 * iteration);
+      if (bursts_owed < 8) begin
+        fail($sformatf("bench: only %0d bursts owed at the power-up", bursts_owed));
+      end
+      power_up_again(iteration, 250.0);
+      bring_up(0, 0);
+      lock_loss_window = 0;
+      measure_core_clock(64, period);
+      if (period < 0.940 || period > 0.947) begin
+        fail($sformatf("core_clk_out period %0.4f ns after power-up, expected 0.943 ns at DIV 137", period));
+      end
+      ahb_expect(PLL_CTRL, 32'h0000_FF01, PLL_ON, "PLL_CTRL after the bring-up");
+      set_up_distinct_surfaces(34'h1_8000_0000 + line_t'(iteration) * 34'h0_0100_0000, iteration);
+      queue_full_load(64 + 4 * iteration, 4);
+      wait_quiet(20000, "traffic after the power-up");
+    end
+
+    // test_mode changes only while both resets are low
+    note("power-up into test mode");
+    queue_full_load(80, 8);
+    core_cycles(150);
+    power_up_again(0, 100.0);
+    bring_up(1, 0);
+    lock_loss_window = 0;
+    measure_core_clock(8, period);
+    if (period < 9.99 || period > 10.01) begin
+      fail($sformatf("core_clk_out period %0.4f ns in test mode, expected test_clk's 10 ns", period));
+    end
+    set_up_distinct_surfaces(34'h1_8000_0000, 0);
+    queue_full_load(90, 2);
+    core_cycles(40);
+    note("power-up out of test mode");
+    power_up_again(0, 100.0);
+    bring_up(0, 0);
+    lock_loss_window = 0;
+    set_up_distinct_surfaces(34'h1_8000_0000, 1);
+    queue_full_load(100, 4);
+    wait_quiet(20000, "traffic after leaving test mode");
+  endtask
+
   // PLL bypass on test_clk
 
   task automatic run_bypass();
@@ -1662,6 +1771,7 @@ module tpc_tests (
       "idle":         run_idle();
       "backpressure": run_backpressure();
       "bypass":       run_bypass();
+      "power_up":     run_power_up();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
