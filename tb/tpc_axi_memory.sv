@@ -130,6 +130,7 @@ module tpc_axi_memory (
     line_outstanding[line] = 1;
     ar_count = ar_count + 1;
     bursts_owed = bursts_owed + 1;
+    line_ar_cycle[line] = cycle;
     if (reads_of_line.exists(line)) begin
       reads_of_line[line] = reads_of_line[line] + 1;
     end else begin
@@ -206,6 +207,7 @@ module tpc_axi_memory (
     end
     burst = bursts[r_burst];
     if (burst.next_beat) begin
+      line_end_cycle[burst.line] = cycle;
       id_outstanding[burst.id] = 0;
       line_outstanding.delete(burst.line);
       bursts_owed = bursts_owed - 1;

@@ -221,6 +221,9 @@ package tpc_tb_pkg;
 
   // memory statistics
   int unsigned reads_of_line[line_t];
+  // core cycle of the last AR of a line, and of the RLAST beat that ended it
+  longint unsigned line_ar_cycle[line_t];
+  longint unsigned line_end_cycle[line_t];
   longint unsigned ar_count = 0;
   longint unsigned r_beat_count = 0;
   int bursts_owed = 0;

@@ -1225,6 +1225,8 @@ module tpc_tests (
     note($sformatf("eight surfaces at latency 20: %0d read beats a kilocycle", rate));
     wait_quiet(8000, "eight surfaces at latency 20");
     memory_latency = 100;
+
+    check_set_ways();
   endtask
 
   // Rewritten memory and rewritten headers
@@ -1677,6 +1679,107 @@ module tpc_tests (
     wait_quiet(20000, "traffic after leaving test mode");
   endtask
 
+  // Both ways of every in-flight set
+
+  // The set index of a line (specification, in-flight table)
+  function automatic logic [6:0] line_set(line_t line);
+    return line[6:0] ^ line[13:7] ^ line[20:14] ^ line[27:21];
+  endfunction
+
+  // Each in-flight set has two entries, and a request is sent back only
+  // when both are busy (interface specification, full set). So a line whose
+  // set has one entry busy with an outstanding read is read while that read
+  // is outstanding, and a line whose set has both busy is not read until
+  // one of them has ended. Line bits 33:28 are outside the set index, so
+  // tile t of row 0 on surfaces 2^28 lines apart falls in one set, set t.
+  task automatic check_set_ways();
+    line_t line_x;
+    line_t line_y;
+    line_t line_z;
+    line_t surface[3];
+    int tile;
+    int late_y;
+    int early_z;
+    for (int index = 0; index < 3; index++) begin
+      surface[index] = line_t'(index + 5) << 28;
+    end
+    // X on layers 0 and 2, Y on layers 5 and 7, Z on layers 4 and 6
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      program_layer(layer, tiled_surface(surface[layer < 4 ? 0 : (layer % 2 == 1 ? 1 : 2)], 1024));
+    end
+    commit(8'hFF);
+    wait_ready(8'hFF, 2000);
+    late_y = 0;
+    early_z = 0;
+    for (int batch = 0; batch < 4; batch++) begin
+      note($sformatf("sets %0d to %0d: X outstanding for 500 cycles, then Y in the other way, then Z", 32 * batch, 32 * batch + 31));
+      for (int index = 0; index < 32; index++) begin
+        tile = 32 * batch + index;
+        line_x = surface[0] + line_t'(tile);
+        if (line_set(line_x) != 7'(tile) || line_set(surface[1] + line_t'(tile)) != 7'(tile)) begin
+          abort("bench: the surfaces do not put tile t in set t");
+        end
+        line_extra_latency[line_x] = 400;
+      end
+      queue_span(0, 0, 32 * batch, 16);
+      queue_span(2, 0, 32 * batch + 16, 16);
+      wait_reads(surface[0] + line_t'(32 * batch), 32, 400, "X lines");
+      queue_span(5, 0, 32 * batch, 16);
+      queue_span(7, 0, 32 * batch + 16, 16);
+      wait_reads(surface[1] + line_t'(32 * batch), 32, 200, "Y lines");
+      queue_span(4, 0, 32 * batch, 16);
+      queue_span(6, 0, 32 * batch + 16, 16);
+      wait_quiet(8000, "three lines of each set");
+      for (int index = 0; index < 32; index++) begin
+        tile = 32 * batch + index;
+        line_x = surface[0] + line_t'(tile);
+        line_y = surface[1] + line_t'(tile);
+        line_z = surface[2] + line_t'(tile);
+        if (line_ar_cycle[line_y] >= line_end_cycle[line_x]) begin
+          late_y = late_y + 1;
+          fail($sformatf("set %0d: line %09h read at cycle %0d, after line %09h, the only other line of the set, ended at cycle %0d; the set's other entry was free",
+                         tile, line_y, line_ar_cycle[line_y], line_x, line_end_cycle[line_x]));
+        end
+        if (line_ar_cycle[line_z] < line_end_cycle[line_x] && line_ar_cycle[line_z] < line_end_cycle[line_y]) begin
+          early_z = early_z + 1;
+          fail($sformatf("set %0d: line %09h read at cycle %0d while both entries of the set were outstanding",
+                         tile, line_z, line_ar_cycle[line_z]));
+        end
+        line_extra_latency.delete(line_x);
+      end
+    end
+    note($sformatf("%0d sets read a second line late, %0d read a third line early", late_y, early_z));
+  endtask
+
+  task automatic run_set_ways();
+    bring_up(0, 0);
+    check_set_ways();
+  endtask
+
+  // Wait until every one of count lines from first on has been read
+  task automatic wait_reads(line_t first, int count, int limit, string what);
+    int waited;
+    int seen;
+    waited = 0;
+    forever begin
+      seen = 0;
+      for (int index = 0; index < count; index++) begin
+        if (reads_of_line.exists(first + line_t'(index))) begin
+          seen = seen + 1;
+        end
+      end
+      if (seen == count) begin
+        return;
+      end
+      if (waited >= limit) begin
+        fail($sformatf("%s: %0d of %0d lines read after %0d cycles", what, seen, count, limit));
+        return;
+      end
+      core_cycles(1);
+      waited = waited + 1;
+    end
+  endtask
+
   // PLL bypass on test_clk
 
   task automatic run_bypass();
@@ -1772,6 +1875,7 @@ module tpc_tests (
       "backpressure": run_backpressure();
       "bypass":       run_bypass();
       "power_up":     run_power_up();
+      "set_ways":     run_set_ways();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
