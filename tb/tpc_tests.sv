@@ -1300,6 +1300,7 @@ module tpc_tests (
     wait_quiet(6000, "header fills across reloads");
 
     check_commit_in_flight();
+    check_held_spans();
   endtask
 
   // Spans taken before a commit keep the old descriptor, spans taken after
@@ -1780,6 +1781,80 @@ module tpc_tests (
     end
   endtask
 
+  // Spans held in a layer's input while its descriptor is reloaded
+
+  // A span maps to lines with the layer's descriptor as it was when the
+  // span was taken (interface specification, layer ports), and spans taken
+  // before a commit keep the old descriptor (registers). Each layer's walker
+  // stalls on a header line that memory holds back, so the spans taken
+  // behind it wait inside the slice, the last in the layer's input
+  // register, while a commit loads a descriptor whose every field differs.
+  task automatic check_held_spans();
+    descriptor_t old_descriptor[LAYERS];
+    descriptor_t new_descriptor[LAYERS];
+    line_t header_line;
+    int spans;
+    for (int round = 0; round < 3; round++) begin
+      note($sformatf("round %0d: four spans taken behind a held-back header line on every layer, then a commit", round));
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        old_descriptor[layer] = compressed_surface(34'h0_3400_0000 + line_t'(layer) * MEGABYTE + line_t'(round) * 34'h40,
+                                                   32 + 8 * round, 34'h0_3480_0000 + line_t'(layer) * MEGABYTE + line_t'(round) * 34'h400);
+        write_headers(old_descriptor[layer], 0, 1024, 4, 2 * round + layer);
+        if ((layer + round) % 2 == 0) begin
+          // a new header base and new headers
+          new_descriptor[layer] = compressed_surface(old_descriptor[layer].base + 34'h1_0000_0000 + line_t'(round) * 34'h10,
+                                                     old_descriptor[layer].pitch + 20'd8,
+                                                     old_descriptor[layer].header + 34'h2_0000_1000);
+          write_headers(new_descriptor[layer], 0, 1024, 3, 2 * round + layer + 100);
+        end else begin
+          new_descriptor[layer] = tiled_surface(old_descriptor[layer].base + 34'h2_0000_0000 + line_t'(round) * 34'h10, 128);
+        end
+        program_layer(layer, old_descriptor[layer]);
+      end
+      commit(8'hFF);
+      wait_ready(8'hFF, 2000);
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        // the first span's first header line comes 600 cycles late
+        header_line = old_descriptor[layer].header + line_t'((longint'(8 + 8 * round) >> 3) * longint'(old_descriptor[layer].pitch) >> 2);
+        line_extra_latency[header_line] = 600;
+        program_layer(layer, new_descriptor[layer]);
+        queue_span(layer, 8 + 8 * round, 0, 4);
+        queue_span(layer, 8 + 8 * round, 64, 16);
+        queue_span(layer, 16 + 8 * round, 4, 16);
+        queue_span(layer, 24 + 8 * round, 12, 16);
+      end
+      // wait until every layer has taken its four spans
+      for (int waited = 0; !requests_idle(); waited++) begin
+        if (waited == 200) begin
+          show_state();
+          abort("bench: the four spans of each layer were not all taken");
+        end
+        core_cycles(1);
+      end
+      spans = tpc_scoreboard::pending_beats();
+      if (bursts_owed == 0 || spans < 8 * 2 * 4) begin
+        fail("bench: the spans were answered before the commit");
+      end
+      commit(8'hFF);
+      if (tpc_scoreboard::pending_beats() < spans) begin
+        fail("bench: the held spans were answered before the commit reached the core");
+      end
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        queue_span(layer, 8 + 8 * round, 16, 8);
+      end
+      wait_quiet(8000, "spans taken before and after a commit");
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        header_line = old_descriptor[layer].header + line_t'((longint'(8 + 8 * round) >> 3) * longint'(old_descriptor[layer].pitch) >> 2);
+        line_extra_latency.delete(header_line);
+      end
+    end
+  endtask
+
+  task automatic run_held_spans();
+    bring_up(0, 0);
+    check_held_spans();
+  endtask
+
   // PLL bypass on test_clk
 
   task automatic run_bypass();
@@ -1876,6 +1951,7 @@ module tpc_tests (
       "bypass":       run_bypass();
       "power_up":     run_power_up();
       "set_ways":     run_set_ways();
+      "held_spans":   run_held_spans();
       default: begin
         fail($sformatf("unknown test %s", test_name));
       end
