@@ -73,6 +73,112 @@ registers. ``core_clk`` is made inside the block by its PLL and has no output
 pin, so the AXI interconnect and the layer pipes must be clocked from a clock
 that is balanced to that arrival. This is open: see below.
 
+Core clock output
+-----------------
+
+``core_clk_out`` is ``core_clk`` after the core test mux, driven out on the
+west edge beside ``ref_clk`` by a clock buffer of its own
+(``u_core_clock_out.u_buffer``, a BUFx4f). It leaves the block's tree ahead of
+the trunk, is never gated and clocks nothing inside the block. The SDC of each
+mode defines it as a clock generated from the test mux output, divided by 1,
+with no output delay.
+
+You build the clock trees of the AXI interconnect and of the layer pipes from
+``core_clk_out``. The port budgets count from the mean arrival of ``core_clk``
+at the block's port registers, so your port registers must see the clock one
+insertion after ``core_clk_out``. The insertion runs from the arrival at
+``core_clk_out`` to the mean arrival at the capture registers of the input
+ports and the launch registers of the output ports. Its wire and cell shares
+are those of the clock paths from the test mux output, where ``core_clk_out``
+branches off, less those of the branch itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Ports
+     - Registers
+     - Insertion
+     - Wire
+     - Cells
+     - Spread (min, max)
+     - Standard deviation
+   * - SS
+     - AXI
+     - 836
+     - 649.6 ps
+     - 8.5%
+     - 91.5%
+     - -8.6 ps, +24.6 ps
+     - 6.6 ps
+   * - SS
+     - layer
+     - 2,360
+     - 645.6 ps
+     - 12.7%
+     - 87.3%
+     - -12.8 ps, +37.6 ps
+     - 7.4 ps
+   * - TT
+     - AXI
+     - 836
+     - 458.9 ps
+     - 12.0%
+     - 88.0%
+     - -6.3 ps, +17.7 ps
+     - 4.6 ps
+   * - TT
+     - layer
+     - 2,360
+     - 467.7 ps
+     - 17.4%
+     - 82.6%
+     - -9.7 ps, +15.8 ps
+     - 4.6 ps
+   * - FF
+     - AXI
+     - 836
+     - 351.1 ps
+     - 16.0%
+     - 84.0%
+     - -5.3 ps, +12.2 ps
+     - 3.5 ps
+   * - FF
+     - layer
+     - 2,360
+     - 366.9 ps
+     - 22.5%
+     - 77.5%
+     - -13.3 ps, +8.8 ps
+     - 3.4 ps
+
+These figures are estimates from the routed layouts of build2, timed flat
+across the top and its four slices with the functional SDC and propagated
+clocks (``make clock-insertion``). The SRAMs and the PLL have abstract views,
+and every corner reads the layout's one extraction. The release run will
+refresh them. The target also writes the figures of each layer and direction
+into ``clock_insertion.csv`` in the hand-off folder.
+
+Cells carry most of the insertion, so it nearly halves from SS to FF, and a
+tree of yours that is mostly wire tracks it at one corner only. The residual
+mismatch between your tree and the block's, across corners and on-chip
+variation, is yours to close, as for the insertion of any hard macro.
+
+Change ``test_mode`` only while ``core_rst_n`` is low and the neighbours are
+held in reset. The test mux is a plain mux, and a change gives ``core_clk_out``
+a short cycle.
+
+The top's Liberty holds arcs on ``fab_clk`` alone, the same at every corner
+(139 arcs on 86 pins in build2). They are setup and hold on the AHB inputs
+in use and one scan input, setup alone on the two resets, clock to output on
+the AHB read data and one scan output, and the clock tree path, pulse width
+and period of ``fab_clk``. It holds none for the AXI and layer ports or for
+``core_clk_out``, because ``core_clk`` starts on the PLL's inner pin and the
+model writer relates arcs only to clock ports. Time these ports from the
+netlists, SPEF and SDC of both levels instead, with each slice's netlist and
+SPEF read at its instance. ``make top-liberty-arcs`` lists the arcs of each
+corner.
+
 Power
 -----
 
