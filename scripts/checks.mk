@@ -214,7 +214,8 @@ top-constraints-cases:
 	  --sdc $(CHECKS)/cases/constraints/tpc_top.{mode}.sdc --build $(CHECKS)/cases/constraints \
 	  > $(CHECKS)/cases/constraints.log
 	grep -q 'output_delay -max 300 ps on axi_arvalid, easier than the limits. 425 ps' $(CHECKS)/cases/constraints.log
-	grep -q 'exception without a reason above it at .*tpc_top.func.sdc:94' $(CHECKS)/cases/constraints.log
+	line=$$(grep -n -m 1 '^set_false_path' $(CHECKS)/cases/constraints/tpc_top.func.sdc | cut -d: -f1); \
+	  grep -q "exception without a reason above it at .*tpc_top.func.sdc:$$line\$$" $(CHECKS)/cases/constraints.log
 	@echo "constraints: failed on the eased budget and the bare exception as it must"
 
 .PHONY: top-constraints top-constraints-cases
