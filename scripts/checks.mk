@@ -203,7 +203,8 @@ top-constraints:
 	$(constraint_check) --top-netlist $(CHECK_TOP_NETLIST) --build $(CHECKS)/constraints
 
 # The check must fail on a functional SDC whose AXI outputs take 300 ps where
-# the limits ask 425, and whose first false path has lost its reason.
+# the limits ask 425, and whose first false path has lost its reason, and on
+# a shift SDC that gives axi_rready no output delay.
 top-constraints-cases:
 	@mkdir -p $(CHECKS)/cases/constraints
 	sed -e 's/-max 425 $$axi_outputs/-max 300 $$axi_outputs/' \
@@ -216,7 +217,16 @@ top-constraints-cases:
 	grep -q 'output_delay -max 300 ps on axi_arvalid, easier than the limits. 425 ps' $(CHECKS)/cases/constraints.log
 	line=$$(grep -n -m 1 '^set_false_path' $(CHECKS)/cases/constraints/tpc_top.func.sdc | cut -d: -f1); \
 	  grep -q "exception without a reason above it at .*tpc_top.func.sdc:$$line\$$" $(CHECKS)/cases/constraints.log
-	@echo "constraints: failed on the eased budget and the bare exception as it must"
+	@mkdir -p $(CHECKS)/cases/endpoints
+	sed 's/ axi_arvalid axi_rready$$/ axi_arvalid/' constraints/tpc_top.shift.sdc \
+	  > $(CHECKS)/cases/endpoints/tpc_top.shift.sdc
+	! cmp -s constraints/tpc_top.shift.sdc $(CHECKS)/cases/endpoints/tpc_top.shift.sdc
+	! $(constraint_check) --top-netlist $(CHECK_TOP_NETLIST) --modes shift \
+	  --sdc $(CHECKS)/cases/endpoints/tpc_top.{mode}.sdc --build $(CHECKS)/cases/endpoints \
+	  > $(CHECKS)/cases/endpoints.log
+	grep -q 'shift: unconstrained endpoint axi_rready (check_setup)' $(CHECKS)/cases/endpoints.log
+	grep -q 'shift: unconstrained endpoint axi_rready (path)' $(CHECKS)/cases/endpoints.log
+	@echo "constraints: failed on the eased budget, the bare exception and the output without a delay as it must"
 
 .PHONY: top-constraints top-constraints-cases
 

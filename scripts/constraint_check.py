@@ -15,11 +15,17 @@ does, and judges what scripts/constraint_check.tcl reports:
 - constrained: with every exception applied, the timer reports no port
   without a delay, no register without a clock or with two, no loop and no
   unexpanded generated clock, other than pins that the mode's constants
-  hold and ports that a set_max_delay bounds.
+  hold and ports that a set_max_delay bounds;
+- endpoints: neither check_setup nor the path search into the output ports
+  finds an unconstrained endpoint, other than those whose every path ends
+  on a set_max_delay and clock outputs, and every register sees the clock
+  edge it acts on;
+- clock output: core_clk_out is a generated clock of the core test mux
+  output and has no port delay.
 
-It does not judge unconstrained register endpoints, derates, whether the
-budgets follow the clock tree, or whether any setting helps the layout;
-those remain open with the sign-off's own audit.
+It does not judge derates, whether the budgets follow the clock tree, or
+whether any setting helps the layout; those remain open with the
+sign-off's own audit.
 """
 import argparse
 import fnmatch
@@ -32,6 +38,11 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from flat_timing import libraries, need, run  # noqa: E402
 
 SCRIPTS = pathlib.Path(__file__).resolve().parent
+# The core test mux passes core_clk in functional mode and test_clk in shift
+# mode, and its output starts from both clocks and the select.
+CLOCK_OUTPUT = "core_clk_out"
+CLOCK_OUTPUT_MASTERS = {"func": "core_clk", "shift": "test_clk"}
+CLOCK_OUTPUT_STARTS = {"test_clk", "test_mode", "u_pll/clk_out"}
 EXCEPTIONS = ("set_false_path", "set_multicycle_path", "set_max_delay", "set_min_delay", "set_disable_timing")
 
 
@@ -158,19 +169,75 @@ def judge(mode, text, limits, sdc):
 
     # constrained
     bounded = set(re.findall(r"^cc: bounded \S+ (\S+)", text, re.M))
+    clock_ports = set(re.findall(r"^cc: clock_port (\S+) \S+", text, re.M))
     loose = 0
     for kind, label, is_held in re.findall(r"^cc: unconstrained (\S+) (\S+) held (\d)", text, re.M):
         if is_held == "1":
             continue
         if kind in ("input_delay", "output_delay") and label in bounded:
             continue
+        if kind == "output_delay" and label in clock_ports:
+            continue
         loose += 1
         if loose <= 20:
             findings.append(f"unconstrained {kind} {label}")
     if loose > 20:
         findings.append(f"{loose - 20} more unconstrained pins")
+
+    # endpoints
+    listed = re.search(r"^cc: check_setup listed (\d+) unconstrained endpoints", text, re.M)
+    asked = re.search(r"^cc: path search asked (\d+) output ports", text, re.M)
+    registers = re.search(r"^cc: registers timed (\d+) untimed (\d+)", text, re.M)
+    if not (listed and asked and registers):
+        findings.append("the endpoint queries did not report")
+        return findings, "endpoints not judged"
+    kinds = {}
+    open_ends = []
+    for query, label, kind in re.findall(r"^cc: endpoint (\S+) (\S+) (\S+)", text, re.M):
+        kinds.setdefault(kind, set()).add(label)
+        if kind not in ("bounded", "clock_output"):
+            open_ends.append(f"{kind} endpoint {label} ({query})")
+    findings += open_ends[:20]
+    if len(open_ends) > 20:
+        findings.append(f"{len(open_ends) - 20} more unconstrained endpoints")
+    timed, untimed = int(registers.group(1)), int(registers.group(2))
+    for pin in re.findall(r"^cc: untimed (\S+)", text, re.M)[:20]:
+        findings.append(f"register clock pin {pin} sees no clock edge that it acts on")
+    if untimed > 20:
+        findings.append(f"{untimed - 20} more registers untimed")
+    if timed == 0:
+        findings.append("no register is timed")
+
+    # clock output
+    master = CLOCK_OUTPUT_MASTERS.get(mode)
+    generated = [fields for fields in re.findall(r"^cc: generated (\S+) source (\S+) master (\S+) on (\S+)", text, re.M)
+                 if fields[0] == CLOCK_OUTPUT]
+    starts = {source: set(rest.split()) for source, rest in re.findall(r"^cc: source_starts (\S+) ?(.*)$", text, re.M)}
+    if len(generated) != 1:
+        findings.append(f"{CLOCK_OUTPUT} is created {len(generated)} times as a generated clock, not once")
+        source = "-"
+    else:
+        _, source, given, target = generated[0]
+        if target != CLOCK_OUTPUT:
+            findings.append(f"{CLOCK_OUTPUT} is created on {target}, not on its port")
+        if given != master:
+            findings.append(f"{CLOCK_OUTPUT} follows {given}, not {master}")
+        if starts.get(source) != CLOCK_OUTPUT_STARTS:
+            findings.append(f"{CLOCK_OUTPUT} source {source} starts from {' '.join(sorted(starts.get(source, [])))}, "
+                            f"not from the core test mux inputs {' '.join(sorted(CLOCK_OUTPUT_STARTS))}")
+    if CLOCK_OUTPUT not in clock_ports:
+        findings.append(f"the timer has no clock on the port {CLOCK_OUTPUT}")
+    port_delays = [f"{kind} -{side} {value:g} ps" for (kind, port, side), (value, clock) in sorted(delays.items())
+                   if port == CLOCK_OUTPUT]
+    for delay in port_delays:
+        findings.append(f"{delay} on {CLOCK_OUTPUT}")
+
     summary = (f"{len(clocks)} clocks, {checked} port delays against the limits, {len(exceptions)} exceptions, "
-               f"{len(bounded)} ports bounded by set_max_delay")
+               f"{len(bounded)} ports bounded by set_max_delay; check_setup listed {listed.group(1)} unconstrained "
+               f"endpoints, {len(kinds.get('bounded', ()))} of them bounded by set_max_delay alone and "
+               f"{len(kinds.get('clock_output', ()))} clock outputs ({' '.join(sorted(kinds.get('clock_output', ())))}), "
+               f"the path search asked {asked.group(1)} output ports; {timed} of {timed + untimed} registers timed; "
+               f"{CLOCK_OUTPUT} generated from {source} ({master}) with {len(port_delays) or 'no'} port delays")
     return findings, summary
 
 
@@ -195,7 +262,7 @@ def main():
     failed = 0
     for mode in args.modes.split(","):
         sdc = args.sdc.format(mode=mode)
-        libs = libraries(args.platform, args.pll_views, "SS")
+        libs = libraries(args.platform, args.pll_views, "SS", build / "liberty")
         need(sdc, *libs)
         log = build / f"{mode}.log"
         text = run(["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
@@ -208,8 +275,11 @@ def main():
         for finding in findings:
             print(f"constraints: {mode}: {finding}")
         failed += bool(findings)
+        endpoints = build / f"{mode}.endpoints.rpt"
+        endpoints.write_text("".join(f"{query} {label} {kind}\n" for query, label, kind in
+                                     re.findall(r"^cc: endpoint (\S+) (\S+) (\S+)", text, re.M)))
         print(f"constraints: {'PASS' if not findings else 'FAIL'} {mode}: {summary}; "
-              f"{len(findings)} findings; log {log}")
+              f"{len(findings)} findings; endpoints in {endpoints}, log {log}")
     print(f"constraints: {'FAIL' if failed else 'PASS'}, {failed} of {len(args.modes.split(','))} modes failed")
     sys.exit(1 if failed else 0)
 
