@@ -69,9 +69,9 @@ Port timing
      - half the period
 
 The delays count from the mean arrival of ``core_clk`` at the block's port
-registers. ``core_clk`` is made inside the block by its PLL and has no output
-pin, so the AXI interconnect and the layer pipes must be clocked from a clock
-that is balanced to that arrival. This is open: see below.
+registers. ``core_clk`` is made inside the block by its PLL and leaves it on
+``core_clk_out``, from which you build the trees of the AXI interconnect and
+the layer pipes (next section).
 
 Core clock output
 -----------------
@@ -201,10 +201,5 @@ Bring-up
 Open items
 ----------
 
-Core clock at the port interfaces
-  The AXI and layer ports are timed against ``core_clk``, which never leaves
-  the block. A neighbour that makes its own clock from the same reference has
-  no known phase to it. Either the block forwards an ungated, balanced copy of
-  ``core_clk`` on its north and south edges and the port budgets are written
-  against those outputs, or the chip distributes its clock into the block.
-  This needs agreement before the port budgets can be checked at chip level.
+Every open item of the block stands, with its figure, in the README and in
+``signoff/pending``.
