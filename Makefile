@@ -309,20 +309,20 @@ place-top: $(TOP)/3_place.odb
 # checks
 
 # equivalence of the placed slice with scan to its RTL
-$(STAMPS)/eqcheck-slice.sha: FORCE $(SLICE)/3_place.odb
+$(STAMPS)/equivalence-slice.sha: FORCE $(SLICE)/3_place.odb
 	$(call stamp,$(SLICE)/3_place.v $(SLICE_RTL) tools/equiv.sh,TRACKER_ENTRIES=$(TRACKER_ENTRIES))
 
-$(SLICE)/equiv/passed: $(STAMPS)/eqcheck-slice.sha
+$(SLICE)/equiv/passed: $(STAMPS)/equivalence-slice.sha
 	$(EQUIV) tpc_slice $(SLICE)/3_place.v $(SLICE)/equiv "$(SLICE_RTL)" \
 	  "TRACKER_ENTRIES=$(TRACKER_ENTRIES)" "$(call cell_libs,SS) $(SLICE_MACRO_LIBS)" $(SLICE)/synth \
 	  clk "rst_n: 0"
 	touch $@
 
-eqcheck-slice: $(SLICE)/equiv/passed
+equivalence-slice: $(SLICE)/equiv/passed
 
 # The proof must fail on a copy of the placed slice with one XOR2 turned
 # into an XNOR2.
-eqcheck-cases: $(SLICE)/3_place.odb
+equivalence-cases: $(SLICE)/3_place.odb
 	@mkdir -p $(SLICE)/cases
 	sed '0,/XOR2xp5_ASAP7_75t_R /s//XNOR2xp5_ASAP7_75t_R /' $(SLICE)/3_place.v > $(SLICE)/cases/xnor.v
 	! $(EQUIV) tpc_slice $(SLICE)/cases/xnor.v $(SLICE)/cases/equiv "$(SLICE_RTL)" \
@@ -375,7 +375,7 @@ floorplan-check-top: $(TOP)/3_place.odb
 	CHECK_LEFS="$(TOP_LEFS)" CHECK_SETUP=flow/tpc_top/setup.tcl \
 	openroad -no_init -no_splash -exit -threads 1 tests/floorplan_check.tcl
 
-.PHONY: eqcheck-slice eqcheck-cases flow-check-cases floorplan-check-slice floorplan-check-top floorplan-check-cases
+.PHONY: equivalence-slice equivalence-cases flow-check-cases floorplan-check-slice floorplan-check-top floorplan-check-cases
 
 # pictures of the placed levels
 picture-slice: $(SLICE)/3_place.odb
@@ -403,7 +403,7 @@ ci-place-slice: $(SLICE)/3_place.odb $(SYNTH_TOP)
 	cp $(SLICE)/3_place.def $(CI_SLICE)/2_place.def
 	cp $(SLICE)/3_place.v $(CI_SLICE)/2_place.v
 
-ci-eqcheck-slice: eqcheck-slice
+ci-equivalence-slice: equivalence-slice
 ci-floorplan-check: floorplan-check-slice floorplan-check-cases flow-check-cases
 
 pll-check: check-pll
@@ -411,7 +411,7 @@ pll-check: check-pll
 ci:
 	bash tests/ci.sh
 
-.PHONY: ci ci-place-slice ci-eqcheck-slice ci-floorplan-check pll-check
+.PHONY: ci ci-place-slice ci-equivalence-slice ci-floorplan-check pll-check
 
 # ---------------------------------------------------------------------------
 # hand-off and sign-off

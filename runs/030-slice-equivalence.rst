@@ -86,7 +86,7 @@ runs in ``build/tpc_slice``. The verdict lines are in
 ``tools/logs/equiv-slice.txt``.
 
 Both altered netlists fail, since only a proof passes. The XNOR2 case of
-``make eqcheck-cases`` now ends with no answer rather than a difference, so it
+``make equivalence-cases`` now ends with no answer rather than a difference, so it
 shows less than it did. The swapped ``req_line`` bits sit on the very register
 where ``dont_care`` acts, and the checker finds that difference.
 

@@ -34,7 +34,7 @@ step pll-gds make pll-check
 
 # slice through global placement, with its checks
 step slice-place make ci-place-slice THREADS="$threads"
-step slice-equivalence make ci-eqcheck-slice THREADS="$threads"
+step slice-equivalence make ci-equivalence-slice THREADS="$threads"
 step floorplan-check make ci-floorplan-check
 
 # constraints and taps of every level
