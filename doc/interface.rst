@@ -84,7 +84,7 @@ The clock, reset and test ports are on the west edge.
      - 10 ns
      - scan shift, and every domain while ``test_mode`` is 1
 
-The PLL output period is ``ref_clk`` times (DIV + 1) / 5. The reset value of DIV,
+The PLL output period is the ``ref_clk`` period times 5 / (DIV + 1). The reset value of DIV,
 137, gives 943.5 ps. ``fab_clk`` and ``core_clk`` are asynchronous to each other.
 The AXI and layer ports are synchronous to ``core_clk``; the AHB port is
 synchronous to ``fab_clk``.
