@@ -1,4 +1,4 @@
-# Hand-off figures of the core clock output
+# Hand-off figures of the core clock output and the slice ports
 
 HANDOFF_FIGURES := $(BUILD)/handoff
 HANDOFF_CASES := $(HANDOFF_FIGURES)/cases
@@ -43,11 +43,32 @@ top-liberty-arcs:
 	  --out $(HANDOFF_FIGURES)/tpc_top_arcs.txt
 
 # ---------------------------------------------------------------------------
+# slack through the slice pins in flat timing, beside the slice's budgets
+
+# Setup at SS and hold at FF, each in a session of its own, on the layout's
+# one extraction. The top's datapath does not read the slices' req_kind, so
+# synthesis left that output without a load and it has no path.
+SLICE_PORT_SLACK_TOP_SPEF ?= $(HANDOFF_TOP)/tpc_top.spef
+SLICE_PORT_SLACK_SLICE_SPEF ?= $(HANDOFF_SLICE)/tpc_slice.spef
+slice_port_slack = python3 scripts/slice_port_slack.py --platform $(PLATFORM_DIR) --pll-views $(PLL_VIEW_DIR) \
+  --top-netlist $(HANDOFF_TOP)/tpc_top.v --slice-netlist $(HANDOFF_SLICE)/tpc_slice.v \
+  --top-sdc constraints/tpc_top.func.sdc --slice-config signoff/tpc_slice.toml --unloaded req_kind \
+  --label $(BUILD) --threads $(THREADS)
+
+slice-port-slack:
+	$(layout_final)
+	$(slice_port_slack) --top-spef $(SLICE_PORT_SLACK_TOP_SPEF) --slice-spef $(SLICE_PORT_SLACK_SLICE_SPEF) \
+	  --slice-sdc constraints/tpc_slice.func.sdc --build $(HANDOFF_FIGURES)/slice_port_slack \
+	  --out $(HANDOFF_FIGURES)/slice_port_slack.csv
+
+# ---------------------------------------------------------------------------
 # bad inputs
 
 # The insertion must fail on a corner without its extraction and on a clock
 # output that the netlist lacks, and the arcs on a netlist with a port that
-# the Liberty lacks.
+# the Liberty lacks. The slice port slack must fail on a missing slice
+# extraction, on budgets that name a port the slice lacks, and at SS on
+# req_kind once it is no longer listed as unread in the top.
 handoff-cases:
 	@mkdir -p $(HANDOFF_CASES)
 	! $(clock_insertion) --top-spef $(HANDOFF_CASES)/tpc_top_{corner}.spef --build $(HANDOFF_CASES)/no_spef \
@@ -60,6 +81,22 @@ handoff-cases:
 	! python3 scripts/liberty_arcs.py --lib SS=$(HANDOFF_TOP)/tpc_top_ss.lib --netlist $(HANDOFF_CASES)/spare_port.v \
 	  --out $(HANDOFF_CASES)/spare_port.txt > $(HANDOFF_CASES)/spare_port.log
 	grep -q 'arcs: FAIL SS: 1 netlist ports without a pin: core_clk_spare' $(HANDOFF_CASES)/spare_port.log
-	@echo "hand-off figures: failed on the missing extraction, the missing clock output and the spare port as they must"
+	! $(slice_port_slack) --top-spef $(SLICE_PORT_SLACK_TOP_SPEF) --slice-spef $(HANDOFF_CASES)/tpc_slice.spef \
+	  --build $(HANDOFF_CASES)/no_slice_spef --out $(HANDOFF_CASES)/no_slice_spef.csv > $(HANDOFF_CASES)/no_slice_spef.log
+	grep -q 'slack: FAIL missing input .*/cases/tpc_slice.spef' $(HANDOFF_CASES)/no_slice_spef.log
+	sed 's/ sleep_req}/ sleep_request}/' constraints/tpc_slice.func.sdc > $(HANDOFF_CASES)/renamed_port.sdc
+	! cmp -s constraints/tpc_slice.func.sdc $(HANDOFF_CASES)/renamed_port.sdc
+	! $(slice_port_slack) --top-spef $(SLICE_PORT_SLACK_TOP_SPEF) --slice-spef $(SLICE_PORT_SLACK_SLICE_SPEF) \
+	  --slice-sdc $(HANDOFF_CASES)/renamed_port.sdc --build $(HANDOFF_CASES)/renamed_port \
+	  --out $(HANDOFF_CASES)/renamed_port.csv > $(HANDOFF_CASES)/renamed_port.log
+	grep -q 'slack: FAIL .*renamed_port.sdc:[0-9]*: the budget names sleep_request, which no input port of tpc_slice matches' \
+	  $(HANDOFF_CASES)/renamed_port.log
+	! $(slice_port_slack) --top-spef $(SLICE_PORT_SLACK_TOP_SPEF) --slice-spef $(SLICE_PORT_SLACK_SLICE_SPEF) \
+	  --checks setup --unloaded --build $(HANDOFF_CASES)/req_kind --out $(HANDOFF_CASES)/req_kind.csv \
+	  > $(HANDOFF_CASES)/req_kind.log
+	grep -q 'slack: no setup path through u_slice3/req_kind (0 loads beyond the pin)' $(HANDOFF_CASES)/req_kind.log
+	grep -q 'slack: FAIL 4 pins without a path where their budget expects one' $(HANDOFF_CASES)/req_kind.log
+	@echo "hand-off figures: failed on the missing extractions, the missing clock output, the spare port," \
+	  "the renamed slice port and the unread req_kind as they must"
 
-.PHONY: clock-insertion top-liberty-arcs handoff-cases
+.PHONY: clock-insertion top-liberty-arcs slice-port-slack handoff-cases
