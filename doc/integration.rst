@@ -1,96 +1,201 @@
 Integration notes
 =================
 
-You receive Lutetium-TPC as one hard macro, ``tpc_top``, with the four slice
-instances and the PLL placeholder inside its GDS. This page says what you get,
-what the block expects from the chip around it, and what is still open.
+Lutetium-TPC reaches you as one hard macro, ``tpc_top``, 575.10 x 287.55 um,
+with its four ``tpc_slice`` instances, its SRAMs and the PLL placeholder
+inside. It reads spans from eight layer pipes on the south edge, reads
+memory through one AXI4 read port on the north edge and is configured over
+AHB-Lite on the west edge. The core runs at 943 ps from its own PLL, and the
+block drives that clock out on ``core_clk_out`` for the trees of your AXI
+interconnect and layer pipes.
+
+Every figure on this page comes from the release candidate's layouts (build
+of commit 520aee7) unless its table names another run. Figures that rest on
+the fakeram SRAM views or the PLL views are marked as estimates. The release
+run's figures replace those in the tables.
 
 Hand-off views
 --------------
 
-``make views`` builds every view from the repository into ``build/handoff/``.
-None of them is committed; the PLL views that the project wrote are.
+``make views`` builds every view of both levels from a clean checkout and
+the installed tools alone, and gathers them in ``build/handoff/``. None of
+them is committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Files
+     - Notes
    * - GDS
-     - ``tpc_top.gds``, with the slices and the PLL placeholder merged in
+     - ``tpc_top.gds``, ``tpc_slice.gds``
+     - the top's holds the four slice instances and the PLL placeholder; the
+       fakeram SRAMs have no layout in the kit and stay empty cells
    * - LEF
      - ``tpc_top.lef``, ``tpc_slice.lef``
+     - abstracts that block every layer each level uses, but for its pins
    * - Liberty
-     - ``tpc_top_{ss,tt,ff}.lib``, ``tpc_slice_{ss,tt,ff}.lib``, each written in a
-       session with that corner alone
+     - ``tpc_top_{ss,tt,ff}.lib``, ``tpc_slice_{ss,tt,ff}.lib``
+     - each corner written in a session of its own, on the extracted wires,
+       from the functional SDC without its ``set_driving_cell`` lines
    * - Netlist
      - ``tpc_top.v``, ``tpc_slice.v``
+     - final netlists, with the slice instantiated four times in the top's
    * - Parasitics
      - ``tpc_top.spef``, ``tpc_slice.spef``
+     - one extraction of each final layout; read the slice's at each instance
    * - Constraints
-     - ``tpc_top.func.sdc``, ``tpc_top.shift.sdc`` and the slice's pair
-   * - PLL
-     - ``views/pll/tpc_pll.lef``, ``views/pll/tpc_pll_{ss,tt,ff}.lib``,
-       ``model/tpc_pll.sv``, and the placeholder GDS built by
-       ``flow/pll/make_pll_gds.py``
+     - ``tpc_top.func.sdc``, ``tpc_top.shift.sdc``, ``tpc_slice.func.sdc``,
+       ``tpc_slice.shift.sdc``
+     - copies of the committed constraints of both modes
 
-The slice budgets are the input and output delays of
-``constraints/tpc_slice.func.sdc``, derived in doc/budgets.rst.
+The PLL's own views are committed: ``views/pll/tpc_pll.lef`` and
+``views/pll/tpc_pll_{ss,tt,ff}.lib``, written by
+``flow/pll/make_pll_views.py``, and the simulation model
+``model/tpc_pll.sv``. The placeholder GDS is rebuilt by
+``flow/pll/make_pll_gds.py`` (``make pll-gds``) in every build and merged
+into the top's GDS. It is never committed. PLL views describes its
+abstract and pins.
 
-Pins and edges
---------------
+The SDCs count the port budgets from the mean clock arrival at the
+registers through ``at_mean_arrival``, a procedure of the sign-off command's
+SDC helper that they source. Read them in a timer where that helper is
+installed.
 
-The AXI4 read port sits at the centre of the north edge. The eight layer ports
-sit on the south edge in layer order from west to east, each under the slice
-that serves it. The AHB-Lite port, ``ref_clk``, ``fab_clk``, ``test_clk``, the
-two resets, ``test_mode``, ``scan_en`` and the scan pins sit on the west edge.
-Every pin has a buffer between it and any register or slice pin.
+Pins
+----
 
-Port timing
------------
+Pins sit on M5 on the north and south edges and on M4 on the west edge. The
+east edge has none. Positions are along the edge in um, from the die's
+south-west corner, as the floorplan script places them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Position (um)
+   * - North
+     - ``axi_*``
+     - 332
+     - x 259.6 to 315.5, between the two staging SRAMs
+   * - South
+     - ``layer0_*`` to ``layer7_*``, under the slice that serves each
+     - 288 each
+     - x 9.6 to 70.0 (``layer0``), 74.9 to 131.8, 153.0 to 212.9,
+       216.7 to 275.2, 296.5 to 356.3, 360.1 to 418.7, 439.9 to 499.7 and
+       503.5 to 562.1 (``layer7``)
+   * - West
+     - ``ahb_*``
+     - 86
+     - y 222.9 to 283.2, above the PLL
+   * - West
+     - ``ref_clk``
+     - 1
+     - y 206.6, beside the PLL
+   * - West
+     - ``core_clk_out``
+     - 1
+     - y 187.6, beside the PLL
+   * - West
+     - ``fab_clk``, ``test_clk``, ``core_rst_n``, ``fab_rst_n``,
+       ``test_mode``, ``scan_en``
+     - 6
+     - y 165.4 to 169.5
+   * - West
+     - ``scan_in[39:0]``, ``scan_out[39:0]``
+     - 80
+     - y 4.2 to 143.4, beside the slice row
+
+Every input and output has a buffer between its pin and any register or
+slice pin. ``core_clk_out`` is driven by a clock buffer of its own and
+nothing else. Lutetium-TPC interface gives every port's function.
+
+Clocks and port timing
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Modes
+   * - ``core_clk``
+     - PLL output ``u_pll/clk_out``, ``ref_clk`` times (DIV + 1) / 5, DIV 137
+       after power-up
+     - 943 ps (1.06 GHz)
+     - ``func``
+   * - ``core_clk_out``
+     - output pin, generated from the core test mux output
+     - that of ``core_clk``, or of ``test_clk`` in ``shift``
+     - both
+   * - ``fab_clk``
+     - input pin, asynchronous to ``core_clk``
+     - 2.5 ns (400 MHz)
+     - ``func``
+   * - ``ref_clk``
+     - input pin, the PLL reference only
+     - 26.04 ns (38.4 MHz)
+     - both
+   * - ``test_clk``
+     - input pin, every domain while ``test_mode`` is 1
+     - 10 ns (100 MHz)
+     - ``shift``
+
+The port budgets are the input and output delays of the top's SDC. They
+count from the mean arrival of the port's clock at the block's own
+registers, so a budget is the share of the period that your side of the
+port may use. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every
+output loaded with 5 fF.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input and output delay
+     - Max (ps)
+     - Min (ps)
    * - ``axi_*``
      - ``core_clk``
-     - 425 ps
+     - 425
+     - 0
    * - ``layer*``
      - ``core_clk``
-     - 380 ps
+     - 380
+     - 0
    * - ``ahb_*``
      - ``fab_clk``
-     - 1.25 ns
-   * - scan, in ``shift``
+     - 1,250
+     - 0
+   * - ``core_rst_n``, ``fab_rst_n``, ``scan_in``, ``scan_out``, in
+       ``func``
+     - none
+     - 943, a bound from or to the pin
+     - no hold check
+   * - the data, reset and scan ports, in ``shift``
      - ``test_clk``
-     - half the period
-
-The delays count from the mean arrival of ``core_clk`` at the block's port
-registers. ``core_clk`` is made inside the block by its PLL and leaves it on
-``core_clk_out``, from which you build the trees of the AXI interconnect and
-the layer pipes (next section).
+     - 5,000
+     - 0
 
 Core clock output
------------------
+~~~~~~~~~~~~~~~~~
 
-``core_clk_out`` is ``core_clk`` after the core test mux, driven out on the
-west edge beside ``ref_clk`` by a clock buffer of its own
-(``u_core_clock_out.u_buffer``, a BUFx4f). It leaves the block's tree ahead of
-the trunk, is never gated and clocks nothing inside the block. The SDC of each
-mode defines it as a clock generated from the test mux output, divided by 1,
-with no output delay.
+``core_clk_out`` is ``core_clk`` after the core test mux, driven out by its
+own buffer (``u_core_clock_out.u_buffer``, a BUFx4f). It leaves the block's
+tree ahead of the trunk, is never gated and clocks nothing inside the block.
+The SDC of each mode defines it as a clock generated from the test mux
+output, divided by 1, with no output delay.
 
 You build the clock trees of the AXI interconnect and of the layer pipes from
-``core_clk_out``. The port budgets count from the mean arrival of ``core_clk``
-at the block's port registers, so your port registers must see the clock one
-insertion after ``core_clk_out``. The insertion runs from the arrival at
-``core_clk_out`` to the mean arrival at the capture registers of the input
-ports and the launch registers of the output ports. Its wire and cell shares
-are those of the clock paths from the test mux output, where ``core_clk_out``
-branches off, less those of the branch itself.
+``core_clk_out``. Because the budgets count from the mean arrival of
+``core_clk`` at the block's port registers, your port registers must see the
+clock one insertion after ``core_clk_out``. The insertion runs from the
+arrival at ``core_clk_out`` to the mean arrival at the capture registers of
+the input ports and the launch registers of the output ports. Its wire and
+cell shares are those of the clock paths from the test mux output, where
+``core_clk_out`` branches off, less those of the branch itself.
 
 .. list-table::
    :header-rows: 1
@@ -152,11 +257,10 @@ branches off, less those of the branch itself.
      - -13.3 ps, +8.8 ps
      - 3.4 ps
 
-These figures are estimates from the routed layouts of build2, timed flat
-across the top and its four slices with the functional SDC and propagated
-clocks (``make clock-insertion``). The SRAMs and the PLL have abstract views,
-and every corner reads the layout's one extraction. The release run will
-refresh them. The target also writes the figures of each layer and direction
+These figures are estimates, from flat timing of the top and its four slices
+with the functional SDC and propagated clocks (``make clock-insertion``). The
+SRAMs and the PLL have abstract views, and every corner reads the layout's one
+extraction. The target also writes the figures of each layer and direction
 into ``clock_insertion.csv`` in the hand-off folder.
 
 Cells carry most of the insertion, so it nearly halves from SS to FF, and a
@@ -165,41 +269,285 @@ mismatch between your tree and the block's, across corners and on-chip
 variation, is yours to close, as for the insertion of any hard macro.
 
 Change ``test_mode`` only while ``core_rst_n`` is low and the neighbours are
-held in reset. The test mux is a plain mux, and a change gives ``core_clk_out``
-a short cycle.
+held in reset. The test mux is a plain mux, and a change gives
+``core_clk_out`` a short cycle.
+
+Resets and bring-up
+-------------------
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. Both low
+together is the power-up. It is the only event that clears PLL_CTRL (EN 0,
+DIV 137) and the count of outstanding AXI bursts, so outside test mode
+``core_clk_out`` stays still from then until the PLL locks. A core reset alone drops every span in
+flight and forces ARVALID, RREADY and the layer handshake outputs to 0; hold
+``core_rst_n`` low for at least four ``core_clk`` cycles while the PLL is
+locked. A fabric reset alone leaves PLL_CTRL and the core running. A loss of
+lock puts the core in reset until the PLL locks again. Lutetium-TPC
+interface, Clocks and resets, gives the full behaviour.
+
+#. Hold ``core_rst_n`` and ``fab_rst_n`` low together, and hold the
+   neighbours clocked from ``core_clk_out`` in reset.
+#. Release ``fab_rst_n``, write PLL_CTRL with EN = 1 (DIV is 137 after
+   power-up), and poll PLL_STATUS.LOCK. ``core_clk_out`` runs once the PLL
+   locks.
+#. Release ``core_rst_n`` and wait for STATUS.CORE_READY.
+#. Write and commit the layer descriptors.
+
+Supplies and static drop
+------------------------
+
+The core rails are VDD and VSS at 0.7 V nominal (0.63 V at SS). The top's
+supply pins are its M9 straps, 1.6 um wide and 50 um apart for each rail.
+The mesh is fed from flip-chip bumps on a 50 um grid for each rail, the VDD
+and VSS columns 25 um apart, each bump landing on an M9 strap of its net. The PLL has its
+own pair, VDD_PLL and VSS_PLL, fed from a dedicated bump pair above it and
+with no other load. Their pins are the PLL's own M9 stripes.
+
+The static drop limit is 3% on each core rail, shared as 2% at the top and
+1% in a slice, and 2% on the PLL rail. The release candidate's layouts have
+not yet been through the drop analysis, so the figures below are those of
+run 048 (sign-off, summed by ``make ir-drop``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Limit
+     - Slice (at most 1%)
+     - Top (at most 2%)
+     - Both levels
+   * - VDD
+     - 3%
+     - 0.421%
+     - 1.655%
+     - 2.075%
+   * - VSS
+     - 3%
+     - 0.387%
+     - 1.534%
+     - 1.921%
+   * - VDD_PLL, VSS_PLL
+     - 2%
+     -
+     - 0.000% (estimate)
+     -
+
+The PLL rail's figure is 0.0003% (2 uV) on each net and covers only the
+PLL's two M9 stripes of each net, where the bump lands and no wire of the
+top lies between. The analysis holds each stripe at the supply along its
+length and draws the PLL's stated 3 mW at 0.7 V at one node. The PLL's M8
+stripes and inner grid are not in its abstract, so the drop from the
+stripes to its circuits is neither modelled nor held to the 2% limit.
+
+Slice ports
+-----------
+
+The slice is hardened once against port budgets, the input and output
+delays of ``constraints/tpc_slice.func.sdc``, derived in Slice port budgets,
+Functional mode. Like the top's, each counts from the mean clock arrival
+at the registers of its level. The table gives each slice port's budget and
+the worst slack of the paths through it in flat timing of both routed
+levels, setup at SS and hold at FF in functional mode, over the four
+instances. These figures are estimates.
+
+.. csv-table::
+   :header: "Port", "Dir", "Budget max, min (ps)", "Setup at SS (ps)", "Slice", "Hold at FF (ps)", "Slice"
+
+   ``req_ready``, in, "250, 0", +17.9, 0, +83.5, 2
+   ``gnt_valid``, in, "250, 0", +188.2, 0, +60.2, 2
+   ``gnt_index[7:0]``, in, "250, 0", +236.9, 3, +46.5, 1
+   ``gnt_retry``, in, "250, 0", +277.7, 0, +51.3, 1
+   ``ret_valid``, in, "250, 0", +117.9, 0, +90.9, 2
+   ``ret_mask``, in, "250, 0", +110.0, 3, +74.0, 1
+   ``ret_index[7:0]``, in, "250, 0", +149.4, 3, +59.2, 1
+   ``ret_beat``, in, "250, 0", +229.8, 3, +72.8, 1
+   ``ret_error``, in, "250, 0", +244.1, 0, +89.6, 1
+   ``ret_data[255:0]``, in, "250, 0", +78.5, 3, +44.4, 1
+   ``cfg_valid``, in, "250, 0", +324.2, 3, +64.5, 1
+   ``cfg_layer``, in, "250, 0", +153.4, 3, +78.1, 0
+   ``cfg_addr[2:0]``, in, "250, 0", +155.8, 3, +101.7, 0
+   ``cfg_data[31:0]``, in, "250, 0", +120.2, 3, +48.7, 0
+   ``sleep_req``, in, "250, 0", +134.6, 3, +94.5, 1
+   ``rst_n``, in, "160, 0", +68.6, 0, +46.9, 0
+   ``req_valid``, out, "400, -40", +68.6, 0, +122.8, 2
+   ``req_line[33:0]``, out, "200, -40", +49.2, 0, +66.3, 2
+   ``req_kind``, out, "200, -40", no path, , no path,
+   ``err[1:0]``, out, "200, -40", +63.4, 3, +139.7, 0
+   ``sleep_ack``, out, "200, -40", +135.4, 3, +96.1, 1
+   ``layer0_req_valid``, in, "490, -30", +25.5, 0, +48.0, 2
+   ``layer0_req_row[11:0]``, in, "490, -30", +24.2, 3, +56.6, 0
+   ``layer0_req_tile[9:0]``, in, "490, -30", +23.1, 3, +56.3, 0
+   ``layer0_req_count[3:0]``, in, "490, -30", +25.7, 2, +57.0, 0
+   ``layer0_rsp_ready``, in, "520, -60", +23.2, 0, +49.0, 2
+   ``layer1_req_valid``, in, "490, -30", +21.7, 2, +48.4, 3
+   ``layer1_req_row[11:0]``, in, "490, -30", +21.0, 3, +54.5, 3
+   ``layer1_req_tile[9:0]``, in, "490, -30", +18.5, 2, +55.5, 2
+   ``layer1_req_count[3:0]``, in, "490, -30", +15.0, 3, +57.4, 3
+   ``layer1_rsp_ready``, in, "520, -60", +41.5, 3, +53.6, 2
+   ``layer0_req_ready``, out, "500, -40", +191.1, 1, +109.2, 3
+   ``layer0_rsp_valid``, out, "500, -40", +122.1, 3, +108.7, 0
+   ``layer0_rsp_data[255:0]``, out, "500, -40", +222.1, 0, +103.6, 1
+   ``layer0_rsp_last``, out, "500, -40", +247.9, 2, +108.4, 0
+   ``layer0_rsp_error``, out, "500, -40", +247.0, 2, +108.8, 0
+   ``layer1_req_ready``, out, "500, -40", +192.0, 1, +106.3, 3
+   ``layer1_rsp_valid``, out, "500, -40", +173.1, 3, +117.2, 1
+   ``layer1_rsp_data[255:0]``, out, "500, -40", +227.7, 3, +103.8, 0
+   ``layer1_rsp_last``, out, "500, -40", +253.6, 2, +106.1, 0
+   ``layer1_rsp_error``, out, "500, -40", +253.3, 2, +105.2, 0
+   ``scan_in[7:0]``, in, "bound of 510 from the pin", +585.7, 3, no check,
+   ``scan_out[7:0]``, out, "bound of 230 to the pin", +348.1, 2, no check,
+
+The slack is that of the whole flat path through the pin, whose ends can lie
+in either level, and not a margin against the slice budget. The
+tightest are ``layer1_req_count`` of slice 3 (+15.0 ps, from the top's
+``layer7_req_count[2]`` pin to a span count register) and ``req_ready`` of
+slice 0 (+17.9 ps, from the datapath's reset stage to a clock gate enable
+in the slice). The layer inputs are the ports whose flat setup rests most
+on your side, since they have no register between the top's pin and the
+slice.
+
+``req_kind`` has no path, because the top's datapath does not read it and
+synthesis left the slice output without a load. ``layerN_req_row[1:0]`` are
+not read in the slice (a span returns whole tiles), and ``clk``, ``scan_en``
+and ``test_mode`` carry no data path in this mode. The scan pins carry a
+bound alone, with no hold check.
+
+``make slice-port-slack`` writes the figures of every port of every slice,
+with the bit, start and end of each worst path, into
+``slice_port_slack.csv`` in the hand-off folder. It loads both levels as
+flat timing does, with each slice's netlist and SPEF read at its instance,
+and reports the worst path through the hierarchical pins of each port in one
+search a port. The timer's slack of the boundary nets' pins differed from
+the path reports by up to 58 ps either way on the first pins tried, so it
+serves only to show that a path passes every bit. The target fails where a
+bit with a budget has no path and is not listed as unread.
+
+Flat timing and idle power
+--------------------------
+
+``make flat-timing`` times both routed levels flat, with each slice's netlist
+and SPEF read at its instance and the clocks propagated, in each mode at SS
+and FF. Paths through the SRAMs rest on their typical views derated by 10%,
+and the PLL's arcs on its views, so every figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Registers timed
+   * - ``func``
+     - SS
+     - +9.9
+     - +27.7
+     - 36,942 of 36,942
+   * - ``func``
+     - FF
+     - +209.3
+     - +9.8
+     - 36,942 of 36,942
+   * - ``shift``
+     - SS
+     - +2,721.7
+     - +19.0
+     - 36,942 of 36,942
+   * - ``shift``
+     - FF
+     - +3,873.2
+     - +9.8
+     - 36,942 of 36,942
+
+Every loaded net has parasitics, and the total negative slack is 0 in each
+session. The same sessions give the core clock skew over the 36,030 tree
+sinks of both levels as 54.0 ps at SS and 33.2 ps at FF, against 100 ps.
+
+``make idle-power`` simulates the bench's workload run on the final netlists
+of both levels and takes the standard-cell power of an idle window against
+one under full load at the typical corner, with the routed parasitics. The
+SRAMs and the PLL have abstract views, so the figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Time in the run (ns)
+     - Standard cells (mW)
+     - Clock (mW)
+     - Sequential (mW)
+     - Combinational (mW)
+     - Macros (mW)
+   * - Full load
+     - 2,767.9 to 10,857.1
+     - 49.561
+     - 16.484
+     - 20.338
+     - 12.747
+     - 57.197
+   * - Idle
+     - 11,998.7 to 14,829.1
+     - 1.796
+     - 0.837
+     - 0.800
+     - 0.160
+     - 2.473
+
+Idle standard-cell power is 3.6% of full load, against a limit of 15%. Every
+pin of both windows takes its activity from the simulation.
+
+Timing the core-clock ports
+---------------------------
 
 The top's Liberty holds arcs on ``fab_clk`` alone, the same at every corner
-(139 arcs on 86 pins in build2). They are setup and hold on the AHB inputs
+(139 arcs on 86 of its 2,810 pins). They are setup and hold on the AHB inputs
 in use and one scan input, setup alone on the two resets, clock to output on
 the AHB read data and one scan output, and the clock tree path, pulse width
 and period of ``fab_clk``. It holds none for the AXI and layer ports or for
 ``core_clk_out``, because ``core_clk`` starts on the PLL's inner pin and the
-model writer relates arcs only to clock ports. Time these ports from the
-netlists, SPEF and SDC of both levels instead, with each slice's netlist and
-SPEF read at its instance. ``make top-liberty-arcs`` lists the arcs of each
-corner.
+model writer relates arcs only to clock ports. ``make top-liberty-arcs``
+lists the arcs of each corner.
 
-Power
------
-
-The core rails are VDD and VSS at 0.7 V nominal. The PLL has its own VDD_PLL
-and VSS_PLL, fed from a dedicated bump pair above it, with no other load. The
-top's mesh is on M7, M8 and M9 and is fed at the bump locations given in
-doc/floorplan.rst. The static IR drop limit is 3% on each core rail, shared as
-2% at the top and 1% inside a slice, and 2% on the PLL rail.
-
-Bring-up
---------
-
-#. Hold ``core_rst_n`` and ``fab_rst_n`` low together; this is the only event
-   that clears the PLL control and the count of outstanding AXI bursts.
-#. Release ``fab_rst_n``, write PLL_CTRL with EN = 1 (DIV is 137 after
-   power-up), and poll PLL_STATUS.LOCK.
-#. Release ``core_rst_n`` and wait for STATUS.CORE_READY.
-#. Write and commit the layer descriptors.
+The core-clock ports are therefore handed over for timing as netlist, SPEF
+and SDC. Time them from the netlists, SPEF and SDCs of both levels, with
+each slice's netlist and SPEF read at its instance, as the targets above do.
 
 Open items
 ----------
 
-Every open item of the block stands, with its figure, in the README and in
-``signoff/pending``.
+The top is not signed off as a whole. The four checks of the sign-off that
+share its timing audit stand open in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Stand-in
+   * - ``sdc``
+     - the audit times each of the top's 2,681 port bits in turn, one mode
+       after the other in one thread; in run 048 it had read 388 bits of its
+       first functional sweep after 35 minutes, and in run 046 its second
+       sweep took about 17 s a bit, so it does not end within a working
+       session
+     - ``make top-constraints``, for clock periods and uncertainties, port
+       budgets, drivers and loads against the limits; derates, budgets
+       counted from the tree and settings that help stay unjudged
+   * - ``exceptions``
+     - the same audit (run 048)
+     - ``make top-constraints``, for each exception's reason, named ends and
+       matched path
+   * - ``clocks``
+     - the same audit (run 048)
+     - ``make top-constraints`` for clocks defined with the limits' periods,
+       propagated and reaching every register once, and ``make clock-skew``
+       for the spread; clock slew and the registers at ports near their mean
+       arrival stay unjudged
+   * - ``constrained``
+     - the same audit (run 048)
+     - ``make top-constraints`` for ports without a delay, registers without
+       a clock, loops, generated clocks and unconstrained endpoints in both
+       modes
+
+The static drop of the release candidate's layouts has not been measured
+(Supplies and static drop), and the drop inside the PLL is not modelled.
