@@ -224,7 +224,10 @@ Core clock output review
        tree can track it, and the residual is the parent's to close. A clock
        forwarded from each slice's own tree was weighed and not chosen.
      - ``make clock-insertion``, which measures the insertion and its spread
-       at SS, TT and FF on the routed layouts for the integration notes
+       at SS, TT and FF on the routed layouts for the integration notes. In
+       run 050 it is 650 ps (AXI) and 646 ps (layers) at SS and 351 and
+       367 ps at FF, 78 to 92% in cells, so the case is sharper than the
+       review's estimate.
    * - C2
      - The top's Liberty model relates setup, hold and clock-to-output arcs
        to clock ports only. ``core_clk`` starts on the PLL's inner pin and

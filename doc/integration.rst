@@ -9,10 +9,10 @@ AHB-Lite on the west edge. The core runs at 943 ps from its own PLL, and the
 block drives that clock out on ``core_clk_out`` for the trees of your AXI
 interconnect and layer pipes.
 
-Every figure on this page comes from the release candidate's layouts (build
-of commit 520aee7) unless its table names another run. Figures that rest on
-the fakeram SRAM views or the PLL views are marked as estimates. The release
-run's figures replace those in the tables.
+Every figure on this page comes from run 050, the sign-off of release 1.0,
+on the layouts that a clean checkout of commit 520aee7 builds, unless its
+table names another run. Figures that rest on the fakeram SRAM views or the
+PLL views are marked as estimates.
 
 Hand-off views
 --------------
@@ -304,9 +304,8 @@ own pair, VDD_PLL and VSS_PLL, fed from a dedicated bump pair above it and
 with no other load. Their pins are the PLL's own M9 stripes.
 
 The static drop limit is 3% on each core rail, shared as 2% at the top and
-1% in a slice, and 2% on the PLL rail. The release candidate's layouts have
-not yet been through the drop analysis, so the figures below are those of
-run 048 (sign-off, summed by ``make ir-drop``).
+1% in a slice, and 2% on the PLL rail. The figures below are the sign-off's
+of run 050 at each level, summed by ``make ir-drop``.
 
 .. list-table::
    :header-rows: 1
@@ -319,13 +318,13 @@ run 048 (sign-off, summed by ``make ir-drop``).
    * - VDD
      - 3%
      - 0.421%
-     - 1.655%
-     - 2.075%
+     - 1.296%
+     - 1.717%
    * - VSS
      - 3%
      - 0.387%
-     - 1.534%
-     - 1.921%
+     - 1.512%
+     - 1.900%
    * - VDD_PLL, VSS_PLL
      - 2%
      -
@@ -526,28 +525,29 @@ share its timing audit stand open in ``signoff/pending``.
      - Stand-in
    * - ``sdc``
      - the audit times each of the top's 2,681 port bits in turn, one mode
-       after the other in one thread; in run 048 it had read 388 bits of its
-       first functional sweep after 35 minutes, and in run 046 its second
-       sweep took about 17 s a bit, so it does not end within a working
-       session
+       after the other in one thread; it has not reported within a working
+       session in runs 043, 048 and 050 (in run 050 its first functional
+       sweep took 72 minutes, shift mode had not begun), and a timer session
+       of the project's own puts it at about 4.5 hours
      - ``make top-constraints``, for clock periods and uncertainties, port
        budgets, drivers and loads against the limits; derates, budgets
        counted from the tree and settings that help stay unjudged
    * - ``exceptions``
-     - the same audit (run 048)
+     - the same audit (run 050)
      - ``make top-constraints``, for each exception's reason, named ends and
        matched path
    * - ``clocks``
-     - the same audit (run 048)
+     - the same audit (run 050)
      - ``make top-constraints`` for clocks defined with the limits' periods,
        propagated and reaching every register once, and ``make clock-skew``
        for the spread; clock slew and the registers at ports near their mean
        arrival stay unjudged
    * - ``constrained``
-     - the same audit (run 048)
+     - the same audit (run 050)
      - ``make top-constraints`` for ports without a delay, registers without
        a clock, loops, generated clocks and unconstrained endpoints in both
        modes
 
-The static drop of the release candidate's layouts has not been measured
-(Supplies and static drop), and the drop inside the PLL is not modelled.
+The drop inside the PLL is not modelled (Supplies and static drop). Seven
+mutants survive without a specified rule that a test could hold, one at the
+top and six in the slice; the README lists them with their reasons.
