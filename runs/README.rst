@@ -223,3 +223,23 @@ reach. Area is standard cells, taps and macros, as
      - -
      - 0 DRC markers
      - -
+   * - `050 <050-closure.rst>`_
+     - slice
+     - unchanged layout, rebuilt, sign-off with the new bench
+     - 34,411 in the final netlist
+     - 0.007
+     - 0
+     - 0.010
+     - -
+     - 0 DRC markers
+     - 9,922 um\ :sup:`2` (54%)
+   * - `050 <050-closure.rst>`_
+     - top
+     - core_clk_out, rebuilt from a clean checkout, sign-off without the timing audit; the audit's third attempt
+     - 76,064 in the final netlist
+     - 0.004 (sign-off)
+     - 0
+     - 0.011 (sign-off, shift mode at FF)
+     - -
+     - 0 DRC markers
+     - -

@@ -1,9 +1,9 @@
 name,figure,value
 tpc_slice,bench_cycles,8574
-tpc_slice,bench_idle_end_ns,14854.1
-tpc_slice,bench_idle_start_ns,12023.7
-tpc_slice,bench_load_end_ns,10882.1
-tpc_slice,bench_load_start_ns,2792.9
+tpc_slice,bench_idle_end_ns,14829.1
+tpc_slice,bench_idle_start_ns,11998.7
+tpc_slice,bench_load_end_ns,10857.1
+tpc_slice,bench_load_start_ns,2767.9
 tpc_slice,bench_read_beats_per_kcycle,1000
 tpc_slice,bench_slice_read_beats_per_kcycle,418
 tpc_slice,bench_three_surface_read_beats_per_kcycle,999
@@ -15,25 +15,25 @@ tpc_slice,exceptions,5
 tpc_slice,hold_slack_ns,0.010155
 tpc_slice,max_delays_ns,0.74
 tpc_slice,period_ns,0.943
-tpc_slice,power_mw,20.3625
+tpc_slice,power_mw,20.3786
 tpc_slice,setup_slack_ns,0.007167
 tpc_slice,synth_cells,25363
 tpc_slice,timed_endpoints,40695
 tpc_slice,wire_length_um,266543
 tpc_top,bench_cycles,8574
-tpc_top,bench_idle_end_ns,14854.1
-tpc_top,bench_idle_start_ns,12023.7
-tpc_top,bench_load_end_ns,10882.1
-tpc_top,bench_load_start_ns,2792.9
+tpc_top,bench_idle_end_ns,14829.1
+tpc_top,bench_idle_start_ns,11998.7
+tpc_top,bench_load_end_ns,10857.1
+tpc_top,bench_load_start_ns,2767.9
 tpc_top,bench_read_beats_per_kcycle,1000
 tpc_top,bench_slice_read_beats_per_kcycle,418
 tpc_top,bench_three_surface_read_beats_per_kcycle,999
-tpc_top,cell_area_um2,8383.75
+tpc_top,cell_area_um2,8287.55
 tpc_top,core_area_um2,161662
 tpc_top,die_area_um2,165370
-tpc_top,hold_slack_ns,0.015603
+tpc_top,hold_slack_ns,0.011441
 tpc_top,period_ns,26.04
-tpc_top,power_mw,112.376
-tpc_top,setup_slack_ns,0.004287
-tpc_top,synth_cells,32681
-tpc_top,wire_length_um,727239
+tpc_top,power_mw,112.341
+tpc_top,setup_slack_ns,0.003795
+tpc_top,synth_cells,32760
+tpc_top,wire_length_um,745360
