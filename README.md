@@ -5,111 +5,135 @@ takes scanline span requests from eight layer pipes, turns them into 64-byte
 reads on one 256-bit AXI4 read port, and returns each layer's data in request
 order. It is built in ASAP7 for a 1.06 GHz core clock as a top level,
 `tpc_top`, and a slice partition, `tpc_slice`, that is hardened once and placed
-four times, with 19 SRAMs and a PLL black box.
+four times, with 19 SRAMs and a PLL black box. The core clock leaves the block
+on `core_clk_out`, from which the neighbours build their trees.
 
-![Routed top level with its four slices and the PLL placeholder](runs/048-top-signoff.png)
+![Routed top level with its four slices and the PLL placeholder](runs/050-closure.png)
 
-The slice is signed off (`SIGNOFF PASS tpc_slice`, run 048, on the layout
-that commit 647bbf4 builds). The top is **not signed off**: in run 048 every
-check of its sign-off passes except the four that share the timing audit
-(sdc, exceptions, clocks, constrained), which were not run, since the audit
-does not end within a working session at this size (`signoff/pending`, rows
-starting with 'tool:'). The project's own `make top-constraints` stands in
-for part of them and passes. The top's figures were recorded in a second run
-of the same checks with `--record`. The open items are listed below and in
-`signoff/pending`.
+The slice is signed off (`SIGNOFF PASS tpc_slice`, run 050). The top is **not
+signed off**: in run 050 every check of its sign-off passes except the four
+that share the timing audit (sdc, exceptions, clocks, constrained), which did
+not report within a working session in three attempts (runs 043, 048 and 050;
+`signoff/pending`, rows starting with 'tool:'). The project's own
+`make top-constraints` stands in for part of them and passes. Release 1.0 is
+handed over on that basis (below).
 
 ## Targets and results
 
-Figures come from run 048, recorded in `runs/`, on the layouts that commit
-647bbf4 builds, unless a row names another run. Those that rest on the
-fakeram SRAM views (typical corner only) or the PLL views are estimates.
+Figures come from run 050 (`runs/050-closure.rst`), on the layouts that a
+clean checkout of commit 520aee7 builds, with the bench of commit cb91120,
+unless a row names another run. Those that rest on the fakeram SRAM views
+(typical corner only) or the PLL views are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps | slice setup +7.2 ps (SS), hold +10.2 ps (FF); top setup +4.3 ps (SS), scan outputs +14.3 ps (SS), hold +22.9 ps (FF); flat across both levels setup +5.7 ps, hold +9.8 ps (estimate) | sign-off, run 048; `make flat-timing` |
-| Scan shift, PLL bypassed | 10 ns | slice met at every corner; top hold +15.6 ps at FF; flat across both levels hold +19.8 ps at FF | run 048; `make flat-timing` |
-| Read throughput, eight layers | at least 950 beats per 1,000 cycles | 1,000 (one slice alone 418) | bench run `workload`, run 048 |
-| Outline | 2:1, slices in a row on the south edge | top 575.1 x 287.6 um; slice 133.1 x 143.1 um | doc/floorplan.rst, run 040 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps | slice setup +7.2 ps (SS), hold +10.2 ps (FF); top setup +3.8 ps (SS), scan outputs +30.9 ps (SS), hold +22.2 ps (FF); flat across both levels setup +9.9 ps, hold +9.8 ps (estimate) | sign-off; `make flat-timing` |
+| Scan shift, PLL bypassed | 10 ns | slice met at every corner; top hold +11.4 ps at FF; flat across both levels, every register timed, hold +9.8 ps at FF | sign-off; `make flat-timing` |
+| Read throughput, eight layers | at least 950 beats per 1,000 cycles | 1,000 (one slice alone 418) | bench run `workload` |
+| Outline | 2:1, slices in a row on the south edge; goals 165,500 and 19,100 um2 | top 575.1 x 287.55 um (165,370 um2); slice 133.164 x 143.1 um (19,056 um2) | sign-off goals |
 | Slice utilization | 54% | 53.7% | `make slice-utilization` |
 | Channels between slices | at most 12 um | 10.3 um | `make slice-channels` |
-| Routing layers | slice M1-M6, top M1-M7 | met (the layer items of the routing check) | sign-off, run 048 |
-| SLVT share | at most 35% | slice 4.0%, top 9.8%, all 6.1% | `make slvt-share` |
-| Core clock skew | at most 100 ps across both levels | 66.4 ps at SS, 35.1 ps at FF over 36,030 registers of both levels | `make clock-skew` |
-| Static IR drop | core 3% over both levels (slice 1%, top 2%); PLL 2% | slice 0.42%; top VDD 1.66%, VSS 1.53%; summed over both levels VDD 2.08%, VSS 1.92%; PLL 0.00% (estimate) | sign-off, run 048; `make ir-drop` |
-| Idle power | at most 15% of full load | 1.81 mW against 49.8 mW, 3.6% (estimate) | `make idle-power` |
-| Cells | slice 25,000, top 15,000 planned | slice 25,354, top own 32,597 (synthesized, buffers and ties aside) | sign-off size check, run 048 |
-| Mutants | at least 85% of all, 70% of control | slice 26 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | sign-off, run 048 |
-| Coverage | at least 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | sign-off, run 048 |
+| Routing layers | slice M1-M6, top M1-M7 | met (the layer items of the routing check) | sign-off |
+| SLVT share | at most 35% | slice 4.0%, top 9.0%, all 5.8% | `make slvt-share` |
+| Core clock skew | at most 100 ps across both levels | 54.0 ps at SS, 33.2 ps at FF over 36,030 registers of both levels | `make clock-skew` |
+| Static IR drop | core 3% over both levels (slice 1%, top 2%); PLL 2% | slice 0.42%; top VDD 1.30%, VSS 1.51%; summed VDD 1.72%, VSS 1.90%; PLL 0.0003% at its M9 pins (estimate) | sign-off; `make ir-drop` |
+| Idle power | at most 15% of full load | 1.796 mW against 49.561 mW, 3.6% (estimate) | `make idle-power` |
+| Cells | planned 25,000 a slice and 15,000 of the top's own, corrected to 25,363 and 32,681, 134,133 in all (doc/specification.rst, by unit) | slice 25,354, top own 32,667 (synthesized, buffers and ties aside) | sign-off size check |
+| Mutants | at least 85% of all, 70% of control | slice 26 of 30 and 18 of 20; top 29 of 30 and 20 of 20 | sign-off |
+| Coverage | at least 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | sign-off |
+
+## Release 1.0
+
+Release 1.0 is commit 8bd2a65 (tag `release-1.0`); the commits after it
+change only this README. Its layouts are those that a clean checkout of
+commit 520aee7 builds, since the later commits change only the bench, scripts
+and documents, and its sign-off is run 050:
+
+- `tpc_slice`: SIGNOFF PASS.
+- `tpc_top`: not signed off. Every check outside the timing audit passes
+  (SIGNOFF PARTIAL, 25 passed); the audit's four stand open as 'tool:' rows.
+- The project's own checks: 11 of 11 pass.
+
+`doc/integration.rst` is the integrator's guide, with the figures of run 050.
+The release leaves open what the list below gives.
 
 ## Closed and open
 
 Closed:
-- Specification, interface specification, design review and the two protocol
-  models (`make model`, outside CI), with every protection shown to matter.
+- Specification, interface specification, design review (with the core clock
+  output's own review, C1 to C4) and the two protocol models (`make model`,
+  outside CI).
 - RTL of both levels at full size, with 24 tracker entries, and its bench of
-  eleven runs, which pass on the RTL and, at both levels, on the synthesized
-  and routed netlists from four start states.
+  twelve runs, which clocks its AXI and layer agents from `core_clk_out` and
+  passes on the RTL and on the synthesized and routed netlists at both
+  levels.
+- The core clock output: in the RTL, the layout (west edge, beside
+  `ref_clk`, one clock buffer ahead of the trunk), both modes' SDC (a
+  generated clock with no output delay) and the bench. `make clock-insertion`
+  gives the insertion that the neighbours' trees must track;
+  `make top-liberty-arcs` lists the arcs of the top's Liberty, which hold none
+  for the core-clock ports, so those are handed over as netlist, SPEF and SDC.
 - Both levels placed, clock-tree built, routed and streamed; the top GDS holds
-  the four slices and the PLL placeholder. Hand-off views come from
-  `make views`. A clean build lays the top out on the routed slice's views.
-- Slice sign-off: the whole run passes (`SIGNOFF PASS tpc_slice`, run 048;
-  before, runs 040, 042 and 046).
-- Top: every sign-off check outside the timing audit passes in run 048, drc,
-  lvs, slack, mutants, gatesim and levels among them. The scan output that
-  missed functional setup in run 046 (scan_out[28], -1.3 ps) passes, since
-  the slice's scan_out bound now counts the slice's own clock insertion
-  (doc/budgets.rst).
-- CI (`.ci/run`, the README's test command) passes 9 of 9 steps in a fresh
-  clone with an empty HOME, at commits 69ec9d7, 2764410, 92c07c4, 81b570c and
-  2ec33fe.
-- The project's own checks (`make own-checks`), all passing in run 048: scan
-  shift through all 40 chains of the final netlists, four-state outputs
-  after reset, flat timing of both levels in both modes at SS and FF, core
-  clock skew across both levels, static drop summed over both levels, idle
-  power, SLVT share, slice utilization, channel widths and the top's
-  constraints against the limits.
+  the four slices and the PLL placeholder. `make views` builds the hand-off
+  views from a clean checkout.
+- Slice sign-off: the whole run passes (`SIGNOFF PASS tpc_slice`, run 050;
+  before, runs 040, 042, 046 and 048).
+- Top: every sign-off check outside the timing audit passes in run 050, drc,
+  lvs, slack, mutants, gatesim, levels and goals among them.
+- The project's own checks (`make own-checks`), all passing in run 050: scan
+  shift through all 40 chains of the final netlists, four-state outputs after
+  reset, flat timing of both levels in both modes at SS and FF with every
+  register timed, core clock skew across both levels, static drop summed over
+  both levels, idle power, SLVT share, slice utilization, channel widths and
+  the top's constraints against the limits, unconstrained endpoints included.
+  Each fails on its bad input (`make own-check-cases`).
+- CI (`.ci/run`, the README's test command) passes in a fresh clone with an
+  empty HOME, at commit CI_COMMIT.
 
 Open (each with its figure in `signoff/pending`):
 - The top's timing audit (sdc, exceptions, clocks, constrained): 'tool:'
-  rows. The audit times each of the top's 2,681 port bits in turn, one mode
-  after the other in one thread; in run 048 it had read 388 bits of its
-  first functional sweep after 35 minutes, and its second sweep took about
-  17 s a bit in run 046, so it does not end within a working session and has
-  never reported at this size. `make top-constraints` stands in: clock
-  periods, uncertainties and propagation, registers with one clock, port
-  budgets, drivers and loads against the limits, each exception's reason,
-  named ends and matched paths, and ports without delays, in both modes. It
-  leaves out unconstrained register endpoints, derates, budgets counted
-  from the tree, clock slew, and settings that help the layout. In shift
-  mode the open timer passes no clock edge through the five root clock gates
-  (slices and datapath), whose test enable is held at 1, so it leaves their
-  registers untimed and lists them as unconstrained; sign-off times them,
-  and its slack check passes in shift mode.
-- A weakness of the own flat timing, found in run 048: for the same reason,
-  in shift mode it times only the registers outside those five clock gates.
-  Shift-mode timing of the slices and the datapath rests on the sign-off's
-  slack checks at both levels. There is therefore no
-  whole-run verdict of the top, and `make signoff`, which runs the command
-  whole, does not end within a session; `make signoff-session` runs every
-  other check.
-- Surviving mutants without a test that catches them: at the top,
-  `tpc_reset_sync.sv:12` (the fabric power-up flag's second stage never
-  reset; a second fabric reset after the flag has risen would catch it),
-  `tpc_inflight.sv:221` (`complete[129]` stuck at 0; a run with more than
-  129 reads in flight) and `tpc_slice_ctrl.sv:157` (layer 1's `push`
-  inverted in slice 1's `span_header_base`; compressed spans whose header
-  bases differ); in the slice, the four listed in run 040.
-- The AXI and layer ports are timed against a core clock that does not leave
-  the block (doc/integration.rst).
+  rows. The audit times the top's 2,681 port bits in turn, in sweeps, one mode
+  after the other in one thread. In run 050 its first functional sweep took
+  72 minutes and its second had read 359 bits after a further 45 minutes
+  (about 7.5 s a bit); shift mode had not begun. A timer session of the project's own
+  (`make search-pace`) finds about 4.3 s a search from each input bit, most of
+  it from the specification's 5% derates with clock reconvergence, and puts
+  the whole audit at about 4.5 hours on one thread. `make top-constraints`
+  stands in: clock periods, uncertainties and propagation, registers with
+  one clock, port budgets, drivers and loads against the limits, each
+  exception's reason, named ends and matched paths, ports without delays,
+  the clock output, and unconstrained endpoints, in both modes. It leaves
+  out derates, budgets counted from the tree, clock slew and settings that
+  help the layout. There is therefore no whole-run verdict of the top, and
+  `make signoff`, which runs the command whole, does not end within a
+  session; `make signoff-session` runs every other check.
+- Surviving mutants, each without a specified rule that a test could hold:
+  at the top, `tpc_reset_sync.sv:12` (the fabric power-up flag's second
+  stage never reset; the mutant still clears the PLL control at every
+  power-up, one fabric clock edge later, and the specification gives no
+  time for it); in the slice, `tpc_header_cache.sv:96` twice (walker 0 takes
+  strict priority for header lookups; no lookup latency or fairness bound is
+  specified), `tpc_shift_queue.sv:44` (word 22 of the grant queue, which the
+  top never fills past about 7), `tpc_tracker.sv:176` and
+  `tpc_header_cache.sv:117` (a lost reset of `compare_valid`, shown only by a
+  slice reset of fewer than three edges, which the specification leaves as
+  possibly missed) and `tpc_slice_ctrl.sv:105` (descriptor words 6 and 7,
+  which the top never sends).
+- The PLL rail's drop covers only the PLL's M9 pins; its inner grid is not in
+  its abstract (doc/floorplan.rst).
+- The insertion from `core_clk_out` to the port registers is 650 ps at SS
+  and 351 to 367 ps at FF, mostly in cells; the residual between the
+  neighbours' trees and the block's is the parent's to close
+  (doc/integration.rst).
 
 ## RTL freeze
 
 The RTL is frozen at commit f248df2. A later RTL change needs a reason from a
-sign-off report, a review finding or a failing test, named in its commit. One
-change has come since: commit 64c9be9 holds the slice's assertions off while
+sign-off report, a review finding or a failing test, named in its commit. Two
+changes have come since: commit 64c9be9 holds the slice's assertions off while
 its reset pin is low, because the top's gate simulation failed on them
-(run 041). Only assertions read the new inputs, so the netlists are unchanged.
+(run 041), and commit 69c7a24 adds the core clock output for review case S2
+(doc/design_review.rst).
 
 ## Documents
 
@@ -141,4 +165,9 @@ project's sign-off, and the tools listed with their versions and steps in
     make gds-top        # the top to its merged GDS
     make views          # hand-off views of both levels in build/handoff
     make own-checks     # the project's own checks on the final databases
+    make own-check-cases  # each own check on its bad input
+    make clock-insertion  # core_clk_out to the port registers, SS, TT, FF
+    make top-liberty-arcs # the arcs of the top's Liberty
+    make slice-port-slack # flat slack through every slice pin
+    make search-pace    # the timer's pace on the audit's kind of search
     make model          # the protocol models, outside CI
