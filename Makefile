@@ -425,7 +425,8 @@ views: views-slice views-top gds-top
 	cp $(TOP_FINAL)/tpc_top.gds $(TOP_FINAL)/tpc_top.lef $(TOP_FINAL)/tpc_top.v \
 	  $(TOP_FINAL)/tpc_top.spef $(foreach c,ss tt ff,$(TOP_FINAL)/tpc_top_$(c).lib) $(HANDOFF)/
 	cp $(CONSTRAINTS) $(HANDOFF)/
-	@echo "views: hand-off views in $(HANDOFF)"
+	$(MAKE) --no-print-directory top-liberty-arcs
+	@echo "views: hand-off views in $(HANDOFF), with the arcs of the top's Liberty"
 
 # Every level from a clean checkout to GDS, the sign-off command at each level,
 # the slice first since the top's levels check reads its run, then the
