@@ -44,8 +44,8 @@ unless a row names another run. Those that rest on the fakeram SRAM views
 
 ## Release 1.0
 
-Release 1.0 is commit 8bd2a65 (tag `release-1.0`); the commits after it
-change only this README. Its layouts are those that a clean checkout of
+Release 1.0 is commit b5a6998 (tag `release-1.0`); the commits after it
+change only documents. Its layouts are those that a clean checkout of
 commit 520aee7 builds, since the later commits change only the bench, scripts
 and documents, and its sign-off is run 050:
 
@@ -88,7 +88,8 @@ Closed:
   the top's constraints against the limits, unconstrained endpoints included.
   Each fails on its bad input (`make own-check-cases`).
 - CI (`.ci/run`, the README's test command) passes in a fresh clone with an
-  empty HOME, at commit CI_COMMIT.
+  empty HOME, 9 of 9 steps, at commit 544f813 (the commits after it change
+  the `views` target and documents).
 
 Open (each with its figure in `signoff/pending`):
 - The top's timing audit (sdc, exceptions, clocks, constrained): 'tool:'
@@ -104,7 +105,10 @@ Open (each with its figure in `signoff/pending`):
   exception's reason, named ends and matched paths, ports without delays,
   the clock output, and unconstrained endpoints, in both modes. It leaves
   out derates, budgets counted from the tree, clock slew and settings that
-  help the layout. There is therefore no whole-run verdict of the top, and
+  help the layout; it runs at SS without parasitics, a missing delay on an
+  output held constant goes unflagged, and an endpoint with one bounded and
+  one unbounded path would pass (the unbounded one would have to start at an
+  input without a delay, which it flags). There is therefore no whole-run verdict of the top, and
   `make signoff`, which runs the command whole, does not end within a
   session; `make signoff-session` runs every other check.
 - Surviving mutants, each without a specified rule that a test could hold:
