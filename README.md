@@ -88,8 +88,8 @@ Closed:
   the top's constraints against the limits, unconstrained endpoints included.
   Each fails on its bad input (`make own-check-cases`).
 - CI (`.ci/run`, the README's test command) passes in a fresh clone with an
-  empty HOME, 9 of 9 steps, at commit 544f813 (the commits after it change
-  the `views` target and documents).
+  empty HOME, 9 of 9 steps, at the release commit b5a6998 and at commit
+  544f813.
 
 Open (each with its figure in `signoff/pending`):
 - The top's timing audit (sdc, exceptions, clocks, constrained): 'tool:'
@@ -174,4 +174,6 @@ project's sign-off, and the tools listed with their versions and steps in
     make top-liberty-arcs # the arcs of the top's Liberty
     make slice-port-slack # flat slack through every slice pin
     make search-pace    # the timer's pace on the audit's kind of search
+    make handoff-cases unit-sizes-cases search-pace-case
+                        # the hand-off, size and pace scripts on bad inputs
     make model          # the protocol models, outside CI
