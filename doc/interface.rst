@@ -109,7 +109,12 @@ does:
 Power-up
   Both resets are low together. This clears the PLL control register (EN = 0,
   DIV = 137) and the count of outstanding AXI bursts, and resets every register.
-  The core clock does not run until you enable the PLL and it locks.
+  PLL_CTRL clears at the first rising edge of ``fab_clk`` with both resets
+  low, so the PLL, which samples EN on that clock, drops lock at the next
+  edge, and the core clock stops with it: no edge of ``core_clk_out`` rises
+  later than one core period after the second rising edge of ``fab_clk``
+  with both resets low. The core clock does not run until you enable the PLL
+  and it locks.
 
 Core reset alone
   While the PLL is locked, the core domain enters reset at the third or fourth

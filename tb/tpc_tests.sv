@@ -1593,12 +1593,28 @@ module tpc_tests (
       fab_rst_n = 1'b0;
       fabric_cycles(5);
     end
+    // drop the last reset halfway between rising edges of fab_clk, so that
+    // the first edge with both resets low is 1.25 ns later
+    if (order == 0) begin
+      fabric_cycles(1);
+    end
     core_rst_n = 1'b0;
     fab_rst_n = 1'b0;
     both_low = $realtime;
     if (test_mode !== 1'b1) begin
       wait_core_clock_stopped(20.0, 250.0, "both resets low with fab_clk running");
       stopped = $realtime;
+      // EN falls at the first rising edge of fab_clk with both resets low,
+      // the PLL drops lock at the next one, and the core clock stops with
+      // it (interface specification, power-up; doc/pll.rst): no rising edge
+      // of core_clk_out comes later than one core period after that second
+      // edge, 3.75 ns after both resets fell
+      note($sformatf("core clock stopped: last rising edge of core_clk_out %0.3f ns after both resets fell",
+                     core_clock_edge - both_low));
+      if (core_clock_edge > both_low + 3.75 + 1.0) begin
+        fail($sformatf("core_clk_out rose at %0.3f ns, %0.3f ns after both resets fell: the core clock must stop within two fab_clk edges and one core period (4.75 ns)",
+                       core_clock_edge, core_clock_edge - both_low));
+      end
       expect_ports_inactive("both resets low");
       #(both_low + hold - $realtime);
       if (core_clock_edge > stopped) begin
