@@ -57,9 +57,11 @@ Slice
    * - Header cache
      - tags ``fakeram7_128x64``, headers ``fakeram_256x128``, valid bits in
        flops
-     - Two ways of 128 sets, shared by both layers. A tag word holds both ways'
-       29-bit tags. The tag read, the two-way compare and the hit select take
-       one cycle; the header row ``{set, way}`` is read in the next. A fill
+     - Two ways of 128 sets, shared by both layers. When both layers ask for a
+       header lookup in the same cycle, the layer that was not granted last
+       goes first (round robin between the two layers). A tag word holds both
+       ways' 29-bit tags. The tag read, the two-way compare and the hit select
+       take one cycle; the header row ``{set, way}`` is read in the next. A fill
        installs the four headers of a header line in four consecutive sets,
        writing both ways of each set from a fresh read of it, since the tag SRAM
        has no write mask.

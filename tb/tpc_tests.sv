@@ -1086,6 +1086,71 @@ module tpc_tests (
     queue_span(2, 15, 0, 3);
     queue_span(3, 4095, 1008, 16);
     wait_quiet(6000, "address corners");
+
+    check_header_lookup_order();
+  endtask
+
+  // Header lookups of both layers of a slice in one cycle
+
+  // When both walkers of a slice ask for a header lookup in the same cycle,
+  // the layer that was not granted last goes first (specification, slice
+  // units). Each round caches a header line of both layers, gives one layer
+  // a lone span so that its lookup is granted last, then gives both layers a
+  // span in the same cycle. The lookups hit, so the walkers hand their first
+  // lines to the tracker a cycle apart, its own round robin does not decide,
+  // and the layer that went first has its first body line on AR first.
+  task automatic check_header_lookup_order();
+    descriptor_t surface[2];
+    line_t first[2];
+    longint unsigned start;
+    int last;
+    int winner;
+    for (int layer = 0; layer < 2; layer++) begin
+      surface[layer] = compressed_surface(34'h0_0900_0000 + line_t'(layer) * MEGABYTE, 64,
+                                          34'h0_0970_0000 + line_t'(layer) * MEGABYTE);
+      write_headers(surface[layer], 0, 16, 4, 6 + layer);
+      program_layer(layer, surface[layer]);
+    end
+    commit(8'h03);
+    wait_ready(8'h03, 2000);
+
+    for (int round = 0; round < 4; round++) begin
+      last = round % 2;
+      winner = 1 - last;
+      note($sformatf("header lookups of layers 0 and 1 in one cycle, layer %0d granted last", last));
+
+      // cache a header line of each surface
+      queue_span(0, 0, 4 * round, 1);
+      wait_quiet(2000, "header line of layer 0");
+      queue_span(1, 0, 4 * round, 1);
+      wait_quiet(2000, "header line of layer 1");
+
+      // grant the last lookup to one layer
+      queue_span(last, 0, 4 * round + 1, 1);
+      wait_quiet(2000, "lone span");
+
+      // ask from both layers in one cycle
+      start = core_cycle + 4;
+      queue_span(0, 0, 4 * round + 2, 1, start);
+      queue_span(1, 0, 4 * round + 2, 1, start);
+      wait_quiet(2000, "spans in one cycle");
+
+      for (int layer = 0; layer < 2; layer++) begin
+        first[layer] = first_line(layer, 0, 4 * round + 2);
+      end
+      if (!line_ar_cycle.exists(first[0]) || !line_ar_cycle.exists(first[1])
+          || line_ar_cycle[first[0]] < start || line_ar_cycle[first[1]] < start) begin
+        fail($sformatf("bench: lines %09h and %09h were not both read after cycle %0d", first[0], first[1], start));
+      end else begin
+        note($sformatf("  layer %0d's first line read at cycle %0d, layer %0d's at cycle %0d",
+                       winner, line_ar_cycle[first[winner]], last, line_ar_cycle[first[last]]));
+        if (line_ar_cycle[first[winner]] >= line_ar_cycle[first[last]]) begin
+          fail($sformatf("header lookups in one cycle after layer %0d was granted last: layer %0d's first line %09h read at cycle %0d, layer %0d's %09h at cycle %0d; the layer not granted last must go first",
+                         last, winner, first[winner], line_ar_cycle[first[winner]],
+                         last, first[last], line_ar_cycle[first[last]]));
+        end
+      end
+    end
   endtask
 
   // Full sets and surfaces one megabyte apart
