@@ -438,10 +438,10 @@ signoff: final-slice views-slice gds-top views-top
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# The top's timing audit (sdc, exceptions, clocks, constrained) does not end
-# within a working session at this size (signoff/pending), so a session runs
-# every other check of the top with its own output folder, and the project's
-# stand-in for the audit's four among the own checks.
+# The top's timing audit (sdc, exceptions, clocks, constrained) takes nearly
+# four hours, with one timer session for each mode side by side, which needs
+# THREADS of 2 or more (run 051). A quicker run leaves it out: every other
+# check of the top, with its own output folder, and the project's own checks.
 TOP_SESSION_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,\
 placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,electrical,slack,rebuilt,levels,goals,\
 faults,record

@@ -514,40 +514,8 @@ each slice's netlist and SPEF read at its instance, as the targets above do.
 Open items
 ----------
 
-The top is not signed off as a whole. The four checks of the sign-off that
-share its timing audit stand open in ``signoff/pending``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Figure
-     - Stand-in
-   * - ``sdc``
-     - the audit times each of the top's 2,681 port bits in turn, one mode
-       after the other in one thread; it has not reported within a working
-       session in runs 043, 048 and 050 (in run 050 its first functional
-       sweep took 72 minutes, shift mode had not begun), and a timer session
-       of the project's own puts it at about 4.5 hours
-     - ``make top-constraints``, for clock periods and uncertainties, port
-       budgets, drivers and loads against the limits; derates, budgets
-       counted from the tree and settings that help stay unjudged
-   * - ``exceptions``
-     - the same audit (run 050)
-     - ``make top-constraints``, for each exception's reason, named ends and
-       matched path
-   * - ``clocks``
-     - the same audit (run 050)
-     - ``make top-constraints`` for clocks defined with the limits' periods,
-       propagated and reaching every register once, and ``make clock-skew``
-       for the spread; clock slew and the registers at ports near their mean
-       arrival stay unjudged
-   * - ``constrained``
-     - the same audit (run 050)
-     - ``make top-constraints`` for ports without a delay, registers without
-       a clock, loops, generated clocks and unconstrained endpoints in both
-       modes
-
-The drop inside the PLL is not modelled (Supplies and static drop). Seven
-mutants survive without a specified rule that a test could hold, one at the
-top and six in the slice; the README lists them with their reasons.
+Both levels are signed off on the layouts of this guide: the slice in run
+050 and the top, whole and with its timing audit, in run 051. The drop
+inside the PLL is not modelled (Supplies and static drop). Four slice
+mutants survive because the top never drives the slice into the states
+that would show them; the README lists them with their reasons.

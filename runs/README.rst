@@ -243,3 +243,13 @@ reach. Area is standard cells, taps and macros, as
      - -
      - 0 DRC markers
      - -
+   * - `051 <051-top-signoff.rst>`_
+     - top
+     - layouts of run 050, the whole sign-off in one run: SIGNOFF PASS, the timing audit included
+     - 76,064 in the final netlist
+     - 0.004 (sign-off)
+     - 0
+     - 0.011 (sign-off, shift mode at FF)
+     - -
+     - 0 DRC markers
+     - -

@@ -31,9 +31,13 @@ tpc_top,bench_three_surface_read_beats_per_kcycle,999
 tpc_top,cell_area_um2,8287.55
 tpc_top,core_area_um2,161662
 tpc_top,die_area_um2,165370
+tpc_top,excepted_endpoints,368
+tpc_top,exceptions,13
 tpc_top,hold_slack_ns,0.011441
+tpc_top,max_delays_ns,0.943
 tpc_top,period_ns,26.04
 tpc_top,power_mw,112.341
 tpc_top,setup_slack_ns,0.003795
 tpc_top,synth_cells,32760
+tpc_top,timed_endpoints,45958
 tpc_top,wire_length_um,745360

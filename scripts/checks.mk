@@ -192,8 +192,8 @@ area-cases:
 	@echo "area targets: failed on the halved core and the wide channel as they must"
 
 # ---------------------------------------------------------------------------
-# constraints, in place of the top's timing audit (sdc, exceptions, clocks,
-# constrained), which does not end within a working session at this size
+# constraints against the limits, in minutes, beside the top's timing audit
+# (sdc, exceptions, clocks, constrained), which takes nearly four hours
 
 constraint_check = python3 scripts/constraint_check.py --limits signoff/tpc_top.limits.toml \
   --platform $(CHECK_PLATFORM) --pll-views $(CHECK_PLL_VIEWS) --threads $(THREADS) \

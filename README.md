@@ -10,19 +10,18 @@ on `core_clk_out`, from which the neighbours build their trees.
 
 ![Routed top level with its four slices and the PLL placeholder](runs/050-closure.png)
 
-The slice is signed off (`SIGNOFF PASS tpc_slice`, run 050). The top is **not
-signed off**: in run 050 every check of its sign-off passes except the four
-that share the timing audit (sdc, exceptions, clocks, constrained), which did
-not report within a working session in three attempts (runs 043, 048 and 050;
-`signoff/pending`, rows starting with 'tool:'). The project's own
-`make top-constraints` stands in for part of them and passes. Release 1.0 is
-handed over on that basis (below).
+Both levels are signed off on the same layouts: `SIGNOFF PASS tpc_slice`
+(run 050) and `SIGNOFF PASS tpc_top` (run 051, the whole sign-off in one run,
+its timing audit included). Nothing stands in `signoff/pending`.
 
 ## Targets and results
 
 Figures come from run 050 (`runs/050-closure.rst`), on the layouts that a
 clean checkout of commit 520aee7 builds, with the bench of commit cb91120,
-unless a row names another run. Those that rest on the fakeram SRAM views
+unless a row names another run. Run 051 (`runs/051-top-signoff.rst`) signed
+off the top whole on the same layouts with the same figures, and ran the
+bench, coverage, gate simulation and mutants checks of both levels again
+with the bench of commit 0ea4b29. Those that rest on the fakeram SRAM views
 (typical corner only) or the PLL views are estimates.
 
 | Target | Limit | Result | Source |
@@ -39,23 +38,26 @@ unless a row names another run. Those that rest on the fakeram SRAM views
 | Static IR drop | core 3% over both levels (slice 1%, top 2%); PLL 2% | slice 0.42%; top VDD 1.30%, VSS 1.51%; summed VDD 1.72%, VSS 1.90%; PLL 0.0003% at its M9 pins (estimate) | sign-off; `make ir-drop` |
 | Idle power | at most 15% of full load | 1.796 mW against 49.561 mW, 3.6% (estimate) | `make idle-power` |
 | Cells | planned 25,000 a slice and 15,000 of the top's own, corrected to 25,363 and 32,681, 134,133 in all (doc/specification.rst, by unit) | slice 25,354, top own 32,667 (synthesized, buffers and ties aside) | sign-off size check |
-| Mutants | at least 85% of all, 70% of control | slice 26 of 30 and 18 of 20; top 29 of 30 and 20 of 20 | sign-off |
-| Coverage | at least 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% | sign-off |
+| Mutants | at least 85% of all, 70% of control | slice 28 of 30 and 18 of 20; top 30 of 30 and 20 of 20 (run 051) | sign-off |
+| Coverage | at least 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% (run 051) | sign-off |
+| Top's constraints | the sign-off's timing audit | 13 exceptions over 368 endpoints, 45,958 endpoints timed, none unconstrained; `core_clk` port registers 38.0 ps from their mean arrival (at most 47.15) | sign-off, run 051 |
 
 ## Release 1.0
 
-Release 1.0 is commit b5a6998 (tag `release-1.0`); the commits after it
-change only documents. Its layouts are those that a clean checkout of
-commit 520aee7 builds, since the later commits change only the bench, scripts
-and documents, and its sign-off is run 050:
+Release 1.0 is commit b5a6998 (tag `release-1.0`). Its layouts are those
+that a clean checkout of commit 520aee7 builds, since the later commits
+change only the bench, scripts and documents. Its sign-off:
 
-- `tpc_slice`: SIGNOFF PASS.
-- `tpc_top`: not signed off. Every check outside the timing audit passes
-  (SIGNOFF PARTIAL, 25 passed); the audit's four stand open as 'tool:' rows.
-- The project's own checks: 11 of 11 pass.
+- `tpc_slice`: SIGNOFF PASS (run 050).
+- `tpc_top`: SIGNOFF PASS (run 051, from a clean checkout of commit 70e3aa6,
+  whose constraints, RTL and bench equal the release's). At the release,
+  run 050 had passed every check outside the timing audit, which had not
+  reported; run 051 ran the whole sign-off in one run on the same layouts.
+- The project's own checks: 11 of 11 pass (run 050).
 
 `doc/integration.rst` is the integrator's guide, with the figures of run 050.
-The release leaves open what the list below gives.
+The commits after the release add two bench checks (run 051) and change
+documents; the layouts are the release's.
 
 ## Closed and open
 
@@ -78,8 +80,11 @@ Closed:
   views from a clean checkout.
 - Slice sign-off: the whole run passes (`SIGNOFF PASS tpc_slice`, run 050;
   before, runs 040, 042, 046 and 048).
-- Top: every sign-off check outside the timing audit passes in run 050, drc,
-  lvs, slack, mutants, gatesim, levels and goals among them.
+- Top sign-off: the whole run passes (`SIGNOFF PASS tpc_top`, run 051), the
+  timing audit (sdc, exceptions, clocks, constrained) included. It took
+  3 h 48 min at `-j 8`, the audit's two modes side by side; in runs 043, 048
+  and 050 the audit had not reported within a session, the last of them run
+  with one job, which kept its modes one after the other.
 - The project's own checks (`make own-checks`), all passing in run 050: scan
   shift through all 40 chains of the final netlists, four-state outputs after
   reset, flat timing of both levels in both modes at SS and FF with every
@@ -87,42 +92,26 @@ Closed:
   both levels, idle power, SLVT share, slice utilization, channel widths and
   the top's constraints against the limits, unconstrained endpoints included.
   Each fails on its bad input (`make own-check-cases`).
+- Tests for three of run 050's survivors, each from a rule now in the
+  specification (run 051): `power_up` checks that the core clock stops within
+  two `fab_clk` edges and one core period of a power-up, which catches
+  `tpc_reset_sync.sv:12`; `joins` checks that, when both layers of a slice
+  ask for a header lookup in one cycle, the layer not granted last goes
+  first, which catches `tpc_header_cache.sv:96` twice.
 - CI (`.ci/run`, the README's test command) passes in a fresh clone with an
   empty HOME, 9 of 9 steps, at the release commit b5a6998 and at commit
   544f813.
 
-Open (each with its figure in `signoff/pending`):
-- The top's timing audit (sdc, exceptions, clocks, constrained): 'tool:'
-  rows. The audit times the top's 2,681 port bits in turn, in sweeps, one mode
-  after the other in one thread. In run 050 its first functional sweep took
-  72 minutes and its second had read 359 bits after a further 45 minutes
-  (about 7.5 s a bit); shift mode had not begun. A timer session of the project's own
-  (`make search-pace`) finds about 4.3 s a search from each input bit, most of
-  it from the specification's 5% derates with clock reconvergence, and puts
-  the whole audit at about 4.5 hours on one thread. `make top-constraints`
-  stands in: clock periods, uncertainties and propagation, registers with
-  one clock, port budgets, drivers and loads against the limits, each
-  exception's reason, named ends and matched paths, ports without delays,
-  the clock output, and unconstrained endpoints, in both modes. It leaves
-  out derates, budgets counted from the tree, clock slew and settings that
-  help the layout; it runs at SS without parasitics, a missing delay on an
-  output held constant goes unflagged, and an endpoint with one bounded and
-  one unbounded path would pass (the unbounded one would have to start at an
-  input without a delay, which it flags). There is therefore no whole-run verdict of the top, and
-  `make signoff`, which runs the command whole, does not end within a
-  session; `make signoff-session` runs every other check.
-- Surviving mutants, each without a specified rule that a test could hold:
-  at the top, `tpc_reset_sync.sv:12` (the fabric power-up flag's second
-  stage never reset; the mutant still clears the PLL control at every
-  power-up, one fabric clock edge later, and the specification gives no
-  time for it); in the slice, `tpc_header_cache.sv:96` twice (walker 0 takes
-  strict priority for header lookups; no lookup latency or fairness bound is
-  specified), `tpc_shift_queue.sv:44` (word 22 of the grant queue, which the
-  top never fills past about 7), `tpc_tracker.sv:176` and
-  `tpc_header_cache.sv:117` (a lost reset of `compare_valid`, shown only by a
-  slice reset of fewer than three edges, which the specification leaves as
-  possibly missed) and `tpc_slice_ctrl.sv:105` (descriptor words 6 and 7,
-  which the top never sends).
+Open:
+- Four slice mutants survive, none of them reachable through the top's
+  ports, which is where the slice's bench drives it: `tpc_shift_queue.sv:44`
+  (word 22 of the grant queue, which the top never fills past about 7),
+  `tpc_tracker.sv:176` and `tpc_header_cache.sv:117` (a lost reset of
+  `compare_valid`, shown only by a slice reset of fewer than three edges,
+  which the specification leaves as possibly missed) and
+  `tpc_slice_ctrl.sv:105` (descriptor words 6 and 7, which the top never
+  sends). The bars are met (28 of 30, 18 of 20); a bench of the slice alone
+  would be needed to reach them.
 - The PLL rail's drop covers only the PLL's M9 pins; its inner grid is not in
   its abstract (doc/floorplan.rst).
 - The insertion from `core_clk_out` to the port registers is 650 ps at SS
@@ -163,8 +152,8 @@ project's sign-off, and the tools listed with their versions and steps in
     make ci             # what CI runs, also .ci/run
     make signoff        # both levels from a clean checkout, the sign-off
                         # command whole at each, then the project's own checks
-    make signoff-session  # the same without the top's timing audit, which
-                        # does not end within a working session
+                        # (about four hours at the top, THREADS of 2 or more)
+    make signoff-session  # the same without the top's timing audit
     make final-slice    # the slice to its final views
     make gds-top        # the top to its merged GDS
     make views          # hand-off views of both levels in build/handoff
