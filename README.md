@@ -100,7 +100,7 @@ Closed:
   first, which catches `tpc_header_cache.sv:96` twice.
 - CI (`.ci/run`, the README's test command) passes in a fresh clone with an
   empty HOME, 9 of 9 steps, at the release commit b5a6998 and at commit
-  544f813.
+  5901fc3, with the bench of run 051.
 
 Open:
 - Four slice mutants survive, none of them reachable through the top's
