@@ -517,5 +517,6 @@ Open items
 Both levels are signed off on the layouts of this guide: the slice in run
 050 and the top, whole and with its timing audit, in run 051. The drop
 inside the PLL is not modelled (Supplies and static drop). Four slice
-mutants survive because the top never drives the slice into the states
-that would show them; the README lists them with their reasons.
+mutants survive because the top, used as specified, never drives the
+slice into the states that would show them; the README lists them with
+their reasons.

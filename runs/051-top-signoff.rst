@@ -134,8 +134,11 @@ the grant queue (``tpc_shift_queue.sv:44``), the lost resets of
 ``compare_valid`` (``tpc_tracker.sv:176``, ``tpc_header_cache.sv:117``) and
 descriptor words 6 and 7 (``tpc_slice_ctrl.sv:105``). The slice's bench
 drives it from the top, which never fills the grant queue past about seven
-entries, holds a slice in reset for at least three edges and never sends
-words 6 or 7, so no test through the top's ports reaches them.
+entries and never sends words 6 or 7. A slice reset of fewer than three
+edges comes only from a ``core_rst_n`` pulse shorter than the four core
+cycles that the interface specification asks for, which it says may be
+missed, so no test of specified behaviour reaches them through the top's
+ports.
 
 What was not run: the slice's whole sign-off again (run 050's SIGNOFF PASS
 stands on the same layouts; only its bench, coverage, gate simulation and

@@ -103,8 +103,8 @@ Closed:
   5901fc3, with the bench of run 051.
 
 Open:
-- Four slice mutants survive, none of them reachable through the top's
-  ports, which is where the slice's bench drives it: `tpc_shift_queue.sv:44`
+- Four slice mutants survive, none of them reachable by specified use of
+  the top's ports, which is where the slice's bench drives it: `tpc_shift_queue.sv:44`
   (word 22 of the grant queue, which the top never fills past about 7),
   `tpc_tracker.sv:176` and `tpc_header_cache.sv:117` (a lost reset of
   `compare_valid`, shown only by a slice reset of fewer than three edges,
