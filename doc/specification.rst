@@ -223,6 +223,64 @@ fixed latency, within the bound of 8 cycles:
 A replay that has waited 64 cycles for an idle multicast cycle holds RREADY
 low for two cycles to make room.
 
+Slice ports
+-----------
+
+The slice is specified at its own pins as well, so that it can be tested
+alone. The top uses a part of what is allowed here: for instance, it writes
+only configuration words 0 to 5 and holds the slice's reset at least as long as
+its own core reset. Every pin is sampled at the rising edge of ``clk``. The layer ports behave as the block's layer ports in the
+interface specification, since the block's layer pins are the slices'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Behaviour
+   * - ``req_valid``, ``req_ready``, ``req_line``, ``req_kind``
+     - A line request (``req_kind`` 1 for a header line) is taken at an edge
+       where ``req_valid`` and ``req_ready`` are both 1. Once raised,
+       ``req_valid`` stays 1 with the same line and kind until the request is
+       taken. ``req_ready`` may stay 0 for any number of cycles.
+   * - ``gnt_valid``, ``gnt_index``, ``gnt_retry``
+     - One grant for each request taken, in the order taken, at most one a
+       cycle, sampled no earlier than the edge after the one that took the
+       request and with no upper bound on the delay, so that up to
+       ``TRACKER_ENTRIES`` (24) requests may wait for their grants at once.
+       With ``gnt_retry`` 1 the request is sent back and the slice sends the
+       same line again 16 cycles later as a new request; otherwise
+       ``gnt_index`` names the line's in-flight entry, which differs from that
+       of every other line of this slice that has been granted and not yet
+       returned in full.
+   * - ``ret_valid``, ``ret_mask``, ``ret_index``, ``ret_beat``,
+       ``ret_error``, ``ret_data``
+     - With ``ret_valid`` and ``ret_mask`` 1, one beat (``ret_beat``) of the
+       granted line whose grant named ``ret_index``, with its error and data.
+       Each of the two beats comes once, in either order, no earlier than the
+       edge after the grant's. With ``ret_mask`` 0 the beat is for other slices
+       and is ignored, whatever its index.
+   * - ``cfg_valid``, ``cfg_layer``, ``cfg_addr``, ``cfg_data``
+     - One word a cycle of a layer's descriptor. Words 1 to 5 are the base
+       (bits 31:0, then 33:32), the pitch (bits 19:0) and the header base (bits
+       31:0, then 33:32); word 0 holds enable (bit 0) and compressed (bit 1)
+       and commits the descriptor. The layer's ``req_ready`` is 0 from the
+       first of words 1 to 5 until word 0. Words 6 and 7 are not used: a
+       write to them changes nothing.
+   * - ``rst_n``
+     - Synchronous, active low. The slice registers it once (the reset stage),
+       so its logic is reset at the edge after each edge that samples
+       ``rst_n`` low, and one cycle low resets all of it. While ``rst_n`` is
+       low, ``req_valid``, ``layerN_req_ready`` and ``layerN_rsp_valid`` are
+       forced to 0 through gates. The neighbours take no handshake and send no
+       grant or beat from the first edge that samples ``rst_n`` low to the
+       edge after the last one; after a single low cycle the handshake outputs
+       of that following cycle are not defined. Grants and beats of requests
+       taken before a reset are not sent after it. After a reset both layers
+       are disabled until a word 0 enables them, and the slice sends no line
+       request and gives no response beat until a layer has taken a span.
+   * - ``sleep_req``, ``sleep_ack``
+     - The sleep handshake of the section on idle.
+
 Clocks and resets
 -----------------
 

@@ -103,3 +103,25 @@ reason = "a span returns whole tiles of four scanlines, so the two low row bits 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the slice has no test-mode logic of its own: its clock gates take scan_en as their test enable, since with test_mode high and scan_en low the block runs its function on test_clk (PLL bypass), where the gates must follow their enables; the port keeps the slice's pin list that of the floorplan"
+
+# The slice alone at its own pins, as the specification's "Slice ports"
+# section states them: what the top's bench cannot reach through the top
+# (grants held until 23 requests wait, configuration words 6 and 7, a reset
+# of one cycle), with the layer pipes and scoreboard of the top's bench.
+[[extra_bench]]
+top = "tpc_slice_tb"
+files = [
+  "tb/tpc_tb_pkg.sv",
+  "tb/tpc_ref_model.sv",
+  "tb/tpc_scoreboard.sv",
+  "tb/tpc_layer_agent.sv",
+  "tb/tpc_slice_tb.sv",
+]
+plusargs = [
+  "+test=slice_traffic",
+  "+test=slice_traffic +seed=2",
+  "+test=grant_backlog",
+  "+test=unused_words",
+  "+test=short_reset",
+]
+timescale = "1ns/1ps"

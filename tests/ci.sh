@@ -27,6 +27,7 @@ step() {
 # sign-off of sources, bench, mutants and coverage at both levels
 step lock signoff lock
 step slice-function signoff run signoff/tpc_slice.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/slice-function
+step slice-bench make bench-slice THREADS="$threads"
 step top-function signoff run signoff/tpc_top.toml -j "$threads" --only lock,design,bench,mutants,coverage --out build/ci/top-function
 
 # PLL placeholder units and layers
