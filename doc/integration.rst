@@ -514,9 +514,6 @@ each slice's netlist and SPEF read at its instance, as the targets above do.
 Open items
 ----------
 
-Both levels are signed off on the layouts of this guide: the slice in run
-050 and the top, whole and with its timing audit, in run 051. The drop
-inside the PLL is not modelled (Supplies and static drop). Four slice
-mutants survive because the top, used as specified, never drives the
-slice into the states that would show them; the README lists them with
-their reasons.
+Both levels are signed off on the layouts of this guide: the slice in runs
+050 and 052 and the top, whole and with its timing audit, in run 051. The
+drop inside the PLL is not modelled (Supplies and static drop).

@@ -253,3 +253,13 @@ reach. Area is standard cells, taps and macros, as
      - -
      - 0 DRC markers
      - -
+   * - `052 <052-slice-bench.rst>`_
+     - slice
+     - layouts of run 050, sign-off with the bench of the slice alone as its extra bench: SIGNOFF PASS, mutants 30 of 30
+     - 34,411 in the final netlist
+     - 0.007 (sign-off)
+     - 0
+     - 0.010 (sign-off, FF)
+     - -
+     - 0 DRC markers
+     - 9,922 um\ :sup:`2` (54%)

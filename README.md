@@ -11,8 +11,9 @@ on `core_clk_out`, from which the neighbours build their trees.
 ![Routed top level with its four slices and the PLL placeholder](runs/050-closure.png)
 
 Both levels are signed off on the same layouts: `SIGNOFF PASS tpc_slice`
-(run 050) and `SIGNOFF PASS tpc_top` (run 051, the whole sign-off in one run,
-its timing audit included). Nothing stands in `signoff/pending`.
+(run 050, and run 052 with the bench of the slice alone) and
+`SIGNOFF PASS tpc_top` (run 051, the whole sign-off in one run, its timing
+audit included). Nothing stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -21,7 +22,9 @@ clean checkout of commit 520aee7 builds, with the bench of commit cb91120,
 unless a row names another run. Run 051 (`runs/051-top-signoff.rst`) signed
 off the top whole on the same layouts with the same figures, and ran the
 bench, coverage, gate simulation and mutants checks of both levels again
-with the bench of commit 0ea4b29. Those that rest on the fakeram SRAM views
+with the bench of commit 0ea4b29. Run 052 (`runs/052-slice-bench.rst`)
+signed off the slice whole on the same layouts at commit a850a30, with the
+bench of the slice alone as its extra bench. Those that rest on the fakeram SRAM views
 (typical corner only) or the PLL views are estimates.
 
 | Target | Limit | Result | Source |
@@ -38,8 +41,8 @@ with the bench of commit 0ea4b29. Those that rest on the fakeram SRAM views
 | Static IR drop | core 3% over both levels (slice 1%, top 2%); PLL 2% | slice 0.42%; top VDD 1.30%, VSS 1.51%; summed VDD 1.72%, VSS 1.90%; PLL 0.0003% at its M9 pins (estimate) | sign-off; `make ir-drop` |
 | Idle power | at most 15% of full load | 1.796 mW against 49.561 mW, 3.6% (estimate) | `make idle-power` |
 | Cells | planned 25,000 a slice and 15,000 of the top's own, corrected to 25,363 and 32,681, 134,133 in all (doc/specification.rst, by unit) | slice 25,354, top own 32,667 (synthesized, buffers and ties aside) | sign-off size check |
-| Mutants | at least 85% of all, 70% of control | slice 28 of 30 and 18 of 20; top 30 of 30 and 20 of 20 (run 051) | sign-off |
-| Coverage | at least 90% of lines and branches | slice 100% and 99.7%, top 100% and 99.7% (run 051) | sign-off |
+| Mutants | at least 85% of all, 70% of control | slice 30 of 30 and 20 of 20 with both benches (run 052; the top's bench alone, which a release run judges, 28 of 30 and 18 of 20); top 30 of 30 and 20 of 20 (run 051) | sign-off |
+| Coverage | at least 90% of lines and branches | slice 100% and 100% with both benches (run 052; the top's bench alone 100% and 99.7%), top 100% and 99.7% (run 051) | sign-off |
 | Top's constraints | the sign-off's timing audit | 13 exceptions over 368 endpoints, 45,958 endpoints timed, none unconstrained; `core_clk` port registers 38.0 ps from their mean arrival (at most 47.15) | sign-off, run 051 |
 
 ## Release 1.0
@@ -78,8 +81,8 @@ Closed:
 - Both levels placed, clock-tree built, routed and streamed; the top GDS holds
   the four slices and the PLL placeholder. `make views` builds the hand-off
   views from a clean checkout.
-- Slice sign-off: the whole run passes (`SIGNOFF PASS tpc_slice`, run 050;
-  before, runs 040, 042, 046 and 048).
+- Slice sign-off: the whole run passes (`SIGNOFF PASS tpc_slice`, runs 050
+  and 052; before, runs 040, 042, 046 and 048).
 - Top sign-off: the whole run passes (`SIGNOFF PASS tpc_top`, run 051), the
   timing audit (sdc, exceptions, clocks, constrained) included. It took
   3 h 48 min at `-j 8`, the audit's two modes side by side; in runs 043, 048
@@ -98,20 +101,18 @@ Closed:
   `tpc_reset_sync.sv:12`; `joins` checks that, when both layers of a slice
   ask for a header lookup in one cycle, the layer not granted last goes
   first, which catches `tpc_header_cache.sv:96` twice.
+- A bench of the slice alone (`tb/tpc_slice_tb.sv`, `make bench-slice`),
+  driven at the slice's pins as the specification's "Slice ports" section
+  states them, which sign-off runs as the slice's extra bench (run 052). It
+  catches the four slice mutants that the top's ports cannot reach:
+  `tpc_shift_queue.sv:44` (24 requests waiting for grants),
+  `tpc_tracker.sv:176` and `tpc_header_cache.sv:117` (a reset of one low
+  cycle) and `tpc_slice_ctrl.sv:105` (descriptor words 6 and 7).
 - CI (`.ci/run`, the README's test command) passes in a fresh clone with an
   empty HOME, 9 of 9 steps, at the release commit b5a6998 and at commit
   5901fc3, with the bench of run 051.
 
 Open:
-- Four slice mutants survive, none of them reachable by specified use of
-  the top's ports, which is where the slice's bench drives it: `tpc_shift_queue.sv:44`
-  (word 22 of the grant queue, which the top never fills past about 7),
-  `tpc_tracker.sv:176` and `tpc_header_cache.sv:117` (a lost reset of
-  `compare_valid`, shown only by a slice reset of fewer than three edges,
-  which the specification leaves as possibly missed) and
-  `tpc_slice_ctrl.sv:105` (descriptor words 6 and 7, which the top never
-  sends). The bars are met (28 of 30, 18 of 20); a bench of the slice alone
-  would be needed to reach them.
 - The PLL rail's drop covers only the PLL's M9 pins; its inner grid is not in
   its abstract (doc/floorplan.rst).
 - The insertion from `core_clk_out` to the port registers is 650 ps at SS
@@ -150,6 +151,7 @@ project's sign-off, and the tools listed with their versions and steps in
 ## Build and test
 
     make ci             # what CI runs, also .ci/run
+    make bench-slice    # the bench of the slice alone
     make signoff        # both levels from a clean checkout, the sign-off
                         # command whole at each, then the project's own checks
                         # (about four hours at the top, THREADS of 2 or more)
