@@ -109,8 +109,9 @@ Closed:
   `tpc_tracker.sv:176` and `tpc_header_cache.sv:117` (a reset of one low
   cycle) and `tpc_slice_ctrl.sv:105` (descriptor words 6 and 7).
 - CI (`.ci/run`, the README's test command) passes in a fresh clone with an
-  empty HOME, 9 of 9 steps, at the release commit b5a6998 and at commit
-  5901fc3, with the bench of run 051.
+  empty HOME: 9 of 9 steps at the release commit b5a6998 and at commit
+  5901fc3, and 10 of 10, the bench of the slice alone included, at commits
+  a850a30 and 2e87c33 (the latter in about 17 minutes).
 
 Open:
 - The PLL rail's drop covers only the PLL's M9 pins; its inner grid is not in
