@@ -305,7 +305,8 @@ with no other load. Their pins are the PLL's own M9 stripes.
 
 The static drop limit is 3% on each core rail, shared as 2% at the top and
 1% in a slice, and 2% on the PLL rail. The figures below are the sign-off's
-of run 050 at each level, summed by ``make ir-drop``.
+of run 053 at each level, summed by ``make ir-drop`` (run 050 read 1.296% at
+the top and 1.717% in all for VDD).
 
 .. list-table::
    :header-rows: 1
@@ -318,13 +319,13 @@ of run 050 at each level, summed by ``make ir-drop``.
    * - VDD
      - 3%
      - 0.421%
-     - 1.296%
-     - 1.717%
+     - 1.657%
+     - 2.078%
    * - VSS
      - 3%
      - 0.387%
-     - 1.512%
-     - 1.900%
+     - 1.517%
+     - 1.904%
    * - VDD_PLL, VSS_PLL
      - 2%
      -

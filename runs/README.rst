@@ -263,3 +263,23 @@ reach. Area is standard cells, taps and macros, as
      - -
      - 0 DRC markers
      - 9,922 um\ :sup:`2` (54%)
+   * - `053 <053-rebuild-signoff.rst>`_
+     - slice
+     - rebuilt from a clean checkout on a new machine, same layout; make signoff: SIGNOFF PASS
+     - 34,411 in the final netlist
+     - 0.007 (sign-off)
+     - 0
+     - 0.010 (sign-off, FF)
+     - -
+     - 0 DRC markers
+     - 9,922 um\ :sup:`2` (54%)
+   * - `053 <053-rebuild-signoff.rst>`_
+     - top
+     - rebuilt from a clean checkout on a new machine, same layout; make signoff: SIGNOFF PASS, the timing audit included
+     - 76,064 in the final netlist
+     - 0.004 (sign-off)
+     - 0
+     - 0.011 (sign-off, shift mode at FF)
+     - -
+     - 0 DRC markers
+     - -

@@ -13,7 +13,10 @@ on `core_clk_out`, from which the neighbours build their trees.
 Both levels are signed off on the same layouts: `SIGNOFF PASS tpc_slice`
 (run 050, and run 052 with the bench of the slice alone) and
 `SIGNOFF PASS tpc_top` (run 051, the whole sign-off in one run, its timing
-audit included). Nothing stands in `signoff/pending`.
+audit included). Run 053 rebuilt both levels from a clean checkout on a new
+machine, with the same layouts, and `make signoff` gave SIGNOFF PASS at both
+levels, with the project's own checks passing. Nothing stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -24,7 +27,9 @@ off the top whole on the same layouts with the same figures, and ran the
 bench, coverage, gate simulation and mutants checks of both levels again
 with the bench of commit 0ea4b29. Run 052 (`runs/052-slice-bench.rst`)
 signed off the slice whole on the same layouts at commit a850a30, with the
-bench of the slice alone as its extra bench. Those that rest on the fakeram SRAM views
+bench of the slice alone as its extra bench. Run 053
+(`runs/053-rebuild-signoff.rst`) gave the same figures from a rebuild at
+commit 2e87c33, but for the top's share of the VDD drop (IR row). Those that rest on the fakeram SRAM views
 (typical corner only) or the PLL views are estimates.
 
 | Target | Limit | Result | Source |
@@ -38,7 +43,7 @@ bench of the slice alone as its extra bench. Those that rest on the fakeram SRAM
 | Routing layers | slice M1-M6, top M1-M7 | met (the layer items of the routing check) | sign-off |
 | SLVT share | at most 35% | slice 4.0%, top 9.0%, all 5.8% | `make slvt-share` |
 | Core clock skew | at most 100 ps across both levels | 54.0 ps at SS, 33.2 ps at FF over 36,030 registers of both levels | `make clock-skew` |
-| Static IR drop | core 3% over both levels (slice 1%, top 2%); PLL 2% | slice 0.42%; top VDD 1.30%, VSS 1.51%; summed VDD 1.72%, VSS 1.90%; PLL 0.0003% at its M9 pins (estimate) | sign-off; `make ir-drop` |
+| Static IR drop | core 3% over both levels (slice 1%, top 2%); PLL 2% | slice 0.42%; top VDD 1.66%, VSS 1.52%; summed VDD 2.08%, VSS 1.90% (run 053; run 050 read 1.30% and 1.72% for VDD); PLL 0.0003% at its M9 pins (estimate) | sign-off; `make ir-drop` |
 | Idle power | at most 15% of full load | 1.796 mW against 49.561 mW, 3.6% (estimate) | `make idle-power` |
 | Cells | planned 25,000 a slice and 15,000 of the top's own, corrected to 25,363 and 32,681, 134,133 in all (doc/specification.rst, by unit) | slice 25,354, top own 32,667 (synthesized, buffers and ties aside) | sign-off size check |
 | Mutants | at least 85% of all, 70% of control | slice 30 of 30 and 20 of 20 with both benches (run 052; the top's bench alone, which a release run judges, 28 of 30 and 18 of 20); top 30 of 30 and 20 of 20 (run 051) | sign-off |
@@ -81,14 +86,15 @@ Closed:
 - Both levels placed, clock-tree built, routed and streamed; the top GDS holds
   the four slices and the PLL placeholder. `make views` builds the hand-off
   views from a clean checkout.
-- Slice sign-off: the whole run passes (`SIGNOFF PASS tpc_slice`, runs 050
-  and 052; before, runs 040, 042, 046 and 048).
-- Top sign-off: the whole run passes (`SIGNOFF PASS tpc_top`, run 051), the
-  timing audit (sdc, exceptions, clocks, constrained) included. It took
-  3 h 48 min at `-j 8`, the audit's two modes side by side; in runs 043, 048
+- Slice sign-off: the whole run passes (`SIGNOFF PASS tpc_slice`, runs 050,
+  052 and 053; before, runs 040, 042, 046 and 048).
+- Top sign-off: the whole run passes (`SIGNOFF PASS tpc_top`, runs 051 and
+  053), the timing audit (sdc, exceptions, clocks, constrained) included.
+  It took 3 h 48 min at `-j 8` in run 051 and 4 h 6 min in run 053, the audit's two modes side by side; in runs 043, 048
   and 050 the audit had not reported within a session, the last of them run
   with one job, which kept its modes one after the other.
-- The project's own checks (`make own-checks`), all passing in run 050: scan
+- The project's own checks (`make own-checks`), all passing in runs 050
+  and 053: scan
   shift through all 40 chains of the final netlists, four-state outputs after
   reset, flat timing of both levels in both modes at SS and FF with every
   register timed, core clock skew across both levels, static drop summed over
