@@ -123,8 +123,8 @@ Clocks and port timing
      - Period
      - Modes
    * - ``core_clk``
-     - PLL output ``u_pll/clk_out``, ``ref_clk`` times (DIV + 1) / 5, DIV 137
-       after power-up
+     - PLL output ``u_pll/clk_out``, ``ref_clk`` times (DIV + 1) / 5 at
+       DIV 137, the only divider supported
      - 943 ps (1.06 GHz)
      - ``func``
    * - ``core_clk_out``
@@ -287,8 +287,8 @@ interface, Clocks and resets, gives the full behaviour.
 
 #. Hold ``core_rst_n`` and ``fab_rst_n`` low together, and hold the
    neighbours clocked from ``core_clk_out`` in reset.
-#. Release ``fab_rst_n``, write PLL_CTRL with EN = 1 (DIV is 137 after
-   power-up), and poll PLL_STATUS.LOCK. ``core_clk_out`` runs once the PLL
+#. Release ``fab_rst_n``, write PLL_CTRL with EN = 1 and DIV = 137, and poll
+   PLL_STATUS.LOCK. ``core_clk_out`` runs once the PLL
    locks.
 #. Release ``core_rst_n`` and wait for STATUS.CORE_READY.
 #. Write and commit the layer descriptors.

@@ -84,8 +84,8 @@ The clock, reset and test ports are on the west edge.
      - 10 ns
      - scan shift, and every domain while ``test_mode`` is 1
 
-The PLL output period is the ``ref_clk`` period times 5 / (DIV + 1). The reset value of DIV,
-137, gives 943.5 ps. ``fab_clk`` and ``core_clk`` are asynchronous to each other.
+The PLL output period is the ``ref_clk`` period times 5 / (DIV + 1), 943.5 ps
+at DIV 137. ``fab_clk`` and ``core_clk`` are asynchronous to each other.
 The AXI and layer ports are synchronous to ``core_clk``; the AHB port is
 synchronous to ``fab_clk``.
 
@@ -126,8 +126,9 @@ Core reset alone
   release ARVALID stays 0, and R beats are accepted and dropped, until every
   burst issued before the reset has ended with RLAST. Release waits for PLL lock
   and is synchronous. The descriptor registers on the fabric side are not
-  touched; the fabric side sends every enabled layer's descriptor to the core
-  again once the core reports ready (STATUS.CORE_READY), and each layer raises
+  touched; the fabric side sends every enabled layer's descriptor registers as
+  they stand, words written since the last commit included, to the core again
+  once the core reports ready (STATUS.CORE_READY), and each layer raises
   ``req_ready`` once its descriptor has arrived.
 
 Fabric reset alone
@@ -136,7 +137,8 @@ Fabric reset alone
   copies, and the layers keep serving requests. While ``fab_rst_n`` is low,
   HREADYOUT is 1 and no transfer is taken. A descriptor transfer to the core
   that is under way completes with either the old or the new descriptor, never
-  with a mixture or with reset values.
+  with a mixture or with reset values. A sleeping block may wake or stay asleep
+  until the next request or access.
 
 Hold ``core_rst_n`` low for at least four ``core_clk`` cycles while the PLL is
 locked; a shorter pulse may be missed. A loss of lock (EN cleared, or DIV
@@ -203,8 +205,8 @@ The block issues at most one read of a line at a time: no AR is issued for a lin
 while an earlier read of the same line has not ended. Bursts of different IDs
 may return in any order, and beats of different bursts may interleave. The first
 beat of a burst is beat 0 (bytes 0 to 31), the second beat 1. RREADY is 1 except
-in core reset and for two cycles when a replay has waited 64 cycles for an idle
-multicast cycle. A beat whose ID has no outstanding burst is accepted, dropped
+in core reset and in windows of two cycles, one for each replay that has waited
+64 cycles for an idle multicast cycle. A beat whose ID has no outstanding burst is accepted, dropped
 and counted in STATUS.DROPPED.
 
 Layer ports (south)
@@ -254,7 +256,8 @@ from west to east in layer order.
      - the line came with an AXI error
 
 A request is taken at a rising edge where ``req_valid`` and ``req_ready`` are both
-1. A layer takes at most one span every two cycles. ``req_ready`` is 0 in core reset, until the layer's descriptor has been loaded
+1. ``req_valid`` may fall before the request is taken; only a taken request is
+answered. A layer takes at most one span every two cycles. ``req_ready`` is 0 in core reset, until the layer's descriptor has been loaded
 with ENABLE = 1 since the last reset, while the layer is disabled, while its
 slice sleeps, and whenever the slice has no room. A response beat is taken where
 ``rsp_valid`` and ``rsp_ready`` are both 1; while ``rsp_valid`` is 1 and
@@ -316,7 +319,8 @@ AHB-Lite port (west)
    * - ``ahb_hsize``
      - in
      - 3
-     - 2 (word); writes of other sizes are ignored
+     - 2 (word); writes of other sizes are ignored, and reads of every size
+       return the whole word
    * - ``ahb_hwdata``
      - in
      - 32
@@ -355,11 +359,12 @@ Registers
    * - 0x000
      - PLL_CTRL
      - rw
-     - [0] EN, [15:8] DIV. Reset 0 and 137, at power-up only
+     - [0] EN, [15:8] DIV. Reset 0 and 137, at power-up only. DIV must be 137;
+       other values are not supported.
    * - 0x004
      - PLL_STATUS
      - ro
-     - [0] LOCK
+     - [0] LOCK, the PLL's own lock, also in ``test_mode``
    * - 0x008
      - IDLE_CTRL
      - rw
@@ -367,7 +372,10 @@ Registers
    * - 0x00C
      - STATUS
      - ro
-     - [3:0] slice asleep, [4] top datapath gated, [8] CORE_READY, [31:16] DROPPED
+     - [3:0] slice asleep, [4] top datapath gated, [8] CORE_READY, [31:16]
+       DROPPED. DROPPED counts unknown-ID beats and the beats that drain bursts
+       issued before a core reset; it saturates at 65,535 and clears at a core
+       reset.
    * - 0x010
      - ERR
      - w1c
@@ -409,12 +417,14 @@ Descriptor words:
      - HDR_HI
      - [1:0] header base line address [33:32]
 
-The descriptor registers take effect only when you commit them. Writing 1 to
+Descriptor words reset to 0, and unused bits read 0. The descriptor registers
+take effect only when you commit them. Writing 1 to
 COMMIT bit n queues layer n; the queued layers are sent to the core one at a
 time, lowest layer first, with the register values at the time of sending. A
 commit of a layer that is already queued is sent once; a commit of a layer whose
 words are being sent queues it again. COMMIT bit n reads 1 until the slice has
-received the last word of layer n's descriptor. A layer is ready for requests
+received the last word of layer n's descriptor. After a core reset, the bits of
+the layers being sent again read 1 until each descriptor has arrived. A layer is ready for requests
 once its descriptor has arrived in the core with ENABLE = 1; this takes a few
 fabric and core cycles after the commit leaves the queue, and you can follow it
 on COMMIT and on ``req_ready``.
@@ -425,7 +435,9 @@ descriptor clears the slice's header cache, and a header line then in flight is
 not installed. After you rewrite a compressed surface's headers, commit its
 descriptor again; without that, the block may keep using the old headers.
 
-STATUS and ERR follow the core with a delay of a few fabric cycles. ERR bit n
+STATUS and ERR follow the core within 24 fabric cycles. After a fabric reset
+STATUS reads 0, so CORE_READY reads 0, until the core's next report, which comes
+within the same delay. ERR bit n
 is set when layer n receives a line with an error. Writing 1 clears it, but it
 is set again while the core still holds that layer's error, which clears when
 the layer's descriptor is loaded.
@@ -433,7 +445,7 @@ the layer's descriptor is loaded.
 Bring-up:
 
 #. Hold both resets low, then release ``fab_rst_n``.
-#. Write PLL_CTRL with EN = 1 and the divider, and poll PLL_STATUS.LOCK.
+#. Write PLL_CTRL with EN = 1 and DIV = 137, and poll PLL_STATUS.LOCK.
 #. Release ``core_rst_n``, and wait for STATUS.CORE_READY.
 #. Write each layer's descriptor words and commit the layers.
 
@@ -443,7 +455,10 @@ Sharing and ordering
 Same line from the two layers of one slice
   If the second request reaches the slice's tracker while the first's line is
   outstanding, it merges: one read, both layers get the data. Otherwise it is
-  served by a replay from the top's staging buffer or by a new read.
+  served by a replay from the top's staging buffer or by a new read. A line
+  that one layer needs as a header line and the other as a data line is not
+  merged: the slice asks for it twice, and each request gets a grant of its
+  own.
 
 Same line from two slices
   The second request joins the outstanding read if no beat of it has reached
@@ -455,8 +470,12 @@ Same line from two slices
 Recently returned line
   A request that reaches the top's lookup at most 1,024 core cycles after the
   line's last beat returned may be served from staging without a read, if the
-  entry has not been reused. A request more than 1,024 cycles after, or after
-  the top datapath has slept, reads memory again.
+  entry has not been reused. A request that reaches the lookup later, or after
+  the top datapath has slept, reads memory again. A request that merges in its
+  slice with an earlier one gets that request's data and error, however long
+  its replay waits. So data that software has rewritten is read again by every
+  request taken more than 1,024 cycles after each earlier request for the line
+  has been answered.
 
 Full set
   When both entries of the line's in-flight set are busy, the request is sent
@@ -467,7 +486,9 @@ Read error
   by merge in a slice, by join, or by a replay queued before the error arrived.
   A request for the line that reaches the top while the erred read still owes
   a beat is sent back, and sent again by its slice. The line is not kept for
-  later replays, so a later request reads memory again.
+  later replays, so a request that reaches the lookup later reads memory again.
+  After a read error the line is read again by every request taken after each
+  earlier request for it has been answered.
 
 Layer port order
   Each layer's beats follow its request order. Between layers, and between
@@ -482,7 +503,9 @@ puts that slice to sleep and stops its clock. A slice that is sleeping has
 ``req_ready`` 0 on both layers. The top datapath's clock stops once all four
 slices sleep and no read is outstanding. Raise ``req_valid`` on any layer, or
 make any AHB access, to wake the block; the request is taken once the slice runs
-again, within a few cycles, and is answered with the normal latency. A request
+again, within 5 cycles, and is answered with the normal latency. A raised
+``req_valid`` counts as a request for the idle count, also on a disabled layer.
+Whether a slice sleeps while bursts issued before a core reset drain is free. A request
 raised at any time around sleep entry is never lost. Lines that the top had kept
 for replay before it slept are read from memory again.
 
@@ -556,7 +579,8 @@ to 5, then word 0, whose load completes the descriptor.
 
 On ``sleep_req`` the slice drops ``req_ready`` on both layers. Once
 ``req_ready`` has been 0 at its ports for a cycle and its input registers,
-walkers, tracker and reorder buffer are empty, it raises ``sleep_ack`` and holds
+walkers, tracker, reorder buffer, output buffers and response port registers
+are empty, it raises ``sleep_ack`` and holds
 it while ``sleep_req`` is 1. Otherwise it leaves ``sleep_ack`` at 0, which
 declines; the top then drops ``sleep_req`` after 8 cycles and counts the idle
 time again. On wake the top opens the slice's clock and then drops

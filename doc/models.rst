@@ -273,8 +273,10 @@ all of them, so the specification must state each one.
    stop matching, and never cancel a queued replay.
 #. An allocation gives the entry a mask of the requesting slice alone, no
    error and no replays, and writes the tag at the edge that ends stage 3.
-#. A slice has at most one request for a line in the top, because its tracker
-   merges the rest, so an entry never has two replays queued for one slice.
+#. A slice has at most one request for a line of one kind in the top, because
+   its tracker merges the rest, so an entry never has two replays queued for
+   one slice by requests of one kind. The models leave out a line that a slice
+   asks for as both a header line and a data line.
 #. A slice writes a grant's index into its tracker at the end of the cycle in
    which the grant arrives and matches a beat against the indices written
    before that cycle. Rule 4 makes the first beat for a joining slice arrive at

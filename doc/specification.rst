@@ -32,8 +32,8 @@ Full load is one AXI read beat of 32 bytes in every core cycle, 33.9 GB/s at
 of two beats, so full load is one line request every two cycles at the top. A
 memory round trip of 100 cycles keeps a tracker entry alive for about 115
 cycles, so full load needs about 57 lines outstanding over the four slices.
-Four slices of 32 tracker entries hold 128, which covers a round trip of up to
-256 cycles. One slice alone cannot reach full load.
+Four slices of 24 tracker entries hold 96, which covers a round trip of up to
+about 175 cycles. One slice alone cannot reach full load.
 
 Slice
 -----
@@ -73,12 +73,12 @@ Slice
        line sees the allocation through a bypass. An entry records the line, its
        kind, the in-flight index from the top's grant and its reorder slot, and
        is freed once both beats are written. A request that the top sends back
-       is sent again 16 cycles later.
+       is raised again as described for ``gnt_retry`` under Slice ports.
    * - Reorder buffer
      - two ``fakeram7_64x256``
      - 64 slots of one line. Bank 0 holds beat 0 and bank 1 beat 1 of each slot.
        Slots are allocated in each layer's request order, and at least 16 are
-       kept for each layer. A merged line holds one slot, read once for each
+       kept for each layer, and one layer holds at most 32. A merged line holds one slot, read once for each
        request merged into it. Writes have priority over drain reads. Each layer
        has a two-entry output buffer ahead of its registered response port.
 
@@ -143,10 +143,11 @@ both beats are in staging. A way that is outstanding, has a beat not yet
 multicast or has a replay pending is never chosen as the victim. When both ways
 of the set are so, the request is sent back with ``gnt_retry``.
 
-An entry whose data has returned stays valid for 1,024 cycles, so that a request
-for the same line in that time is served by replaying both beats from staging.
-Older entries, and all of them when the top datapath sleeps, no longer match, so
-data that software has rewritten is read again.
+An entry whose data has returned stays valid for 768 to 1,024 cycles (its age
+counts in steps of 256 cycles), so that a request for the same line in that
+time is served by replaying both beats from staging. Older entries, and all of
+them when the top datapath sleeps, no longer match, so a later request that
+reaches the lookup reads memory again.
 
 An error response marks the entry, travels with its beats as ``ret_error``, and
 stops the entry from matching. The entry is freed once both beats and every
@@ -247,24 +248,33 @@ interface specification, since the block's layer pins are the slices'.
        cycle, sampled no earlier than the edge after the one that took the
        request and with no upper bound on the delay, so that up to
        ``TRACKER_ENTRIES`` (24) requests may wait for their grants at once.
-       With ``gnt_retry`` 1 the request is sent back and the slice sends the
-       same line again 16 cycles later as a new request; otherwise
-       ``gnt_index`` names the line's in-flight entry, which differs from that
-       of every other line of this slice that has been granted and not yet
-       returned in full.
+       With ``gnt_retry`` 1 the request is sent back, and the slice raises
+       ``req_valid`` for the same line again, as a new request, at the 17th
+       edge after the one that samples ``gnt_retry``, or later while an
+       earlier request waits at its port. Otherwise ``gnt_index`` names the
+       line's in-flight entry, which differs from that of every other line of
+       this slice that has been granted and not yet returned in full. An index
+       may be granted again from the edge after the one that takes the last
+       beat of the line that held it.
    * - ``ret_valid``, ``ret_mask``, ``ret_index``, ``ret_beat``,
        ``ret_error``, ``ret_data``
      - With ``ret_valid`` and ``ret_mask`` 1, one beat (``ret_beat``) of the
        granted line whose grant named ``ret_index``, with its error and data.
        Each of the two beats comes once, in either order, no earlier than the
-       edge after the grant's. With ``ret_mask`` 0 the beat is for other slices
+       edge after the grant's. A line asked for as both a header line and a
+       data line has two grants, and each request takes every beat with its
+       index that comes after its grant, so the top sends both beats after
+       each grant. With ``ret_mask`` 0 the beat is for other slices
        and is ignored, whatever its index.
    * - ``cfg_valid``, ``cfg_layer``, ``cfg_addr``, ``cfg_data``
      - One word a cycle of a layer's descriptor. Words 1 to 5 are the base
        (bits 31:0, then 33:32), the pitch (bits 19:0) and the header base (bits
        31:0, then 33:32); word 0 holds enable (bit 0) and compressed (bit 1)
-       and commits the descriptor. The layer's ``req_ready`` is 0 from the
-       first of words 1 to 5 until word 0. Words 6 and 7 are not used: a
+       and commits the descriptor. The layer's ``req_ready`` falls at the
+       edge after the one that takes the first of words 1 to 5 and rises at
+       the edge after the one that takes word 0, so a span taken at that first
+       edge keeps the old descriptor. Words 1 to 5 may come in any order and
+       with gaps; word 0 comes last. Words 6 and 7 are not used: a
        write to them changes nothing.
    * - ``rst_n``
      - Synchronous, active low. The slice registers it once (the reset stage),
