@@ -44,7 +44,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # north edge, from and to the top's registers beside the slice
-set north_inputs [get_ports {req_ready gnt_valid gnt_index* gnt_retry ret_valid ret_mask ret_index* ret_beat
+set north_inputs [get_ports {req_ready gnt_valid gnt_index* gnt_retry gnt_shared ret_valid ret_mask ret_index* ret_beat
   ret_error ret_data* cfg_valid cfg_layer cfg_addr* cfg_data* sleep_req}]
 set north_outputs [get_ports {req_valid req_line* req_kind err* sleep_ack}]
 set_input_delay {*}$outside -max 250 $north_inputs

@@ -357,6 +357,7 @@ instances. These figures are estimates.
    ``gnt_valid``, in, "250, 0", +188.2, 0, +60.2, 2
    ``gnt_index[7:0]``, in, "250, 0", +236.9, 3, +46.5, 1
    ``gnt_retry``, in, "250, 0", +277.7, 0, +51.3, 1
+   ``gnt_shared``, in, "250, 0", not laid out, , not laid out,
    ``ret_valid``, in, "250, 0", +117.9, 0, +90.9, 2
    ``ret_mask``, in, "250, 0", +110.0, 3, +74.0, 1
    ``ret_index[7:0]``, in, "250, 0", +149.4, 3, +59.2, 1
@@ -407,7 +408,8 @@ on your side, since they have no register between the top's pin and the
 slice.
 
 ``req_kind`` has no path, because the top's datapath does not read it and
-synthesis left the slice output without a load. ``layerN_req_row[1:0]`` are
+synthesis left the slice output without a load. ``gnt_shared`` has no figures
+until both levels are laid out with it. ``layerN_req_row[1:0]`` are
 not read in the slice (a span returns whole tiles), and ``clk``, ``scan_en``
 and ``test_mode`` carry no data path in this mode. The scan pins carry a
 bound alone, with no hold check.

@@ -421,9 +421,18 @@ on COMMIT and on ``req_ready``.
 
 Commit a layer's descriptor only while the layer has no span outstanding, or
 accept that spans already taken keep the old descriptor. Loading any
-descriptor clears the slice's header cache, and a header line then in flight is
-not installed. After you rewrite a compressed surface's headers, commit its
-descriptor again; without that, the block may keep using the old headers.
+descriptor clears the slice's header cache, which then installs only header
+lines read from memory for a request that the slice made after the load. A
+header line request that the top serves from an earlier read, by a join or a
+replay from staging (see Sharing and ordering), gives that read's headers to
+the superblocks waiting for the line, but the line is not installed. A
+superblock of a span taken after a load can therefore still use headers read
+before the load, but only through a header request that reaches the top while
+that read is outstanding or at most 1,024 core cycles after its last beat. A
+request after that window reads the header line from memory again.
+
+After you rewrite a compressed surface's headers, commit its descriptor again;
+without that, the block may keep using the old headers.
 
 STATUS and ERR follow the core with a delay of a few fabric cycles. ERR bit n
 is set when layer n receives a line with an error. Writing 1 clears it, but it
@@ -523,6 +532,11 @@ near its pin.
      - 1, 8, 1
      - one grant for each request taken, in request order: the entry index,
        or a send-back
+   * - ``gnt_shared``
+     - in
+     - 1
+     - with the grant: 1 when the request joins or replays a read that an
+       earlier request started
    * - ``ret_valid``, ``ret_mask``
      - in
      - 1, 1

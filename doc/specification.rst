@@ -53,7 +53,9 @@ Slice
      - Copies the layer's descriptor when it takes a span, and emits up to one
        line a cycle. A compressed span first looks up each superblock's header
        in the header cache; a miss requests the header line through the tracker
-       and stalls only that layer.
+       and stalls only that layer. When the line's fill ends, the walker looks
+       the header up again, or takes it from the fill itself if the fill was
+       granted with ``gnt_shared``.
    * - Header cache
      - tags ``fakeram7_128x64``, headers ``fakeram_256x128``, valid bits in
        flops
@@ -64,16 +66,18 @@ Slice
        take one cycle; the header row ``{set, way}`` is read in the next. A fill
        installs the four headers of a header line in four consecutive sets,
        writing both ways of each set from a fresh read of it, since the tag SRAM
-       has no write mask.
+       has no write mask. A fill is not installed if it was in flight at a
+       descriptor load, came with an error or was granted with
+       ``gnt_shared``.
    * - Row-window tracker
      - flops, ``TRACKER_ENTRIES``
      - Holds every line that the slice has asked for and not yet received. A
        new line is compared with all entries in one cycle and merged or
        allocated in the next; a request in the following cycle for the same
-       line sees the allocation through a bypass. An entry records the line, its
-       kind, the in-flight index from the top's grant and its reorder slot, and
-       is freed once both beats are written. A request that the top sends back
-       is sent again 16 cycles later.
+       line sees the allocation through a bypass. An entry records the line,
+       its kind, the in-flight index and ``gnt_shared`` from the top's grant and
+       its reorder slot, and is freed once both beats are written. A request
+       that the top sends back is sent again 16 cycles later.
    * - Reorder buffer
      - two ``fakeram7_64x256``
      - 64 slots of one line. Bank 0 holds beat 0 and bank 1 beat 1 of each slot.
@@ -83,7 +87,12 @@ Slice
        has a two-entry output buffer ahead of its registered response port.
 
 The header cache's valid bits are in flops so that a reset and every
-descriptor load clear them. The tag SRAM's clock-to-output is 218 ps in its
+descriptor load clear them. A header line that the top serves by a join or a
+replay may have been read before the slice's last load, which is why the cache
+installs only lines from reads that the slice's own requests started. Those
+reads are issued after the request, and so after any earlier load.
+
+The tag SRAM's clock-to-output is 218 ps in its
 Liberty, or 240 ps with the 10% derate applied to a view that has only a
 typical corner, which leaves about 620 ps for the compare and the select.
 
@@ -195,7 +204,9 @@ follows:
 Return path
 ~~~~~~~~~~~
 
-A slice learns the entry index of each line request from its grant. Grants and
+A slice learns the entry index of each line request from its grant, and from
+``gnt_shared`` whether the request joined or replayed an earlier read (1) or
+started the read (0). Grants and
 multicast beats pass through the same number of registers from the lookup to
 the slice, and a grant leaves at least one cycle before the first beat that it
 announces, so the slice has written the index into its tracker before the beat
@@ -242,7 +253,7 @@ interface specification, since the block's layer pins are the slices'.
        where ``req_valid`` and ``req_ready`` are both 1. Once raised,
        ``req_valid`` stays 1 with the same line and kind until the request is
        taken. ``req_ready`` may stay 0 for any number of cycles.
-   * - ``gnt_valid``, ``gnt_index``, ``gnt_retry``
+   * - ``gnt_valid``, ``gnt_index``, ``gnt_retry``, ``gnt_shared``
      - One grant for each request taken, in the order taken, at most one a
        cycle, sampled no earlier than the edge after the one that took the
        request and with no upper bound on the delay, so that up to
@@ -251,7 +262,11 @@ interface specification, since the block's layer pins are the slices'.
        same line again 16 cycles later as a new request; otherwise
        ``gnt_index`` names the line's in-flight entry, which differs from that
        of every other line of this slice that has been granted and not yet
-       returned in full.
+       returned in full. ``gnt_shared`` must be 1 when the line comes from a
+       read that an earlier request started, may be 1 for any other grant, and
+       is ignored with ``gnt_retry``. A header line granted with
+       ``gnt_shared`` 1 serves only the superblocks waiting for it and is not
+       installed in the header cache.
    * - ``ret_valid``, ``ret_mask``, ``ret_index``, ``ret_beat``,
        ``ret_error``, ``ret_data``
      - With ``ret_valid`` and ``ret_mask`` 1, one beat (``ret_beat``) of the

@@ -31,6 +31,7 @@ module tpc_datapath (
   output logic [3:0]       gnt_valid,
   output logic [3:0][7:0]  gnt_index,
   output logic [3:0]       gnt_retry,
+  output logic [3:0]       gnt_shared,
 
   // multicast to slices 0 and 1
   output logic             ret_west_valid,
@@ -65,6 +66,7 @@ module tpc_datapath (
   logic [1:0]  answer_slice;
   logic [7:0]  answer_index;
   logic        answer_retry;
+  logic        answer_shared;
 
   // reads and beats
   logic         alloc_valid;
@@ -106,6 +108,7 @@ module tpc_datapath (
   logic [1:0]  grant_slice_q;
   logic [7:0]  grant_index_q;
   logic        grant_retry_q;
+  logic        grant_shared_q;
   logic [3:0]  gnt_valid_q;
 
   // The request kind is not needed here: a header line and a data line at
@@ -136,6 +139,7 @@ module tpc_datapath (
     .answer_slice(answer_slice),
     .answer_index(answer_index),
     .answer_retry(answer_retry),
+    .answer_shared(answer_shared),
     .alloc_valid(alloc_valid),
     .alloc_index(alloc_index),
     .alloc_line(alloc_line),
@@ -260,6 +264,7 @@ module tpc_datapath (
       grant_slice_q <= answer_slice;
       grant_index_q <= answer_index;
       grant_retry_q <= answer_retry;
+      grant_shared_q <= answer_shared;
     end
   end
 
@@ -279,6 +284,7 @@ module tpc_datapath (
       if (grant_valid_q && grant_slice_q == 2'(s)) begin
         gnt_index[s] <= grant_index_q;
         gnt_retry[s] <= grant_retry_q;
+        gnt_shared[s] <= grant_shared_q;
       end
     end
   end

@@ -26,6 +26,7 @@ module tpc_header_cache (
   input  logic              beat_index,
   input  logic [67:0]       beat_headers,
   input  logic              beat_error,
+  input  logic [1:0]        beat_shared,
   output logic [1:0]        buffer_busy,
   output logic [1:0]        buffer_stale,
   output logic              buffer_release,
@@ -34,6 +35,8 @@ module tpc_header_cache (
   output logic              fill_done,
   output logic [33:0]       fill_line,
   output logic              fill_error,
+  output logic              fill_forward,
+  output logic [3:0][33:0]  fill_headers,
 
   output logic              idle
 );
@@ -46,6 +49,7 @@ module tpc_header_cache (
 
   // fill buffers
   logic [1:0]             buffer_error;
+  logic [1:0]             buffer_shared;
   logic [1:0][1:0]        buffer_beats;
   logic [1:0][33:0]       buffer_line;
   logic [1:0][3:0][33:0]  buffer_headers;
@@ -188,6 +192,7 @@ module tpc_header_cache (
         buffer_line[buffer] <= alloc_line;
         buffer_stale[buffer] <= alloc_stale || invalidate;
         buffer_error[buffer] <= 1'b0;
+        buffer_shared[buffer] <= 1'b0;
         buffer_beats[buffer] <= 2'b00;
       end else begin
         if (invalidate) begin
@@ -196,6 +201,7 @@ module tpc_header_cache (
         if (write) begin
           buffer_beats[buffer][beat_index] <= 1'b1;
           buffer_error[buffer] <= buffer_error[buffer] || beat_error;
+          buffer_shared[buffer] <= buffer_shared[buffer] || beat_shared[buffer];
         end
       end
     end
@@ -220,7 +226,10 @@ module tpc_header_cache (
   logic        fill_valid1;
 
   assign next_buffer = !buffer_complete[0];
-  assign installable = !buffer_stale[next_buffer] && !buffer_error[next_buffer];
+  // A line that the top served from an earlier read can be older than the
+  // last descriptor load, so it is not installed. Its headers go only to the
+  // walkers that wait for it.
+  assign installable = !buffer_stale[next_buffer] && !buffer_error[next_buffer] && !buffer_shared[next_buffer];
   assign fill_start = (fill_state == FILL_IDLE) && (|buffer_complete) && !compare_valid && !result_stage_valid;
   assign fill_skip = fill_start && !installable;
   assign fill_finish = fill_skip || ((fill_state == FILL_WRITE) && (fill_step == 2'd3));
@@ -310,8 +319,12 @@ module tpc_header_cache (
     if (fill_finish) begin
       fill_line <= buffer_line[finish_buffer];
       fill_error <= buffer_error[finish_buffer];
+      fill_forward <= buffer_shared[finish_buffer] && !buffer_stale[finish_buffer] && !buffer_error[finish_buffer];
     end
   end
+
+  // headers of the fill that fill_done reports
+  assign fill_headers = buffer_headers[fill_buffer];
 
   assign buffer_release = fill_done;
 

@@ -16,6 +16,7 @@ module tpc_inflight (
   output logic [1:0]  answer_slice,
   output logic [7:0]  answer_index,
   output logic        answer_retry,
+  output logic        answer_shared,
 
   // new reads
   output logic        alloc_valid,
@@ -306,6 +307,7 @@ module tpc_inflight (
   assign answer_slice = s3_slice;
   assign answer_index = {s3_set, hit ? hit_way : victim_way};
   assign answer_retry = ~hit & ~allocate;
+  assign answer_shared = hit;
 
   assign alloc_valid = allocate;
   assign alloc_index = {s3_set, victim_way};

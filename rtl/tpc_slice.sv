@@ -18,6 +18,7 @@ module tpc_slice #(
   input  logic         gnt_valid,
   input  logic [7:0]   gnt_index,
   input  logic         gnt_retry,
+  input  logic         gnt_shared,
 
   // multicast returns
   input  logic         ret_valid,
@@ -81,6 +82,8 @@ module tpc_slice #(
   logic              fill_done;
   logic [33:0]       fill_line;
   logic              fill_error;
+  logic              fill_forward;
+  logic [3:0][33:0]  fill_headers;
   logic [1:0]        item_valid;
   logic [1:0][1:0]   item_kind;
   logic [1:0][33:0]  item_line;
@@ -96,6 +99,7 @@ module tpc_slice #(
   logic              header_beat;
   logic [67:0]       header_data;
   logic              header_error;
+  logic [1:0]        header_shared;
   logic [1:0]        buffer_busy;
   logic [1:0]        buffer_stale;
   logic              buffer_release;
@@ -185,6 +189,8 @@ module tpc_slice #(
       .fill_done(fill_done),
       .fill_line(fill_line),
       .fill_error(fill_error),
+      .fill_forward(fill_forward),
+      .fill_headers(fill_headers),
       .item_valid(item_valid[layer]),
       .item_kind(item_kind[layer]),
       .item_line(item_line[layer]),
@@ -215,12 +221,15 @@ module tpc_slice #(
     .beat_index(header_beat),
     .beat_headers(header_data),
     .beat_error(header_error),
+    .beat_shared(header_shared),
     .buffer_busy(buffer_busy),
     .buffer_stale(buffer_stale),
     .buffer_release(buffer_release),
     .fill_done(fill_done),
     .fill_line(fill_line),
     .fill_error(fill_error),
+    .fill_forward(fill_forward),
+    .fill_headers(fill_headers),
     .idle(cache_idle)
   );
 
@@ -241,6 +250,7 @@ module tpc_slice #(
     .gnt_valid(gnt_valid),
     .gnt_index(gnt_index),
     .gnt_retry(gnt_retry),
+    .gnt_shared(gnt_shared),
     .ret_valid(ret_valid),
     .ret_mask(ret_mask),
     .ret_index(ret_index),
@@ -260,6 +270,7 @@ module tpc_slice #(
     .header_beat(header_beat),
     .header_data(header_data),
     .header_error(header_error),
+    .header_shared(header_shared),
     .slot_available(slot_available),
     .slot_free(slot_free),
     .slot_released(slot_released),

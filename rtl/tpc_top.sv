@@ -206,6 +206,7 @@ module tpc_top (
   logic [3:0] gnt_valid;
   logic [3:0][7:0] gnt_index;
   logic [3:0] gnt_retry;
+  logic [3:0] gnt_shared;
   logic ret_west_valid;
   logic [3:0] ret_west_mask;
   logic [7:0] ret_west_index;
@@ -462,6 +463,7 @@ module tpc_top (
     .gnt_valid       (gnt_valid),
     .gnt_index       (gnt_index),
     .gnt_retry       (gnt_retry),
+    .gnt_shared      (gnt_shared),
     .ret_west_valid  (ret_west_valid),
     .ret_west_mask   (ret_west_mask),
     .ret_west_index  (ret_west_index),
@@ -493,6 +495,7 @@ module tpc_top (
     .gnt_valid        (gnt_valid[0]),
     .gnt_index        (gnt_index[0]),
     .gnt_retry        (gnt_retry[0]),
+    .gnt_shared       (gnt_shared[0]),
     .ret_valid        (ret_west_valid),
     .ret_mask         (ret_west_mask[0]),
     .ret_index        (ret_west_index),
@@ -542,6 +545,7 @@ module tpc_top (
     .gnt_valid        (gnt_valid[1]),
     .gnt_index        (gnt_index[1]),
     .gnt_retry        (gnt_retry[1]),
+    .gnt_shared       (gnt_shared[1]),
     .ret_valid        (ret_west_valid),
     .ret_mask         (ret_west_mask[1]),
     .ret_index        (ret_west_index),
@@ -591,6 +595,7 @@ module tpc_top (
     .gnt_valid        (gnt_valid[2]),
     .gnt_index        (gnt_index[2]),
     .gnt_retry        (gnt_retry[2]),
+    .gnt_shared       (gnt_shared[2]),
     .ret_valid        (ret_east_valid),
     .ret_mask         (ret_east_mask[2]),
     .ret_index        (ret_east_index),
@@ -640,6 +645,7 @@ module tpc_top (
     .gnt_valid        (gnt_valid[3]),
     .gnt_index        (gnt_index[3]),
     .gnt_retry        (gnt_retry[3]),
+    .gnt_shared       (gnt_shared[3]),
     .ret_valid        (ret_east_valid),
     .ret_mask         (ret_east_mask[3]),
     .ret_index        (ret_east_index),

@@ -22,6 +22,7 @@ module tpc_tracker #(
   input  logic              gnt_valid,
   input  logic [7:0]        gnt_index,
   input  logic              gnt_retry,
+  input  logic              gnt_shared,
 
   // multicast returns
   input  logic              ret_valid,
@@ -45,6 +46,7 @@ module tpc_tracker #(
   output logic              header_beat,
   output logic [67:0]       header_data,
   output logic              header_error,
+  output logic [1:0]        header_shared,
 
   // reorder buffer
   input  logic              slot_available,
@@ -83,6 +85,7 @@ module tpc_tracker #(
   logic [ENTRIES-1:0] entry_header;
   logic [ENTRIES-1:0] entry_granted;
   logic [ENTRIES-1:0] entry_waiting;
+  logic [ENTRIES-1:0] entry_shared;
   logic [33:0]        entry_line [ENTRIES];
   logic [7:0]         entry_index [ENTRIES];
   logic [5:0]         entry_slot [ENTRIES];
@@ -316,6 +319,7 @@ module tpc_tracker #(
   logic          grant_valid_q;
   logic [7:0]    grant_index_q;
   logic          grant_retry_q;
+  logic          grant_shared_q;
   logic [ID-1:0] grant_head;
   logic          grant_empty;
 
@@ -330,6 +334,7 @@ module tpc_tracker #(
   always_ff @(posedge clk) begin
     grant_index_q <= gnt_index;
     grant_retry_q <= gnt_retry;
+    grant_shared_q <= gnt_shared;
   end
 
   // return input registers
@@ -367,6 +372,7 @@ module tpc_tracker #(
   logic [ENTRIES-1:0] other_done;
   logic [5:0]         match_slot;
   logic [1:0]         match_buffers;
+  logic [1:0]         match_shared;
 
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_return
     assign return_match[entry] = return_take && entry_valid[entry] && entry_granted[entry]
@@ -378,12 +384,14 @@ module tpc_tracker #(
   always_comb begin
     match_slot = '0;
     match_buffers = '0;
+    match_shared = '0;
     for (int entry = 0; entry < ENTRIES; entry++) begin
       if (data_match[entry]) begin
         match_slot = match_slot | entry_slot[entry];
       end
       if (return_match[entry] && entry_header[entry]) begin
         match_buffers[entry_slot[entry][0]] = 1'b1;
+        match_shared[entry_slot[entry][0]] = entry_shared[entry];
       end
     end
   end
@@ -411,6 +419,7 @@ module tpc_tracker #(
     header_buffers <= match_buffers;
     header_beat <= return_beat_q;
     header_error <= return_error_q;
+    header_shared <= match_shared;
     write_data <= return_data_q;
   end
 
@@ -533,6 +542,7 @@ module tpc_tracker #(
       end
       if (grant_here && !grant_retry_q) begin
         entry_index[entry] <= grant_index_q;
+        entry_shared[entry] <= grant_shared_q;
       end
       if (grant_here && grant_retry_q) begin
         entry_delay[entry] <= 4'd15;

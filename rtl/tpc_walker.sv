@@ -26,6 +26,8 @@ module tpc_walker (
   input  logic        fill_done,
   input  logic [33:0] fill_line,
   input  logic        fill_error,
+  input  logic        fill_forward,
+  input  logic [3:0][33:0] fill_headers,
 
   // line items to the tracker
   output logic        item_valid,
@@ -97,6 +99,8 @@ module tpc_walker (
   logic emit_done;
   logic request_accept;
   logic fill_match;
+  logic fill_take;
+  logic [33:0] header;
 
   // pipeline moves
   // The span stages load only into an empty stage, which costs a cycle a span but keeps the ready
@@ -157,6 +161,8 @@ module tpc_walker (
   assign lookup_valid = walk_valid && walk_compressed && !walk_busy && !walk_wait && !walk_error && !pending_valid;
   assign lookup_number = walk_position;
   assign fill_match = fill_done && walk_wait && (fill_line == walk_position[35:2]);
+  assign fill_take = fill_match && fill_forward;
+  assign header = fill_take ? fill_headers[walk_position[1:0]] : result_header;
   assign pending_load = !pending_valid;
 
   always_comb begin
@@ -164,7 +170,7 @@ module tpc_walker (
     if (walk_valid) begin
       if (!walk_compressed) begin
         walk_advance = pending_load;
-      end else if (result_valid && result_hit) begin
+      end else if ((result_valid && result_hit) || fill_take) begin
         walk_advance = 1'b1;
       end else if (walk_error) begin
         walk_advance = pending_load;
@@ -251,8 +257,8 @@ module tpc_walker (
         pending_left <= 4'd0;
       end else begin
         pending_base <= walk_body;
-        pending_line <= {2'b00, result_header[31:0]};
-        pending_left <= {2'b00, result_header[33:32]};
+        pending_line <= {2'b00, header[31:0]};
+        pending_left <= {2'b00, header[33:32]};
       end
     end
   end

@@ -6,9 +6,9 @@
 // layer pipes. The layer pipes, the span mapping and the response
 // scoreboard are those of the block's bench; the memory image is its
 // package's. The runs:
-//   slice_traffic   both layers, tiled and compressed spans, grants late and
-//                   sent back, beats in either order, beats for other slices,
-//                   req_ready and rsp_ready stalls
+//   slice_traffic   both layers, tiled and compressed spans, grants late,
+//                   sent back and shared, beats in either order, beats for
+//                   other slices, req_ready and rsp_ready stalls
 //   grant_backlog   23 requests wait for their grants while the 24th is held
 //                   by req_ready; it is taken in the cycle of the first grant
 //   unused_words    configuration words 6 and 7 change nothing
@@ -42,6 +42,7 @@ module tpc_slice_tb;
   logic         gnt_valid;
   logic [7:0]   gnt_index;
   logic         gnt_retry;
+  logic         gnt_shared;
 
   logic         ret_valid;
   logic         ret_mask;
@@ -101,6 +102,7 @@ module tpc_slice_tb;
     .gnt_valid        (gnt_valid),
     .gnt_index        (gnt_index),
     .gnt_retry        (gnt_retry),
+    .gnt_shared       (gnt_shared),
     .ret_valid        (ret_valid),
     .ret_mask         (ret_mask),
     .ret_index        (ret_index),
@@ -181,6 +183,7 @@ module tpc_slice_tb;
   int ready_stall_percent = 0;
   int grant_delay_max = 4;
   int retry_percent = 0;
+  int shared_percent = 0;
   int beat_latency_max = 6;
   int beat_swap_percent = 0;
   int stray_beat_percent = 0;
@@ -199,6 +202,7 @@ module tpc_slice_tb;
   longint unsigned requests_taken = 0;
   longint unsigned grants_sent = 0;
   longint unsigned retries_sent = 0;
+  longint unsigned shared_sent = 0;
   longint unsigned beats_sent = 0;
   longint unsigned stray_sent = 0;
   bit north_live = 0;
@@ -289,6 +293,7 @@ module tpc_slice_tb;
     gnt_valid = 1'b0;
     gnt_retry = 1'b0;
     gnt_index = 8'(draw(north_state, 256));
+    gnt_shared = draw(north_state, 2) == 1;
     ret_valid = 1'b0;
     ret_mask = 1'b0;
     ret_index = 8'(draw(north_state, 256));
@@ -319,6 +324,9 @@ module tpc_slice_tb;
           beat_plan_t first;
           beat_plan_t second;
           gnt_index = fresh_index();
+          // a grant may be marked as a join or replay of an earlier read
+          gnt_shared = shared_percent > 0 && int'(draw(north_state, 100)) < shared_percent;
+          shared_sent = shared_sent + longint'(gnt_shared);
           inflight_line[gnt_index] = item.line;
           inflight_beats[gnt_index] = 2'b00;
           first.index = gnt_index;
@@ -537,6 +545,7 @@ module tpc_slice_tb;
     ready_stall_percent = 20;
     grant_delay_max = 24;
     retry_percent = 8;
+    shared_percent = 25;
     beat_latency_max = 20;
     beat_swap_percent = 40;
     stray_beat_percent = 15;
@@ -559,8 +568,8 @@ module tpc_slice_tb;
       end
       wait_quiet(40000, $sformatf("traffic round %0d", round));
     end
-    note($sformatf("%0d requests, %0d grants (%0d sent back), %0d beats and %0d beats for other slices",
-                   requests_taken, grants_sent, retries_sent, beats_sent, stray_sent));
+    note($sformatf("%0d requests, %0d grants (%0d sent back, %0d shared), %0d beats and %0d beats for other slices",
+                   requests_taken, grants_sent, retries_sent, shared_sent, beats_sent, stray_sent));
   endtask
 
   // The grant queue holds up to TRACKER_ENTRIES requests. Hold the grants
@@ -691,6 +700,7 @@ module tpc_slice_tb;
     gnt_valid = 1'b0;
     gnt_index = '0;
     gnt_retry = 1'b0;
+    gnt_shared = 1'b0;
     ret_valid = 1'b0;
     ret_mask = 1'b0;
     ret_index = '0;
