@@ -478,13 +478,18 @@ Idle
 
 When idle gating is enabled (IDLE_CTRL.GATING_EN) and a slice has had no
 request, nothing outstanding and nothing to drain for 256 core cycles, the block
-puts that slice to sleep and stops its clock. A slice that is sleeping has
-``req_ready`` 0 on both layers. The top datapath's clock stops once all four
-slices sleep and no read is outstanding. Raise ``req_valid`` on any layer, or
-make any AHB access, to wake the block; the request is taken once the slice runs
-again, within a few cycles, and is answered with the normal latency. A request
-raised at any time around sleep entry is never lost. Lines that the top had kept
-for replay before it slept are read from memory again.
+puts that slice to sleep and stops its clock. A line is outstanding from the
+request until its last beat has reached the slice, so a slice that waits for
+memory stays awake with ``req_ready`` 1, however long the read takes. If the
+slice's last response beat is taken in core cycle t and nothing else happens,
+the slice is asked to sleep in cycle t + 257, and both its layers have
+``req_ready`` 0 from cycle t + 259. A slice that is sleeping has ``req_ready`` 0
+on both layers. The top datapath's clock stops once all four slices sleep and no
+read is outstanding. Raise ``req_valid`` on any layer, or make any AHB access,
+to wake the block; the request is taken once the slice runs again, within a few
+cycles, and is answered with the normal latency. A request raised at any time
+around sleep entry is never lost. Lines that the top had kept for replay before
+it slept are read from memory again.
 
 Slice partition ports
 ---------------------

@@ -365,15 +365,22 @@ Idle
 In panel self-refresh the layer pipes stop asking, and the block can idle for
 seconds with the PLL locked. When a slice has had no request, no outstanding
 line and nothing to drain for 256 cycles, and idle gating is enabled, the idle
-controller raises ``sleep_req``. The slice drops ``req_ready`` on both layers
-and acknowledges only once ``req_ready`` has been low at the port for a cycle
-and all its units are empty; otherwise it declines, and the controller counts
-again. The controller closes the slice's root clock gate after ``sleep_ack``.
-The top datapath's gate closes when all four slices sleep and no read is
-outstanding. A ``req_valid`` at a layer port, or an AHB access, opens the gates.
-The always-on logic is the idle controller, the reset synchronizers and the
-crossing receivers. Idle standard-cell power, with the PLL running, must be at
-most 15% of full-load power.
+controller raises ``sleep_req``. The controller counts a cycle as busy for a
+slice when either of its layers has ``req_valid`` or ``rsp_valid`` at 1, when
+the slice requests a line, when the top still owes the slice a line (in the
+arbiter's queue, in the lookup, being read, waiting for a replay or in the
+multicast registers), when a configuration word goes to the slice, and on any
+AHB access. A response beat held in the reorder buffer for ``rsp_ready`` keeps
+``rsp_valid`` at 1. Work inside the slice between these events takes far fewer
+than 256 cycles, and the slice's own check at ``sleep_req`` covers it. The slice
+drops ``req_ready`` on both layers and acknowledges only once ``req_ready`` has
+been low at the port for a cycle and all its units are empty; otherwise it
+declines, and the controller counts again. The controller closes the slice's
+root clock gate after ``sleep_ack``. The top datapath's gate closes when all
+four slices sleep and no read is outstanding. A ``req_valid`` at a layer port,
+or an AHB access, opens the gates. The always-on logic is the idle controller,
+the reset synchronizers and the crossing receivers. Idle standard-cell power,
+with the PLL running, must be at most 15% of full-load power.
 
 Scan
 ----
@@ -391,11 +398,11 @@ The table gives the cells and registers of each unit of the top, of one slice
 and of the block with its four slices. Cells are standard cells, counted apart
 from the SRAMs, the PLL and the slices, and registers are the register bits
 that synthesis kept. The figures are those of the synthesized netlists of run
-048 (commit 647bbf4), whose RTL differs from the current one only by the core
-clock output buffer. The table is generated: ``make unit-sizes`` reads the two
-synthesized netlists, their results and the top's register record, fails
-unless the units add up to the cells and registers that synthesis reported,
-and writes the table here.
+048 (commit 647bbf4), whose RTL differs from the current one by the core clock
+output buffer and by the datapath's record of the lines owed to each slice. The
+table is generated: ``make unit-sizes`` reads the two synthesized netlists,
+their results and the top's register record, fails unless the units add up to
+the cells and registers that synthesis reported, and writes the table here.
 
 .. unit-sizes begin
 

@@ -18,7 +18,8 @@ module tpc_arbiter (
   output logic [33:0]     lookup_line,
   output logic [6:0]      lookup_set,
 
-  output logic            busy
+  output logic            busy,
+  output logic [3:0]      queued
 );
 
   logic [3:0]       head_valid;
@@ -89,5 +90,6 @@ module tpc_arbiter (
   end
 
   assign busy = (|head_valid) | lookup_valid;
+  assign queued = head_valid;
 
 endmodule

@@ -49,6 +49,7 @@ module tpc_datapath (
   output logic [255:0]     ret_east_data,
 
   output logic             busy,
+  output logic [3:0]       slice_waiting,
   output logic [15:0]      dropped_count
 );
 
@@ -58,6 +59,7 @@ module tpc_datapath (
   logic [33:0] lookup_line;
   logic [6:0]  lookup_set;
   logic        arbiter_busy;
+  logic [3:0]  arbiter_queued;
   logic        room;
 
   // stage 3 answer
@@ -100,6 +102,8 @@ module tpc_datapath (
   logic         lookup_busy;
   logic         replay_pending;
   logic         multicast_busy;
+  logic [3:0]   inflight_waiting;
+  logic [3:0]   multicast_waiting;
 
   // grant registers
   logic        grant_valid_q;
@@ -121,7 +125,8 @@ module tpc_datapath (
     .lookup_slice(lookup_slice),
     .lookup_line(lookup_line),
     .lookup_set(lookup_set),
-    .busy(arbiter_busy)
+    .busy(arbiter_busy),
+    .queued(arbiter_queued)
   );
 
   tpc_inflight u_inflight (
@@ -156,7 +161,8 @@ module tpc_datapath (
     .replay_busy(replay_busy),
     .replay_index(replay_index),
     .lookup_busy(lookup_busy),
-    .replay_pending(replay_pending)
+    .replay_pending(replay_pending),
+    .slice_waiting(inflight_waiting)
   );
 
   tpc_axi_master u_axi_master (
@@ -242,7 +248,8 @@ module tpc_datapath (
     .ret_east_beat(ret_east_beat),
     .ret_east_error(ret_east_error),
     .ret_east_data(ret_east_data),
-    .busy(multicast_busy)
+    .busy(multicast_busy),
+    .slice_waiting(multicast_waiting)
   );
 
   // Grants take the same two registers to the slice as multicast beats take
@@ -292,6 +299,15 @@ module tpc_datapath (
     end else begin
       busy <= (|slice_req_valid) | arbiter_busy | lookup_busy | grant_valid_q | (|gnt_valid_q)
             | address_busy | bursts_outstanding | beat_valid | replay_pending | multicast_busy;
+    end
+  end
+
+  // slices still owed a line, for the idle controller
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slice_waiting <= 4'd0;
+    end else begin
+      slice_waiting <= arbiter_queued | inflight_waiting | multicast_waiting;
     end
   end
 

@@ -12,6 +12,7 @@ module tpc_idle (
   input  logic [7:0] layer_req_valid,
   input  logic [7:0] layer_rsp_valid,
   input  logic [3:0] slice_req_valid,
+  input  logic [3:0] slice_waiting,
   input  logic [3:0] config_wake,
   input  logic       datapath_busy,
 
@@ -81,6 +82,7 @@ module tpc_idle (
                        | layer_rsp_valid[2*k]
                        | layer_rsp_valid[2*k+1]
                        | slice_req_valid[k]
+                       | slice_waiting[k]
                        | config_wake[k]
                        | access_wake;
   end

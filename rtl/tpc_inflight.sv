@@ -45,7 +45,8 @@ module tpc_inflight (
   input  logic [7:0]  replay_index,
 
   output logic        lookup_busy,
-  output logic        replay_pending
+  output logic        replay_pending,
+  output logic [3:0]  slice_waiting
 );
 
   localparam logic [1:0] WAITING  = 2'd0;
@@ -440,6 +441,25 @@ module tpc_inflight (
 
   assign lookup_busy = s2_valid | s3_valid;
   assign replay_pending = (|pending) | pick_valid_q;
+
+  // slices owed a line by a lookup, a read or a replay
+  // A complete entry keeps the slice mask of its last read, so only the
+  // masks of incomplete entries count. A send-back starts nothing.
+  always_comb begin
+    slice_waiting = '0;
+    if (lookup_valid) begin
+      slice_waiting |= 4'(1) << lookup_slice;
+    end
+    if (s2_valid) begin
+      slice_waiting |= 4'(1) << s2_slice;
+    end
+    if (s3_valid && !answer_retry) begin
+      slice_waiting |= slice_bit;
+    end
+    for (int e = 0; e < 256; e++) begin
+      slice_waiting |= (slice_mask[e] & {4{~complete[e]}}) | replay_mask[e];
+    end
+  end
 
   // design assumptions
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(s3_valid && way_hit[0] && way_hit[1]));

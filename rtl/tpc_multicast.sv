@@ -47,7 +47,8 @@ module tpc_multicast (
   output logic         ret_east_error,
   output logic [255:0] ret_east_data,
 
-  output logic         busy
+  output logic         busy,
+  output logic [3:0]   slice_waiting
 );
 
   logic         replay_active;
@@ -176,5 +177,11 @@ module tpc_multicast (
   assign ret_east_valid = east_valid_q & rst_n;
 
   assign busy = replay_active | center_valid | west_valid_q | east_valid_q;
+
+  // slices owed a beat by the replay engine or a register on the way
+  assign slice_waiting = ({4{replay_active}} & replay_mask)
+                       | ({4{center_valid}} & center_mask)
+                       | {2'b00, {2{west_valid_q}} & ret_west_mask[1:0]}
+                       | {{2{east_valid_q}} & ret_east_mask[3:2], 2'b00};
 
 endmodule

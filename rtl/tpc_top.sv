@@ -175,6 +175,7 @@ module tpc_top (
   logic [3:0] config_wake;
   logic [7:0] layer_req_valid;
   logic [7:0] layer_rsp_valid;
+  logic [3:0] slice_waiting;
 
   // descriptors and status
   logic [7:0][89:0] descriptor;
@@ -388,6 +389,7 @@ module tpc_top (
     .layer_req_valid       (layer_req_valid),
     .layer_rsp_valid       (layer_rsp_valid),
     .slice_req_valid       (slice_req_valid),
+    .slice_waiting         (slice_waiting),
     .config_wake           (config_wake),
     .datapath_busy         (datapath_busy),
     .sleep_req             (sleep_req),
@@ -475,6 +477,7 @@ module tpc_top (
     .ret_east_error  (ret_east_error),
     .ret_east_data   (ret_east_data),
     .busy            (datapath_busy),
+    .slice_waiting   (slice_waiting),
     .dropped_count   (dropped_count)
   );
 
