@@ -105,8 +105,11 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 
 # asynchronous resets
 # core_rst_n and fab_rst_n are asynchronous pins. They reach synchronizers,
-# the power-up flags and the logic that forces handshake outputs inactive at
-# once, so one core period bounds them as a crossing.
+# the power-up flags, the AHB transfer flag and the logic that forces
+# handshake outputs inactive at once, so one core period bounds them as a
+# crossing. The bound also times the transfer flag's recovery from
+# fab_rst_n, which lets the flag take a transfer at the first fab_clk edge
+# after a release at least 943 ps ahead of it.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 # No hold check on an asynchronous pin; the bound above covers it.
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]

@@ -244,10 +244,10 @@ stripes to the PLL's circuits is neither modelled nor held to the 2% limit.
 Scan
 ----
 
-Every flop but those of the reset synchronizers is a scan flop. The floorplan
-stage swaps each ``DFFHQN`` for the ``SDFH`` of the same size and flavour,
-under the same name, and ties the test enable of each inferred clock gate to
-``scan_en``. The first global placement then stitches the chains by location.
+Every flop but those of the reset synchronizers and the AHB transfer flag is a
+scan flop. The floorplan stage swaps each ``DFFHQN`` for the ``SDFH`` of the
+same size and flavour, under the same name, and ties the test enable of each
+inferred clock gate to ``scan_en``. The first global placement then stitches the chains by location.
 Flops are grouped by their clock root, the chains are shared among the roots
 by size, and each root's flops are cut into strips across the die, one chain a
 strip, ordered down one half of the strip and back up the other. A chain that

@@ -134,7 +134,9 @@ Fabric reset alone
   All registers on the fabric side return to their reset values except
   PLL_CTRL, so the core clock keeps running. The core keeps its descriptor
   copies, and the layers keep serving requests. While ``fab_rst_n`` is low,
-  HREADYOUT is 1 and no transfer is taken. A descriptor transfer to the core
+  HREADYOUT is 1 and no transfer is taken. Transfers are taken again from the
+  first rising edge of ``fab_clk`` after ``fab_rst_n`` rises, provided that it
+  rises at least 0.943 ns before that edge. A descriptor transfer to the core
   that is under way completes with either the old or the new descriptor, never
   with a mixture or with reset values.
 
@@ -328,7 +330,7 @@ AHB-Lite port (west)
    * - ``ahb_hreadyout``
      - out
      - 1
-     - always 1: no wait states
+     - 0 only in the wait state after a fabric reset
    * - ``ahb_hrdata``
      - out
      - 32
@@ -338,9 +340,12 @@ AHB-Lite port (west)
      - 1
      - always 0 (OKAY)
 
-Every access completes with no wait state. Reads of unmapped addresses return
-0, and writes to them are ignored. An access to the block also wakes it from
-sleep.
+Every access completes with no wait state, except one whose address phase ends
+at the first rising edge of ``fab_clk`` after ``fab_rst_n`` rises. The
+registers are still in reset then, so HREADYOUT is 0 for one cycle of its data
+phase, and the access completes at the third rising edge after the release.
+Reads of unmapped addresses return 0, and writes to them are ignored. An access
+to the block also wakes it from sleep.
 
 Registers
 ---------

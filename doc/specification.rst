@@ -346,8 +346,11 @@ copies the descriptor in the cycle that it sees the request rise. Status crosses
 the same way in the other direction. Every bound on a crossing is at most
 0.943 ns.
 
-Both resets are asynchronous inputs synchronized in their own domain. All other
-flops use a synchronous reset, so every one of them has a scan equivalent. While
+Both resets are asynchronous inputs synchronized in their own domain. The AHB
+port's transfer flag is cleared by ``fab_rst_n`` itself, so that a transfer at
+the first ``fab_clk`` edge after release is taken, and that transfer's data
+phase waits until the registers leave reset. All other flops use a synchronous
+reset, so every one of them has a scan equivalent. While
 the PLL is locked, the core reset asserts through its synchronizer, so the port
 handshakes, the burst count and the rest of the core enter reset at one clock
 edge; while it is unlocked the core reset asserts at once. The slices' reset
@@ -378,9 +381,9 @@ most 15% of full-load power.
 Scan
 ----
 
-Every flop except those of the reset synchronizers is a scan flop. A slice has
-8 chains and the top's own flops another 8, 40 in all, none longer than 1,000
-flops. Chains are stitched by placement, cross between clock domains only
+Every flop except those of the reset synchronizers and the AHB transfer flag is
+a scan flop. A slice has 8 chains and the top's own flops another 8, 40 in all,
+none longer than 1,000 flops. Chains are stitched by placement, cross between clock domains only
 through a lockup latch, and never end on a synchronizer's first stage. In
 ``shift`` every domain is clocked by ``test_clk`` and the PLL is bypassed.
 

@@ -2,6 +2,7 @@
 
 module tpc_ahb_regs (
   input  logic             clk,
+  input  logic             arst_n,
   input  logic             rst_n,
   input  logic             power_up_n,
 
@@ -44,6 +45,7 @@ module tpc_ahb_regs (
   logic write_q;
   logic word_size_q;
   logic [9:0] addr_q;
+  logic held;
   logic write;
   logic low_page;
   logic layer_page;
@@ -60,10 +62,13 @@ module tpc_ahb_regs (
   logic [31:0] read_data;
 
   // take the address phase
+  // The flag is cleared by the pin, not by the synchronized reset, so that a
+  // transfer at the first edge after fab_rst_n rises is taken. Its release
+  // is timed as recovery from the pin.
   assign transfer = hsel & htrans[1] & hready;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge arst_n) begin
+    if (!arst_n) begin
       active_q <= 1'b0;
     end else if (hready) begin
       active_q <= hsel & htrans[1];
@@ -79,8 +84,11 @@ module tpc_ahb_regs (
   end
 
   // decode the data phase
-  // The write is gated by the reset itself, so a fabric reset that asserts
-  // during a data phase stops the write at once.
+  // A transfer taken while the registers are still in reset waits in its
+  // data phase until they leave it. The write is gated by the reset itself,
+  // so a fabric reset that asserts during a data phase stops the write at
+  // once.
+  assign held       = active_q & ~rst_n;
   assign write      = active_q & write_q & word_size_q & rst_n;
   assign low_page   = addr_q[9:6] == 4'h0;
   assign layer_page = addr_q[9:6] == 4'h1;
@@ -114,11 +122,11 @@ module tpc_ahb_regs (
     end
   end
 
-  // toggle on every access to wake the core
+  // toggle on every access to wake the core, as its data phase ends
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       toggle_q <= 1'b0;
-    end else if (transfer) begin
+    end else if (active_q && hready) begin
       toggle_q <= ~toggle_q;
     end
   end
@@ -210,7 +218,7 @@ module tpc_ahb_regs (
 
   // outputs
   assign hrdata        = read_data;
-  assign hreadyout     = 1'b1;
+  assign hreadyout     = ~held;
   assign hresp         = 1'b0;
   assign pll_enable    = enable_q;
   assign pll_divider   = divider_q;

@@ -299,6 +299,7 @@ module tpc_top (
   // registers
   tpc_ahb_regs u_ahb_regs (
     .clk            (fab_clock),
+    .arst_n         (fab_rst_n),
     .rst_n          (fab_reset_n),
     .power_up_n     (fab_power_up_n),
     .hsel           (ahb_hsel),

@@ -65,8 +65,8 @@ reason = "the PLL model is a timed simulation model of a black box; its delays a
 
 [[allow]]
 what = "constant_output"
-names = ["ahb_hreadyout", "ahb_hresp"]
-reason = "the register file has no wait states and answers every transfer OKAY (interface specification, AHB port)"
+names = ["ahb_hresp"]
+reason = "the register file answers every transfer OKAY (interface specification, AHB port)"
 
 [[allow]]
 what = "constant_output"
@@ -110,6 +110,12 @@ scheme = "synchroniser"
 from = ["core_rst_n"]
 to = ["u_core_reset.u_core_pin_sync.stage1"]
 reason = "while the PLL runs, the core reset pin asserts the core reset through a two-stage synchronizer, so every partition enters reset on the same edge"
+
+[[crossing]]
+scheme = "other"
+from = ["fab_rst_n"]
+to = ["u_ahb_regs.active_q"]
+reason = "the fabric reset pin clears the AHB transfer flag at once and releases it directly, so that a transfer at the first fab_clk edge after release is taken. The flag's input is 0 unless a transfer is offered, and a master that offers one at that edge releases the pin at least 943 ps ahead, which the bound on the reset pins times as recovery (interface specification, Clocks and resets)"
 
 [[crossing]]
 scheme = "reset"

@@ -33,6 +33,7 @@ module tpc_ahb_master (
   bit address_valid;
   bit data_valid;
   bit advance;
+  bit waiting;
   logic [31:0] captured;
   int issued;
   int completed;
@@ -46,6 +47,7 @@ module tpc_ahb_master (
     address_valid = 0;
     data_valid = 0;
     advance = 0;
+    waiting = 0;
     captured = '0;
     issued = 0;
     completed = 0;
@@ -144,8 +146,12 @@ module tpc_ahb_master (
     hsize = address_operation.size;
     hwdata = data_valid ? data_operation.data : 32'h0;
 
-    if (hreadyout !== 1'b1) begin
-      fail("HREADYOUT is not 1");
+    // HREADYOUT is 0 only in the data phase of a transfer whose address
+    // phase ended at the first rising edge after the fabric reset, for one
+    // cycle (interface specification, AHB-Lite port)
+    waiting = data_valid && data_operation.trans[1] && fabric_first_cycle;
+    if (hreadyout !== !waiting) begin
+      fail($sformatf("HREADYOUT is %b, not %b", hreadyout, !waiting));
     end
     if (hresp !== 1'b0 && !fabric_reset_window) begin
       fail("HRESP is not OKAY");

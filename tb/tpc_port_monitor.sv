@@ -41,6 +41,7 @@ module tpc_port_monitor (
 
   always @(negedge fab_rst_n) begin
     fabric_reset_window = 1;
+    fabric_first_cycle = 0;
   end
 
   always @(posedge fab_rst_n) begin
@@ -64,6 +65,7 @@ module tpc_port_monitor (
       fabric_edges_high = fabric_edges_high + 1;
     end
     fabric_reset_window = !fab_rst_n || fabric_edges_high < 3;
+    fabric_first_cycle = fab_rst_n && fabric_edges_high == 1;
   end
 
   // test_mode is a strap: it selects the clock of the core and of

@@ -235,6 +235,10 @@ package tpc_tb_pkg;
   bit core_reset_window = 1;
   bit fabric_reset_window = 1;
 
+  // set from the first rising edge of fab_clk after fab_rst_n rises until
+  // the next one
+  bit fabric_first_cycle = 0;
+
   // set by the tests from a PLL_CTRL write that loses lock, or a power-up,
   // until the core is out of reset again: the core enters reset at once and
   // its clock stops, and the agents sample on that clock, so a handshake
