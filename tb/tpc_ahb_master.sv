@@ -148,9 +148,10 @@ module tpc_ahb_master (
 
     // HREADYOUT is 0 only in the data phase of a transfer whose address
     // phase ended at the first rising edge after the fabric reset, for one
-    // cycle (interface specification, AHB-Lite port)
+    // cycle (interface specification, AHB-Lite port). Time 0 is left out,
+    // because the first fall of fab_rst_n comes later in simulation.
     waiting = data_valid && data_operation.trans[1] && fabric_first_cycle;
-    if (hreadyout !== !waiting) begin
+    if ($realtime > 0.0 && hreadyout !== !waiting) begin
       fail($sformatf("HREADYOUT is %b, not %b", hreadyout, !waiting));
     end
     if (hresp !== 1'b0 && !fabric_reset_window) begin
