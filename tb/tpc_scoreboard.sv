@@ -22,6 +22,14 @@ package tpc_scoreboard;
   beat_t candidate[LAYERS][$];
   bit candidate_open[LAYERS];
 
+  // Header lines as they were before a rewrite. A layer with either_headers
+  // set may answer its next span from these or from memory as it is now,
+  // which is what a replay of a header line from staging allows.
+  logic [511:0] earlier_headers[line_t];
+  bit either_headers[LAYERS];
+  bit candidate_earlier[LAYERS];
+  bit answered_from_earlier[LAYERS];
+
   // expected rsp_error of a line at one layer, where a test knows which read
   // serves it; the key is {layer, line}
   bit error_override[logic [36:0]];
@@ -63,11 +71,42 @@ package tpc_scoreboard;
     return beats;
   endfunction
 
+  // Expand a span with the earlier header lines in the memory image
+  function automatic beat_list_t earlier_span_beats(int layer, descriptor_t descriptor, span_t span,
+                                                    longint unsigned presented);
+    logic [511:0] current[line_t];
+    beat_list_t beats;
+    foreach (earlier_headers[line]) begin
+      if (line_image.exists(line)) begin
+        current[line] = line_image[line];
+      end
+      line_image[line] = earlier_headers[line];
+    end
+    beats = span_beats(layer, descriptor, span, presented);
+    foreach (earlier_headers[line]) begin
+      if (current.exists(line)) begin
+        line_image[line] = current[line];
+      end else begin
+        line_image.delete(line);
+      end
+    end
+    return beats;
+  endfunction
+
   // Record a span taken at a layer port
   function automatic void accept(int layer, span_t span, longint unsigned presented);
     beat_list_t beats;
     if (!layer_descriptor[layer].enable) begin
       fail($sformatf("layer %0d took a span while its descriptor is disabled", layer));
+    end
+    if (either_headers[layer]) begin
+      if (expected[layer].size() != 0 || candidate_open[layer] || layer_has_candidate[layer]) begin
+        fail($sformatf("bench: layer %0d took a span open to either headers behind another", layer));
+      end
+      candidate[layer] = earlier_span_beats(layer, layer_descriptor[layer], span, presented);
+      candidate_open[layer] = 1;
+      candidate_earlier[layer] = 1;
+      either_headers[layer] = 0;
     end
     if (layer_has_candidate[layer]) begin
       if (expected[layer].size() != 0 || candidate_open[layer]) begin
@@ -100,6 +139,18 @@ package tpc_scoreboard;
     bit second_matches;
     first_matches = beat_matches(expected[layer][0], data, last, error);
     second_matches = beat_matches(candidate[layer][0], data, last, error);
+    if (candidate_earlier[layer]) begin
+      answered_from_earlier[layer] = !first_matches && second_matches;
+      if (answered_from_earlier[layer]) begin
+        expected[layer] = candidate[layer];
+      end
+      note($sformatf("layer %0d: span answered from the %s headers", layer,
+                     answered_from_earlier[layer] ? "earlier" : "current"));
+      candidate[layer].delete();
+      candidate_open[layer] = 0;
+      candidate_earlier[layer] = 0;
+      return;
+    end
     if (!first_matches && second_matches) begin
       expected[layer] = candidate[layer];
       layer_descriptor[layer] = layer_candidate[layer];
@@ -190,7 +241,17 @@ package tpc_scoreboard;
       expected[layer].delete();
       candidate[layer].delete();
       candidate_open[layer] = 0;
+      candidate_earlier[layer] = 0;
+      either_headers[layer] = 0;
     end
+  endfunction
+
+  // Drop one layer's expectations, after a test has failed its answer
+  function automatic void drop_layer(int layer);
+    expected[layer].delete();
+    candidate[layer].delete();
+    candidate_open[layer] = 0;
+    candidate_earlier[layer] = 0;
   endfunction
 
   function automatic int pending_beats();

@@ -1366,6 +1366,7 @@ module tpc_tests (
 
     check_commit_in_flight();
     check_held_spans();
+    check_header_reload();
   endtask
 
   // Spans taken before a commit keep the old descriptor, spans taken after
@@ -1404,6 +1405,192 @@ module tpc_tests (
       end
     end
     wait_quiet(20000, "spans on both sides of a commit");
+  endtask
+
+  // Header rewrites around a descriptor load
+
+  // Bodies of the headers before and after the rewrite, on disjoint lines
+  localparam int EARLIER_BODY_SIZE = 2;
+  localparam int REWRITTEN_BODY_SIZE = 3;
+  localparam logic [31:0] REWRITTEN_BODY_OFFSET = 32'h0000_8000;
+
+  function automatic line_t earlier_body(descriptor_t descriptor, longint unsigned number);
+    return descriptor.base + line_t'(16 * number);
+  endfunction
+
+  function automatic line_t rewritten_body(descriptor_t descriptor, longint unsigned number);
+    return descriptor.base + line_t'(REWRITTEN_BODY_OFFSET) + line_t'(16 * number);
+  endfunction
+
+  // Write the headers of one header line, before or after the rewrite
+  function automatic void write_header_line(descriptor_t descriptor, longint unsigned first, bit rewritten);
+    longint unsigned number;
+    for (int index = 0; index < 4; index++) begin
+      number = first + longint'(index);
+      if (rewritten) begin
+        write_header(descriptor.header, number, 32'(rewritten_body(descriptor, number) - descriptor.base),
+                     REWRITTEN_BODY_SIZE);
+      end else begin
+        write_header(descriptor.header, number, 32'(earlier_body(descriptor, number) - descriptor.base),
+                     EARLIER_BODY_SIZE);
+      end
+    end
+  endfunction
+
+  // Wait for a layer's answer; a wrong header can give fewer beats than
+  // expected, so the rest of the test still runs after that failure
+  task automatic wait_answer(int layer, int limit, string what);
+    int waited;
+    waited = 0;
+    while (!quiet()) begin
+      if (waited >= limit) begin
+        if (!requests_idle() || bursts_owed != 0
+            || tpc_scoreboard::pending_beats() != tpc_scoreboard::layer_pending_beats(layer)) begin
+          show_state();
+          abort($sformatf("%s: not finished after %0d cycles", what, limit));
+        end
+        fail($sformatf("%s: layer %0d still owes %0d beats after %0d cycles, with memory idle",
+                       what, layer, tpc_scoreboard::layer_pending_beats(layer), limit));
+        tpc_scoreboard::drop_layer(layer);
+        return;
+      end
+      core_cycles(1);
+      waited = waited + 1;
+    end
+  endtask
+
+  // A span taken after a load, and later than replays from staging allow,
+  // must read its header line again and the body lines of the new header
+  task automatic expect_rewritten_reads(string what, descriptor_t descriptor, longint unsigned number,
+                                        longint unsigned load_cycle);
+    line_t header_line;
+    line_t line;
+    header_line = descriptor.header + line_t'(number >> 2);
+    if (!line_ar_cycle.exists(header_line) || line_ar_cycle[header_line] <= load_cycle) begin
+      fail($sformatf("%s: no AR for header line %09h since the load at cycle %0d (%0d reads, the last at cycle %0d)",
+                     what, header_line, load_cycle, reads_of_line.exists(header_line) ? reads_of_line[header_line] : 0,
+                     line_ar_cycle.exists(header_line) ? line_ar_cycle[header_line] : 0));
+    end else begin
+      note($sformatf("  header line %09h read again at cycle %0d", header_line, line_ar_cycle[header_line]));
+    end
+    for (int part = 0; part < REWRITTEN_BODY_SIZE; part++) begin
+      line = rewritten_body(descriptor, number) + line_t'(part);
+      if (!line_ar_cycle.exists(line) || line_ar_cycle[line] <= load_cycle) begin
+        fail($sformatf("%s: body line %09h of the new header not read", what, line));
+      end
+    end
+    for (int part = 0; part < EARLIER_BODY_SIZE; part++) begin
+      line = earlier_body(descriptor, number) + line_t'(part);
+      if (line_ar_cycle.exists(line) && line_ar_cycle[line] > load_cycle) begin
+        fail($sformatf("%s: body line %09h of the old header read at cycle %0d", what, line, line_ar_cycle[line]));
+      end
+    end
+  endtask
+
+  // Loading a descriptor clears the slice's header cache, and a header line
+  // then in flight is not installed (interface specification, registers).
+  // Layer 0 reads a header line, the headers are rewritten and the layer
+  // reloaded; layer 1 has its header line in flight across the same update.
+  task automatic check_header_reload();
+    descriptor_t surface[2];
+    line_t header_line;
+    longint unsigned load_cycle;
+    int saved_latency;
+    saved_latency = memory_latency;
+    memory_latency = 20;
+
+    // Turn gating off, so that the waits below leave the header cache and
+    // staging as the load left them rather than as sleep does.
+    ahb_write(IDLE_CTRL, 32'h0);
+
+    // layers 0 and 1 compressed at a pitch of 4, the rest tiled
+    surface[0] = compressed_surface(34'h0_3C00_0000, 4, 34'h0_3C80_0000);
+    surface[1] = compressed_surface(34'h0_3E00_0000, 4, 34'h0_3E80_0000);
+    write_header_line(surface[0], 8, 0);
+    write_header_line(surface[1], 96, 0);
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      program_layer(layer, layer < 2 ? surface[layer] : tiled_surface(34'h0_3D00_0000 + line_t'(layer) * MEGABYTE, 256));
+    end
+    commit(8'hFF);
+    wait_ready(8'hFF, 2000);
+
+    // read superblock 8 and its header line
+    note("layer 0: superblock 8 read, headers rewritten, layer reloaded, memory latency 20");
+    header_line = surface[0].header + 34'd2;
+    queue_span(0, 0, 8, 1);
+    wait_quiet(2000, "superblock 8");
+    if (!line_end_cycle.exists(header_line)) begin
+      abort($sformatf("bench: header line %09h was not read for superblock 8", header_line));
+    end
+
+    // rewrite the headers and reload
+    tpc_scoreboard::earlier_headers.delete();
+    tpc_scoreboard::earlier_headers[header_line] = line_content(header_line);
+    write_header_line(surface[0], 8, 1);
+    commit(8'h01);
+    load_cycle = core_cycle;
+    note($sformatf("  load done at cycle %0d, %0d cycles after the header line's last beat",
+                   load_cycle, load_cycle - line_end_cycle[header_line]));
+    if (load_cycle >= line_end_cycle[header_line] + 390) begin
+      fail("bench: the reload took longer than 390 cycles");
+    end
+
+    // within the replay window either header may answer
+    while (core_cycle < line_end_cycle[header_line] + 400) begin
+      core_cycles(1);
+    end
+    note("  superblock 9, 400 cycles after the header line's last beat: old or new header");
+    tpc_scoreboard::either_headers[0] = 1;
+    queue_span(0, 0, 9, 1);
+    wait_answer(0, 1000, "superblock 9 after the reload");
+    if (!tpc_scoreboard::answered_from_earlier[0]
+        && (!line_ar_cycle.exists(header_line) || line_ar_cycle[header_line] <= load_cycle)) begin
+      fail($sformatf("layer 0 superblock 9: answered from the new header without an AR for header line %09h",
+                     header_line));
+    end
+
+    // past the replay window only the new header may answer
+    core_cycles(3000);
+    note("  superblock 10, 3,000 cycles later: the new header");
+    queue_span(0, 0, 10, 1);
+    wait_answer(0, 1000, "superblock 10 after the reload");
+    expect_rewritten_reads("layer 0 superblock 10 after the reload", surface[0], 10, load_cycle);
+
+    // a header line in flight across the load
+    note("layer 1: headers rewritten and layer reloaded while the header line of superblock 96 is in flight, header latency 600");
+    header_line = surface[1].header + 34'd24;
+    line_extra_latency[header_line] = 580;
+    queue_span(1, 0, 96, 1);
+    for (int waited = 0; !line_ar_cycle.exists(header_line); waited++) begin
+      if (waited == 200) begin
+        abort($sformatf("bench: no AR for header line %09h", header_line));
+      end
+      core_cycles(1);
+    end
+    write_header_line(surface[1], 96, 1);
+    commit(8'h02);
+    load_cycle = core_cycle;
+    note($sformatf("  load done at cycle %0d, %0d cycles after the header line's AR",
+                   load_cycle, load_cycle - line_ar_cycle[header_line]));
+    if (line_end_cycle.exists(header_line)) begin
+      fail("bench: the header line returned before the load completed");
+    end
+    wait_quiet(2000, "superblock 96 across the reload");
+    note($sformatf("  superblock 96 answered, header line's last beat at cycle %0d", line_end_cycle[header_line]));
+    line_extra_latency.delete(header_line);
+
+    // more than 1,024 cycles after the old read only the new header may answer
+    while (core_cycle < line_end_cycle[header_line] + 1200) begin
+      core_cycles(1);
+    end
+    note("  superblock 97, 1,200 cycles after the header line's last beat: the new header");
+    queue_span(1, 0, 97, 1);
+    wait_answer(1, 1000, "superblock 97 after the reload");
+    expect_rewritten_reads("layer 1 superblock 97 after the reload", surface[1], 97, load_cycle);
+
+    tpc_scoreboard::earlier_headers.delete();
+    memory_latency = saved_latency;
+    ahb_write(IDLE_CTRL, 32'h1);
   endtask
 
   // Sleep entry with requests around it
@@ -1495,6 +1682,7 @@ module tpc_tests (
     end
 
     check_error_answer_at_sleep();
+    check_awake_while_outstanding();
   endtask
 
   // A superblock whose header line erred is answered without a body read,
@@ -1516,6 +1704,116 @@ module tpc_tests (
       line_extra_latency[header_line] = SLEEP_SWEEP_FIRST + step;
       queue_span(0, 0, 4 * step, 1);
       wait_quiet(3000, "header line error around sleep entry");
+    end
+  endtask
+
+  // A slice may sleep only after 256 cycles with nothing outstanding and
+  // nothing to drain (interface specification, idle). Layer 1 in slice 0
+  // and layer 6 in slice 3 each take one span whose lines return 600 and
+  // 1,500 cycles later, with no other request and no AHB access, and
+  // req_ready is watched on both layers of each slice every cycle from the
+  // span until 256 cycles after its last beat.
+  task automatic check_awake_while_outstanding();
+    int layer[2] = '{1, 6};
+    int lines[2] = '{4, 1};
+    int latency[2] = '{600, 1500};
+    longint unsigned spans[2];
+    longint unsigned taken[2];
+    longint unsigned delivered[2];
+    longint unsigned asleep[2];
+    longint unsigned low_cycles[2];
+    int low_runs[2];
+    bit low[2];
+    bit watching[2];
+    bit window_done[2];
+    string runs[2];
+    longint unsigned start;
+    logic [1:0] ready;
+    int slice;
+    note("spans of slices 0 and 3 outstanding for 600 and 1,500 cycles with gating enabled: req_ready must stay 1");
+    for (int index = 0; index < 2; index++) begin
+      for (int tile = 0; tile < lines[index]; tile++) begin
+        line_extra_latency[first_line(layer[index], 3840, tile)] = latency[index] - memory_latency;
+      end
+      spans[index] = spans_taken[layer[index]];
+      taken[index] = 0;
+      delivered[index] = 0;
+      asleep[index] = 0;
+      low_cycles[index] = 0;
+      low_runs[index] = 0;
+      low[index] = 0;
+      watching[index] = 0;
+      window_done[index] = 0;
+      runs[index] = "";
+    end
+    start = core_cycle + 4;
+    for (int index = 0; index < 2; index++) begin
+      queue_span(layer[index], 3840, 0, lines[index], start);
+    end
+
+    // watch both layers of each slice
+    while (!(window_done[0] && window_done[1] && asleep[0] != 0 && asleep[1] != 0)) begin
+      core_cycles(1);
+      if (core_cycle > start + 3000) begin
+        show_state();
+        abort("bench: spans of slices 0 and 3 not answered and settled after 3,000 cycles");
+      end
+      for (int index = 0; index < 2; index++) begin
+        slice = layer[index] / 2;
+        ready = req_ready[2 * slice +: 2];
+        if (!watching[index] && !window_done[index]) begin
+          if (spans_taken[layer[index]] > spans[index]) begin
+            taken[index] = core_cycle;
+            watching[index] = 1;
+            note($sformatf("  layer %0d took a span of %0d lines at cycle %0d", layer[index], lines[index], core_cycle));
+          end
+        end else if (watching[index]) begin
+          if (delivered[index] == 0 && tpc_scoreboard::layer_pending_beats(layer[index]) == 0) begin
+            delivered[index] = core_cycle;
+            note($sformatf("  layer %0d: last beat %0d cycles after the span", layer[index], core_cycle - taken[index]));
+          end
+          if (ready != 2'b11) begin
+            if (!low[index]) begin
+              low_runs[index] = low_runs[index] + 1;
+              if (low_runs[index] <= 6) begin
+                runs[index] = {runs[index], $sformatf(" %0d", core_cycle - taken[index])};
+              end
+            end
+            low_cycles[index] = low_cycles[index] + 1;
+          end
+          low[index] = ready != 2'b11;
+          if (delivered[index] != 0 && core_cycle >= delivered[index] + 255) begin
+            watching[index] = 0;
+            window_done[index] = 1;
+            if (low_runs[index] == 0) begin
+              note($sformatf("  slice %0d: req_ready stayed 1 on layers %0d and %0d until 256 cycles after the last beat",
+                             slice, 2 * slice, 2 * slice + 1));
+            end else begin
+              fail($sformatf("slice %0d: req_ready 0 on layers %0d and %0d for %0d cycles in %0d runs between the span (%0d lines, latency %0d) and 256 cycles after its last beat (at %0d); runs start at cycles%s after the span",
+                             slice, 2 * slice, 2 * slice + 1, low_cycles[index], low_runs[index], lines[index],
+                             latency[index], delivered[index] - taken[index], runs[index]));
+            end
+          end
+        end else if (window_done[index] && asleep[index] == 0) begin
+          if (ready != 2'b11) begin
+            asleep[index] = core_cycle;
+            note($sformatf("  slice %0d: req_ready fell %0d cycles after the last beat", slice,
+                           core_cycle - delivered[index]));
+          end else if (core_cycle > delivered[index] + 600) begin
+            asleep[index] = core_cycle;
+            fail($sformatf("slice %0d still awake 600 idle cycles after its last beat", slice));
+          end
+        end
+      end
+    end
+
+    // only now may STATUS be read
+    fabric_cycles(40);
+    ahb_expect(STATUS, 32'h9, 32'h9, "slices 0 and 3 asleep after their idle count");
+    for (int index = 0; index < 2; index++) begin
+      for (int tile = 0; tile < lines[index]; tile++) begin
+        line_extra_latency.delete(first_line(layer[index], 3840, tile));
+      end
     end
   endtask
 
