@@ -12,6 +12,7 @@ module tpc_ahb_master (
   input  logic        hreadyout,
   input  logic [31:0] hrdata,
   input  logic        hresp,
+  input  logic        fab_rst_n,
   input  logic        power_up_request
 );
 
@@ -39,6 +40,8 @@ module tpc_ahb_master (
   logic [31:0] results[int];
   logic [31:0] pll_ctrl_written;
   longint unsigned fabric_cycle;
+  int cycles_since_reset;
+  int wait_states;
 
   initial begin
     address_operation = '0;
@@ -51,6 +54,8 @@ module tpc_ahb_master (
     completed = 0;
     pll_ctrl_written = 32'h0000_8900;
     fabric_cycle = 0;
+    cycles_since_reset = 0;
+    wait_states = 0;
     hsel = 1'b0;
     haddr = '0;
     htrans = 2'b00;
@@ -110,10 +115,15 @@ module tpc_ahb_master (
 
   always @(posedge clk) begin
     fabric_cycle = fabric_cycle + 1;
+    if (fab_rst_n !== 1'b1) begin
+      cycles_since_reset = 0;
+    end else if (cycles_since_reset < 1000) begin
+      cycles_since_reset = cycles_since_reset + 1;
+    end
   end
 
   // Drive at the falling edge; an address phase and a data phase end at the
-  // next rising edge when HREADYOUT is 1 now.
+  // next rising edge when HREADYOUT is 1 now, and hold through wait states.
   always @(negedge clk) begin
     if (advance) begin
       if (data_valid) begin
@@ -144,8 +154,15 @@ module tpc_ahb_master (
     hsize = address_operation.size;
     hwdata = data_valid ? data_operation.data : 32'h0;
 
-    if (hreadyout !== 1'b1) begin
-      fail("HREADYOUT is not 1");
+    // HREADYOUT is 1 in fabric reset, and may insert wait states only in
+    // the first eight fabric cycles after it, while the register block
+    // leaves reset. The falling edge at time 0 comes before any reset.
+    if (hreadyout !== 1'b1 && $realtime > 0.0) begin
+      wait_states = wait_states + 1;
+      if (hreadyout !== 1'b0 || fab_rst_n !== 1'b1 || cycles_since_reset > 8) begin
+        fail($sformatf("HREADYOUT is %b, not 1, %s", hreadyout,
+                       fab_rst_n !== 1'b1 ? "with fab_rst_n low" : $sformatf("%0d fabric cycles after fab_rst_n rose", cycles_since_reset)));
+      end
     end
     if (hresp !== 1'b0 && !fabric_reset_window) begin
       fail("HRESP is not OKAY");

@@ -47,6 +47,9 @@ module tpc_axi_memory (
   int r_burst;
   bit r_stray;
   int r_low_run;
+  longint unsigned r_offered_cycle;
+  bit ar_carried;
+  logic [60:0] ar_carry;
 
   // bench state as it was at the falling edge before a rising edge
   longint unsigned edge_cycle;
@@ -61,6 +64,9 @@ module tpc_axi_memory (
     r_burst = 0;
     r_stray = 0;
     r_low_run = 0;
+    r_offered_cycle = 0;
+    ar_carried = 0;
+    ar_carry = '0;
     edge_cycle = 0;
     edge_window = 1;
     edge_running = 0;
@@ -97,10 +103,19 @@ module tpc_axi_memory (
     if (araddr[5:0] !== 6'd0) begin
       fail($sformatf("AR %010h is not 64-byte aligned", araddr));
     end
-    if (bursts_owed_before_reset > 0) begin
+    // An AR that was on the port, not yet taken, when the core reset took
+    // effect belongs to the bursts issued before the reset.
+    burst.stale = 1'b0;
+    if (ar_carried && {araddr, arid, arlen, arsize, arburst} === ar_carry) begin
+      burst.stale = 1'b1;
+      bursts_owed_before_reset = bursts_owed_before_reset + 1;
+      note($sformatf("AR %010h ID %02h, on the port since before the core reset, taken with %0d bursts from before it owed",
+                     araddr, arid, bursts_owed_before_reset));
+    end else if (bursts_owed_before_reset > 0) begin
       fail($sformatf("AR %010h while %0d bursts from before the core reset are owed",
                      araddr, bursts_owed_before_reset));
     end
+    ar_carried = 0;
     if (id_outstanding[arid]) begin
       fail($sformatf("AR %010h reuses ID %02h, which is still outstanding", araddr, arid));
     end
@@ -110,6 +125,9 @@ module tpc_axi_memory (
     burst.id = arid;
     burst.line = line;
     burst.due = cycle + 64'(memory_latency);
+    if (memory_latency_spread > 0) begin
+      burst.due = burst.due + 64'(draw(random_state, memory_latency_spread));
+    end
     if (line_extra_latency.exists(line)) begin
       burst.due = burst.due + 64'(line_extra_latency[line]);
     end
@@ -123,7 +141,6 @@ module tpc_axi_memory (
         line_error_reads[line] = line_error_reads[line] - 1;
       end
     end
-    burst.stale = 1'b0;
     burst.next_beat = 1'b0;
     bursts.push_back(burst);
     id_outstanding[arid] = 1;
@@ -183,11 +200,12 @@ module tpc_axi_memory (
     end
   endfunction
 
-  // Present a beat whose ID has no outstanding burst
+  // Present a beat whose ID has no outstanding burst and is not on the AR
+  // port, where the same edge could take both
   function automatic void present_stray();
     int id;
     id = 0;
-    while (id < 255 && id_outstanding[id]) begin
+    while (id < 255 && (id_outstanding[id] || (arvalid === 1'b1 && arid == 8'(id)))) begin
       id = id + 1;
     end
     rvalid = 1'b1;
@@ -256,18 +274,31 @@ module tpc_axi_memory (
     r_presenting = 0;
     if (rvalid) begin
       if (port.rready === 1'b1) begin
+        if (bursts_owed == 0 && edge_cycle - r_offered_cycle > longest_idle_beat_wait) begin
+          longest_idle_beat_wait = edge_cycle - r_offered_cycle;
+        end
         retire_beat(edge_cycle);
       end else begin
         r_presenting = 1;
       end
     end
 
-    // RREADY stays high outside reset but for two-cycle pauses
+    // RREADY stays high outside reset but for two-cycle pauses while a read
+    // is outstanding. With none outstanding the top datapath may sleep with
+    // RREADY low, and a beat that comes then must wake it and be taken
+    // within 64 cycles.
     if (port.rready !== 1'b1 && !edge_window && edge_running) begin
-      r_low_run = r_low_run + 1;
       rready_low_cycles = rready_low_cycles + 1;
-      if (r_low_run == 3) begin
-        fail("RREADY low for more than two cycles outside reset");
+      if (bursts_owed > 0) begin
+        r_low_run = r_low_run + 1;
+        if (r_low_run == 3) begin
+          fail("RREADY low for more than two cycles outside reset");
+        end
+      end else begin
+        r_low_run = 0;
+        if (r_presenting && edge_cycle - r_offered_cycle == 64) begin
+          fail($sformatf("R beat ID %02h offered with no read outstanding not taken in 64 cycles", rid));
+        end
       end
     end else begin
       r_low_run = 0;
@@ -305,16 +336,27 @@ module tpc_axi_memory (
             present_beat(r_burst);
           end
         end
+        r_offered_cycle = core_cycle;
       end
     end
   end
 
-  // Mark every owed burst as issued before a core reset
+  // Mark every owed burst as issued before a core reset, and so the AR
+  // that the port still offers
   function automatic void mark_reset();
     bursts_owed_before_reset = 0;
     for (int index = 0; index < bursts.size(); index++) begin
       bursts[index].stale = 1'b1;
       bursts_owed_before_reset = bursts_owed_before_reset + 1;
+    end
+    ar_carried = (arvalid === 1'b1);
+    ar_carry = {araddr, arid, arlen, arsize, arburst};
+  endfunction
+
+  // Return every owed burst low to high cycles from now
+  function automatic void delay_returns(int low, int high);
+    for (int index = 0; index < bursts.size(); index++) begin
+      bursts[index].due = core_cycle + 64'(low) + 64'(draw(random_state, high - low + 1));
     end
   endfunction
 
@@ -329,6 +371,7 @@ module tpc_axi_memory (
     bursts_owed_before_reset = 0;
     r_presenting = 0;
     ar_waiting = 0;
+    ar_carried = 0;
     rvalid = 1'b0;
     arready = 1'b0;
   endfunction

@@ -6,7 +6,10 @@ module tpc_port_monitor (
   input  logic        test_mode,
   input  logic        fab_clk,
   input  logic        fab_rst_n,
-  input  logic [17:0] handshakes
+  input  logic [17:0] handshakes,
+  input  logic        ar_valid,
+  input  logic        ar_ready,
+  input  logic [60:0] ar_payload
 );
 
   import tpc_tb_pkg::*;
@@ -19,6 +22,17 @@ module tpc_port_monitor (
   realtime last_change;
   bit changed;
 
+  // the AR channel as it was just before each rising edge
+  clocking ar_port @(posedge core_clk);
+    default input #1step;
+    input ar_valid, ar_ready, ar_payload;
+  endclocking
+
+  bit ar_offered;
+  logic [60:0] ar_offer;
+  bit ar_power_up;
+  bit ar_kept;
+
   initial begin
     core_edges_low = 0;
     core_edges_high = 0;
@@ -27,6 +41,47 @@ module tpc_port_monitor (
     first_change = 0.0;
     last_change = 0.0;
     changed = 0;
+    ar_offered = 0;
+    ar_offer = '0;
+    ar_power_up = 1;
+    ar_kept = 0;
+  end
+
+  // An AR on offer holds until a rising edge takes it with ARREADY, through
+  // core resets and losses of lock, while core_clk_out stops. Only a
+  // power-up, both resets low together, may withdraw it.
+  always @(core_rst_n or fab_rst_n) begin
+    if (core_rst_n === 1'b0 && fab_rst_n === 1'b0) begin
+      ar_offered = 0;
+      ar_power_up = 1;
+    end
+  end
+
+  function automatic bit ar_held();
+    return ar_offered && ar_valid === 1'b1 && ar_payload === ar_offer;
+  endfunction
+
+  function automatic void check_ar_offer(logic valid, logic [60:0] payload, string where);
+    if (valid !== 1'b1) begin
+      fail($sformatf("ARVALID fell %s without ARREADY (AR %010h ID %02h)", where, ar_offer[60:21], ar_offer[20:13]));
+      ar_offered = 0;
+    end else if (payload !== ar_offer) begin
+      fail($sformatf("AR changed %s without ARREADY: %016h, offered %016h", where, payload, ar_offer));
+      ar_offered = 0;
+    end
+  endfunction
+
+  always @(ar_port) begin
+    if (ar_offered && !ar_power_up) begin
+      check_ar_offer(ar_port.ar_valid, ar_port.ar_payload, "before a rising edge");
+      if (ar_port.ar_ready === 1'b1) begin
+        ar_offered = 0;
+      end
+    end else if (!ar_power_up && ar_port.ar_valid === 1'b1 && ar_port.ar_ready !== 1'b1) begin
+      ar_offered = 1;
+      ar_offer = ar_port.ar_payload;
+    end
+    ar_power_up = core_rst_n === 1'b0 && fab_rst_n === 1'b0;
   end
 
   always @(negedge core_rst_n) begin
@@ -87,8 +142,20 @@ module tpc_port_monitor (
   end
 
   always @(negedge core_clk) begin
+    // an AR seen here is on offer to the next rising edge
+    ar_kept = ar_held();
+    if (!ar_power_up) begin
+      if (ar_offered) begin
+        check_ar_offer(ar_valid, ar_payload, "between rising edges");
+      end else if (ar_valid === 1'b1) begin
+        ar_offered = 1;
+        ar_offer = ar_payload;
+      end
+    end
+
     // in core reset from the fourth edge on, no port may offer a handshake
-    if (!core_rst_n && core_edges_low >= 4 && handshakes !== '0) begin
+    // but an AR offered before the reset, which holds
+    if (!core_rst_n && core_edges_low >= 4 && (handshakes & {!ar_kept, 17'h1FFFF}) !== '0) begin
       fail($sformatf("handshake output active %0d edges into core reset (ARVALID RREADY req_ready[7:0] rsp_valid[7:0] = %018b)",
                      core_edges_low, handshakes));
     end

@@ -252,6 +252,7 @@ module tpc_tb;
     .hreadyout        (ahb_hreadyout),
     .hrdata           (ahb_hrdata),
     .hresp            (ahb_hresp),
+    .fab_rst_n        (fab_rst_n),
     .power_up_request (power_up_request)
   );
 
@@ -281,7 +282,10 @@ module tpc_tb;
     .test_mode  (test_mode),
     .fab_clk    (bench_fab_clk),
     .fab_rst_n  (fab_rst_n),
-    .handshakes ({axi_arvalid, axi_rready, req_ready, rsp_valid})
+    .handshakes ({axi_arvalid, axi_rready, req_ready, rsp_valid}),
+    .ar_valid   (axi_arvalid),
+    .ar_ready   (axi_arready),
+    .ar_payload ({axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst})
   );
 
   // tests

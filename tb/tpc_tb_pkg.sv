@@ -210,6 +210,8 @@ package tpc_tb_pkg;
 
   // memory settings
   int memory_latency = 100;
+  // each burst adds a random 0 to memory_latency_spread - 1 cycles
+  int memory_latency_spread = 0;
   bit memory_out_of_order = 0;
   bit memory_interleave = 0;
   bit memory_exokay = 0;
@@ -229,6 +231,8 @@ package tpc_tb_pkg;
   int bursts_owed = 0;
   int bursts_owed_before_reset = 0;
   longint unsigned rready_low_cycles = 0;
+  // longest wait of an R beat offered while no read was outstanding
+  longint unsigned longest_idle_beat_wait = 0;
 
   // set from a core reset pin's fall until a few cycles after it rises, and
   // likewise for the fabric reset

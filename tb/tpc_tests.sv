@@ -443,8 +443,12 @@ module tpc_tests (
 
   // Core reset alone in mid-traffic
 
+  // An AR offered before the reset holds until ARREADY, which the port
+  // monitor checks
   task automatic expect_ports_inactive(string what);
-    if ({tpc_tb.axi_arvalid, tpc_tb.axi_rready, tpc_tb.req_ready, tpc_tb.rsp_valid} !== '0) begin
+    logic arvalid;
+    arvalid = tpc_tb.u_monitor.ar_held() ? 1'b0 : tpc_tb.axi_arvalid;
+    if ({arvalid, tpc_tb.axi_rready, tpc_tb.req_ready, tpc_tb.rsp_valid} !== '0) begin
       fail($sformatf("%s: a handshake output is active", what));
     end
   endtask
@@ -493,6 +497,168 @@ module tpc_tests (
       fail($sformatf("STATUS.DROPPED went from %0d to %0d after %0d beats with unknown IDs",
                      dropped_before[31:16], dropped_after[31:16], count));
     end
+  endtask
+
+  // The AR on the port, as the block drives it now
+  function automatic logic [60:0] ar_now();
+    return {tpc_tb.axi_araddr, tpc_tb.axi_arid, tpc_tb.axi_arlen, tpc_tb.axi_arsize, tpc_tb.axi_arburst};
+  endfunction
+
+  // Hold ARREADY low, give a layer a span and wait until ARVALID rises for
+  // its first line
+  task automatic offer_first_line(int layer, int row, output logic [60:0] offered);
+    int waited;
+    wait_quiet(4000, "before an AR held by ARREADY");
+    ar_block_until = 64'hFFFF_FFFF_FFFF;
+    queue_span(layer, row, 0, 2);
+    waited = 0;
+    while (tpc_tb.axi_arvalid !== 1'b1) begin
+      if (waited == 200) begin
+        abort($sformatf("bench: no AR for layer %0d's span after 200 cycles", layer));
+      end
+      core_cycles(1);
+      waited = waited + 1;
+    end
+    offered = ar_now();
+    note($sformatf("  AR %010h ID %02h on the port with ARREADY low, cycle %0d",
+                   offered[60:21], offered[20:13], core_cycle));
+  endtask
+
+  task automatic expect_ar_held(logic [60:0] offered, string what);
+    if (tpc_tb.axi_arvalid !== 1'b1 || ar_now() !== offered) begin
+      fail($sformatf("%s: ARVALID %b AR %010h ID %02h, expected the AR %010h ID %02h offered before, held until ARREADY",
+                     what, tpc_tb.axi_arvalid, tpc_tb.axi_araddr, tpc_tb.axi_arid, offered[60:21], offered[20:13]));
+    end
+  endtask
+
+  // Take the held AR, then wait until the burst from before the reset has
+  // ended and every span after it is answered
+  task automatic drain_held_ar(string what);
+    int waited;
+    ar_block_until = 0;
+    waited = 0;
+    while (bursts_owed_before_reset != 0) begin
+      if (waited == 2000) begin
+        fail($sformatf("%s: %0d bursts from before the reset still owed 2,000 cycles after ARREADY rose",
+                       what, bursts_owed_before_reset));
+        break;
+      end
+      core_cycles(1);
+      waited = waited + 1;
+    end
+    wait_quiet(4000, what);
+  endtask
+
+  // An AR that ARREADY holds on the port when the core enters reset stays
+  // there, unchanged, until ARREADY; its burst then counts as issued before
+  // the reset, so no AR follows until it has ended
+  task automatic check_ar_across_core_reset();
+    int delays[5] = '{1, 2, 5, 12, 30};
+    logic [60:0] offered;
+    int layer;
+    for (int step = 0; step < 5; step++) begin
+      layer = (2 * step + 1) % LAYERS;
+      note($sformatf("AR held by ARREADY across a core reset that falls %0d cycles after ARVALID rises", delays[step]));
+      offer_first_line(layer, 200 + 4 * step, offered);
+      core_cycles(delays[step] - 1);
+      #(0.1 + 0.1 * step);
+      core_rst_n = 1'b0;
+      repeat (4) @(posedge core_clk);
+      @(negedge core_clk);
+      tpc_scoreboard::flush();
+      tpc_tb.u_memory.mark_reset();
+      expect_ar_held(offered, $sformatf("core reset %0d cycles after ARVALID rose, 4 edges in", delays[step]));
+      core_cycles(8);
+      #0.2;
+      core_rst_n = 1'b1;
+
+      // a span after the release wants an AR of its own
+      queue_span((layer + 3) % LAYERS, 200 + 4 * step, 32, 2);
+      core_cycles(60);
+      expect_ar_held(offered, $sformatf("60 cycles after the core reset %0d cycles after ARVALID rose", delays[step]));
+      drain_held_ar("AR held across a core reset");
+    end
+  endtask
+
+  // R beats with unknown IDs and RLAST while reads are outstanding end none
+  // of them, so after a core reset no AR is issued until every burst from
+  // before it has ended
+  task automatic check_unknown_last_before_reset();
+    logic [31:0] status;
+    logic [15:0] dropped;
+    longint unsigned released;
+    longint unsigned ars;
+    longint unsigned first_ar;
+    int owed_at_first_ar;
+    int waited;
+    note("eight tiled layers, memory latency 200 to 400");
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      program_layer(layer, tiled_surface(34'h1_2000_0000 + line_t'(layer + 1) * MEGABYTE, 256));
+    end
+    commit(8'hFF);
+    wait_ready(8'hFF, 2000);
+    ahb_read(STATUS, status);
+    dropped = status[31:16];
+    memory_latency = 200;
+    memory_latency_spread = 201;
+    memory_out_of_order = 1;
+    queue_full_load(0, 24);
+    core_cycles(180);
+    if (bursts_owed < 16) begin
+      fail($sformatf("bench: only %0d bursts owed before the unknown IDs", bursts_owed));
+    end
+
+    // hold ARREADY while the beats go, so that no AR takes one of their IDs
+    note($sformatf("five beats with unknown IDs and RLAST, %0d bursts owed", bursts_owed));
+    ar_block_until = core_cycle + 12;
+    stray_beats_last = 1'b1;
+    stray_beats_pending = 5;
+    core_cycles(12);
+    if (stray_beats_pending != 0) begin
+      abort("bench: the beats with unknown IDs were not taken");
+    end
+
+    // STATUS follows the core a few fabric cycles late
+    fabric_cycles(20);
+    ahb_read(STATUS, status);
+    if (status[31:16] != dropped + 16'd5) begin
+      fail($sformatf("STATUS.DROPPED went from %0d to %0d after five beats with unknown IDs and RLAST",
+                     dropped, status[31:16]));
+    end
+
+    // returns from 200 to 1,700 cycles after the release
+    tpc_tb.u_memory.delay_returns(214, 1714);
+    core_reset_pulse(8, 0.3, 0.4);
+    released = core_cycle;
+    ars = ar_count;
+    first_ar = 0;
+    owed_at_first_ar = 0;
+    waited = 0;
+    while (bursts_owed_before_reset != 0) begin
+      if (waited == 2500) begin
+        fail($sformatf("%0d bursts from before the core reset still owed 2,500 cycles after it",
+                       bursts_owed_before_reset));
+        break;
+      end
+      core_cycles(1);
+      waited = waited + 1;
+      // after an early AR, hold ARREADY until the old bursts have ended, so
+      // that their beats cannot meet the new reads
+      if (first_ar == 0 && ar_count != ars) begin
+        first_ar = core_cycle;
+        owed_at_first_ar = bursts_owed_before_reset;
+        fail($sformatf("AR handshake %0d cycles after the core reset with %0d bursts from before it still owed",
+                       first_ar - released, owed_at_first_ar));
+        ar_block_until = 64'hFFFF_FFFF_FFFF;
+      end
+    end
+    ar_block_until = 0;
+    note($sformatf("last burst from before the reset ended %0d cycles after the release", core_cycle - released));
+    cancel_requests();
+    wait_quiet(20000, "spans taken after the core reset");
+    memory_latency = 100;
+    memory_latency_spread = 0;
+    memory_out_of_order = 0;
   endtask
 
   task automatic run_core_reset();
@@ -544,6 +710,9 @@ module tpc_tests (
     set_up_distinct_surfaces(34'h1_0000_0000, 0);
     queue_full_load(80, 4);
     wait_quiet(20000, "traffic after the second power-up");
+
+    check_ar_across_core_reset();
+    check_unknown_last_before_reset();
   endtask
 
   // Loss of lock, which resets the core at once
@@ -589,6 +758,31 @@ module tpc_tests (
     regain_lock();
     queue_full_load(100, 4);
     wait_quiet(20000, "traffic after the PLL restart");
+
+    check_ar_across_lock_loss();
+  endtask
+
+  // The same at a loss of lock: the AR holds while core_clk_out stops, and
+  // ARREADY takes it once the core runs again
+  task automatic check_ar_across_lock_loss();
+    logic [60:0] offered;
+    for (int step = 0; step < 2; step++) begin
+      note($sformatf("AR held by ARREADY across a loss of lock, %s", step == 0 ? "EN cleared" : "DIV changed"));
+      offer_first_line(2 + 3 * step, 300 + 4 * step, offered);
+      core_cycles(3 + 14 * step);
+      lose_lock(step == 0 ? PLL_ON & ~32'h1 : 32'h0000_8301);
+      expect_ar_held(offered, "core clock stopped by the loss of lock");
+      if (step == 0) begin
+        fabric_cycles(20);
+        ahb_write(PLL_CTRL, PLL_ON);
+      end
+      regain_lock();
+      expect_ar_held(offered, "core running again after the loss of lock");
+      queue_span(5 + step, 300 + 4 * step, 32, 2);
+      core_cycles(40);
+      expect_ar_held(offered, "40 cycles after the core is ready again");
+      drain_held_ar("AR held across a loss of lock");
+    end
   endtask
 
   // Write PLL_CTRL so that the PLL loses lock, which resets the core at once
@@ -777,6 +971,72 @@ module tpc_tests (
 
   endtask
 
+  // An access whose address phase is at the first or second rising edge of
+  // fab_clk after fab_rst_n rises (E1, E2) is taken, with wait states if
+  // the register block needs them. Each case writes LAYER5 word 3 to a
+  // value that differs from its reset value and from the value before the
+  // reset, or reads PLL_CTRL, which a fabric reset keeps.
+  task automatic check_access_after_fabric_reset();
+    logic [11:0] target;
+    logic [31:0] value;
+    logic [31:0] data;
+    longint unsigned start;
+    int number;
+    int edge_number;
+    bit write;
+    string what;
+    target = word_address(5, 3);
+    for (int step = 0; step < 4; step++) begin
+      edge_number = 1 + step % 2;
+      write = step < 2;
+      value = 32'(edge_number) << 16;
+      what = $sformatf("%s with its address phase at E%0d", write ? "word write" : "read", edge_number);
+      note($sformatf("fabric reset of six cycles, then a %s after fab_rst_n rises", what));
+      ahb_write(target, 32'h000C_0000 | 32'(step));
+
+      // reset for six cycles, released 0.6 ns after a rising edge
+      @(negedge fab_clk);
+      fab_rst_n = 1'b0;
+      fabric_cycles(6);
+      @(posedge fab_clk);
+      #0.6;
+      fab_rst_n = 1'b1;
+      start = tpc_tb.u_ahb.fabric_cycle + longint'(edge_number - 1);
+      number = write ? tpc_tb.u_ahb.issue(1, target, value, 3'd2, 2'b10, start)
+                     : tpc_tb.u_ahb.issue(0, PLL_CTRL, 32'h0, 3'd2, 2'b10, start);
+
+      // check that the address phase is on the bus at the chosen edge
+      repeat (edge_number) @(posedge fab_clk);
+      if (tpc_tb.ahb_hsel !== 1'b1 || tpc_tb.ahb_htrans !== 2'b10 || tpc_tb.ahb_hwrite !== write
+          || tpc_tb.ahb_haddr !== (write ? target : PLL_CTRL)) begin
+        abort($sformatf("bench: the %s is not on the bus at E%0d", what, edge_number));
+      end
+      tpc_tb.u_ahb.wait_done(number);
+      if (tpc_tb.u_ahb.wait_states != 0) begin
+        note($sformatf("  %0d wait states after the reset", tpc_tb.u_ahb.wait_states));
+        tpc_tb.u_ahb.wait_states = 0;
+      end
+
+      if (write) begin
+        fabric_cycles(3);
+        ahb_read(target, data);
+        if (data !== value) begin
+          fail($sformatf("%s: LAYER5 word 3 (%03h) reads %08h, expected %08h (%08h before the reset, 0 after it)",
+                         what, target, data, value, 32'h000C_0000 | 32'(step)));
+        end else begin
+          note($sformatf("  LAYER5 word 3 reads %08h", data));
+        end
+      end else begin
+        data = tpc_tb.u_ahb.result(number);
+        if (data !== PLL_ON) begin
+          fail($sformatf("%s: PLL_CTRL reads %08h, expected %08h", what, data, PLL_ON));
+        end else begin
+          note($sformatf("  PLL_CTRL reads %08h", data));
+        end
+      end
+    end
+  endtask
+
   task automatic run_fabric_reset();
     realtime delay;
     bring_up(0, 0);
@@ -796,6 +1056,8 @@ module tpc_tests (
       note($sformatf("fabric reset %0.2f ns after the edge that takes COMMIT's write", delay));
       fabric_reset_iteration(iteration, (iteration * 3) % LAYERS, delay);
     end
+
+    check_access_after_fabric_reset();
   endtask
 
   // Read errors
@@ -1495,6 +1757,71 @@ module tpc_tests (
     end
 
     check_error_answer_at_sleep();
+    check_unknown_beats_asleep();
+  endtask
+
+  // R beats with unknown IDs that come while every slice sleeps and the top
+  // datapath is gated must each be taken, within 64 cycles, and counted in
+  // STATUS.DROPPED. RREADY may be low while the datapath clock is stopped.
+  task automatic check_unknown_beats_asleep();
+    localparam int BEATS = 66;
+    logic [31:0] status;
+    logic [15:0] dropped;
+    longint unsigned start;
+    int waited;
+    note("beats with unknown IDs while the block sleeps");
+    ahb_read(STATUS, status);
+    dropped = status[31:16];
+    core_cycles(700);
+    ahb_read(STATUS, status);
+    if (status[15:0] !== 16'h011F) begin
+      fail($sformatf("STATUS reads %08h after 700 idle cycles, expected every slice asleep and the top datapath gated (011F)",
+                     status));
+    end
+
+    // the read woke the block, so let it fall asleep again
+    core_cycles(600);
+    if (req_ready !== 8'h00) begin
+      fail($sformatf("bench: req_ready %08b 600 cycles after the STATUS read, expected every slice asleep", req_ready));
+    end
+
+    // about a third of the cycles for 200 cycles, each beat held until RREADY
+    longest_idle_beat_wait = 0;
+    start = core_cycle;
+    r_gap_percent = 67;
+    stray_beats_last = 1'b1;
+    stray_beats_pending = BEATS;
+    waited = 0;
+    while (stray_beats_pending != 0) begin
+      if (waited == 4000) begin
+        fail($sformatf("%0d of %0d beats with unknown IDs not taken after 4,000 cycles",
+                       stray_beats_pending, BEATS));
+        break;
+      end
+      core_cycles(1);
+      waited = waited + 1;
+    end
+    r_gap_percent = 0;
+    note($sformatf("  %0d beats taken in %0d cycles, the longest after %0d cycles",
+                   BEATS - stray_beats_pending, core_cycle - start, longest_idle_beat_wait));
+
+    // STATUS 50 cycles later, then 1.5 us and 3 us later
+    core_cycles(50);
+    for (int read = 0; read < 3; read++) begin
+      if (read > 0) begin
+        #1.5us;
+      end
+      ahb_read(STATUS, status);
+      note($sformatf("  STATUS %08h, DROPPED %0d", status, status[31:16] - dropped));
+      if (status[31:16] - dropped == 16'(BEATS - stray_beats_pending)) begin
+        break;
+      end
+      if (read == 2) begin
+        fail($sformatf("STATUS.DROPPED went from %0d to %0d, 3 us after %0d beats with unknown IDs were taken while the block slept",
+                       dropped, status[31:16], BEATS - stray_beats_pending));
+      end
+    end
+    stray_beats_pending = 0;
   endtask
 
   // A superblock whose header line erred is answered without a body read,
