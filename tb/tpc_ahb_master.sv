@@ -115,7 +115,7 @@ module tpc_ahb_master (
   end
 
   // Drive at the falling edge; an address phase and a data phase end at the
-  // next rising edge when HREADYOUT is 1 now.
+  // next rising edge when HREADYOUT is 1 now, and hold through wait states.
   always @(negedge clk) begin
     if (advance) begin
       if (data_valid) begin

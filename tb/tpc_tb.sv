@@ -281,7 +281,10 @@ module tpc_tb;
     .test_mode  (test_mode),
     .fab_clk    (bench_fab_clk),
     .fab_rst_n  (fab_rst_n),
-    .handshakes ({axi_arvalid, axi_rready, req_ready, rsp_valid})
+    .handshakes ({axi_arvalid, axi_rready, req_ready, rsp_valid}),
+    .ar_valid   (axi_arvalid),
+    .ar_ready   (axi_arready),
+    .ar_payload ({axi_araddr, axi_arid, axi_arlen, axi_arsize, axi_arburst})
   );
 
   // tests
