@@ -124,7 +124,10 @@ Core reset alone
   ``layerN_rsp_valid`` are 0. Every span accepted before the reset is dropped
   without a response. The count of outstanding AXI bursts survives: after
   release ARVALID stays 0, and R beats are accepted and dropped, until every
-  burst issued before the reset has ended with RLAST. Release waits for PLL lock
+  burst issued before the reset has ended with RLAST. The block no longer knows
+  the IDs of those bursts and counts any beat with RLAST as the end of one, so
+  no beat with an ID that has no outstanding burst may come until they have
+  all ended. Release waits for PLL lock
   and is synchronous. The descriptor registers on the fabric side are not
   touched; the fabric side sends every enabled layer's descriptor to the core
   again once the core reports ready (STATUS.CORE_READY), and each layer raises
@@ -205,7 +208,7 @@ may return in any order, and beats of different bursts may interleave. The first
 beat of a burst is beat 0 (bytes 0 to 31), the second beat 1. RREADY is 1 except
 in core reset and for two cycles when a replay has waited 64 cycles for an idle
 multicast cycle. A beat whose ID has no outstanding burst is accepted, dropped
-and counted in STATUS.DROPPED.
+and counted in STATUS.DROPPED, and ends no burst, even with RLAST.
 
 Layer ports (south)
 -------------------

@@ -152,11 +152,14 @@ An error response marks the entry, travels with its beats as ``ret_error``, and
 stops the entry from matching. The entry is freed once both beats and every
 replay already queued for it have been sent, all with the error.
 
-The count of outstanding bursts survives a core reset alone. After such a
+The master counts the bursts issued and not yet ended. A burst ends when its
+RLAST beat is in the R register and the table knows its ID, so a beat with an
+unknown ID ends nothing. The count survives a core reset alone. After such a
 reset the master holds ARVALID low and drops R beats until the count is zero, so
-that an old burst is never taken for a new entry with the same ID. The count is
-cleared at power-up: a flop that is set asynchronously while both resets are
-low clears it on the first core clock edges.
+that an old burst is never taken for a new entry with the same ID. The reset
+has emptied the table, so during this drain any RLAST beat ends a burst. The
+count is cleared at power-up: a flop that is set asynchronously while both
+resets are low clears it on the first core clock edges.
 
 Lookup rules
 ~~~~~~~~~~~~

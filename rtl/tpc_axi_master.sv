@@ -62,6 +62,7 @@ module tpc_axi_master (
   logic [8:0]             burst_count;
   logic                   address_done;
   logic                   burst_done;
+  logic                   beat_last;
   logic                   rready_q;
   logic                   hold_second;
   logic                   r_take;
@@ -139,8 +140,10 @@ module tpc_axi_master (
 
   // The burst count has no core reset: a core reset alone must not forget
   // the bursts that memory still owes. Only the power-up flag clears it. A
-  // stray RLAST with no burst counted leaves the count at zero.
-  assign burst_done = rvalid & rready & rlast;
+  // burst ends on the RLAST beat in the R register, and only for an ID that
+  // the in-flight table knows, because a stray beat ends nothing. The table
+  // is cleared by the reset, so during the drain any RLAST ends a burst.
+  assign burst_done = beat_valid & beat_last & (beat_known | draining);
 
   always_ff @(posedge clk) begin
     if (burst_clear) begin
@@ -177,6 +180,7 @@ module tpc_axi_master (
   always_ff @(posedge clk) begin
     if (r_take) begin
       beat_index <= rid;
+      beat_last <= rlast;
       beat_bad <= rresp[1];
       beat_data <= rdata;
     end
