@@ -279,9 +279,11 @@ Resets and bring-up
 together is the power-up. It is the only event that clears PLL_CTRL (EN 0,
 DIV 137) and the count of outstanding AXI bursts, so outside test mode
 ``core_clk_out`` stays still from then until the PLL locks. A core reset alone drops every span in
-flight and forces ARVALID, RREADY and the layer handshake outputs to 0; hold
+flight and forces RREADY and the layer handshake outputs to 0; hold
 ``core_rst_n`` low for at least four ``core_clk`` cycles while the PLL is
-locked. A fabric reset alone leaves PLL_CTRL and the core running. A loss of
+locked. An AR on the port stays there until ARREADY, and the bursts issued
+before the reset drain after it, so keep the AXI interconnect running and out
+of reset through a core reset alone or a loss of lock. A fabric reset alone leaves PLL_CTRL and the core running. A loss of
 lock puts the core in reset until the PLL locks again. Lutetium-TPC
 interface, Clocks and resets, gives the full behaviour.
 

@@ -109,6 +109,8 @@ does:
 Power-up
   Both resets are low together. This clears the PLL control register (EN = 0,
   DIV = 137) and the count of outstanding AXI bursts, and resets every register.
+  ARVALID is 0 from the moment both resets are low, even for an AR that
+  ARREADY has not taken, so hold the AXI interconnect in reset with the block.
   PLL_CTRL clears at the first rising edge of ``fab_clk`` with both resets
   low, so the PLL, which samples EN on that clock, drops lock at the next
   edge, and the core clock stops with it: no edge of ``core_clk_out`` rises
@@ -120,18 +122,24 @@ Core reset alone
   While the PLL is locked, the core domain enters reset at the third or fourth
   rising edge of ``core_clk`` after ``core_rst_n`` falls, and every port's
   logic at the same edge. While the PLL is not locked it enters reset at once. From that
-  edge until release, ARVALID, RREADY, every ``layerN_req_ready`` and every
+  edge until release, RREADY, every ``layerN_req_ready`` and every
   ``layerN_rsp_valid`` are 0. Every span accepted before the reset is dropped
-  without a response. The count of outstanding AXI bursts survives: after
-  release ARVALID stays 0, and R beats are accepted and dropped, until every
-  burst issued before the reset has ended with RLAST. The block no longer knows
-  the IDs of those bursts and counts any beat with RLAST as the end of one, so
-  no beat with an ID that has no outstanding burst may come until they have
-  all ended. Release waits for PLL lock
-  and is synchronous. The descriptor registers on the fabric side are not
-  touched; the fabric side sends every enabled layer's descriptor to the core
-  again once the core reports ready (STATUS.CORE_READY), and each layer raises
-  ``req_ready`` once its descriptor has arrived.
+  without a response. Release waits for PLL lock and is synchronous. The
+  descriptor registers on the fabric side are not touched; the fabric side
+  sends every enabled layer's descriptor to the core again once the core
+  reports ready (STATUS.CORE_READY), and each layer raises ``req_ready`` once
+  its descriptor has arrived.
+
+  The count of outstanding AXI bursts survives. An AR that is on the port
+  after the edge at which the core enters reset stays there, unchanged, until
+  ARREADY takes it, and counts as a burst issued before the reset. ARVALID
+  rises at no later edge until every burst issued before the reset has ended
+  with RLAST, and after release R beats are accepted and dropped until then.
+  The block no longer knows the IDs of those bursts and counts any beat with
+  RLAST as the end of one, so no beat with an ID that has no outstanding burst
+  may come until they have all ended. Keep the AXI interconnect running and
+  out of reset through a core reset alone, because it must take that AR and
+  return those bursts.
 
 Fabric reset alone
   All registers on the fabric side return to their reset values except
@@ -144,7 +152,9 @@ Fabric reset alone
 Hold ``core_rst_n`` low for at least four ``core_clk`` cycles while the PLL is
 locked; a shorter pulse may be missed. A loss of lock (EN cleared, or DIV
 changed) puts the core in reset at once, as a core reset alone does, and the
-core leaves reset once the PLL locks again. In ``test_mode`` the PLL lock is
+core leaves reset once the PLL locks again. An AR on the port stays there while
+the core clock is stopped, and can be taken from the first edge after the PLL
+locks again. In ``test_mode`` the PLL lock is
 taken as 1.
 
 AXI4 read port (north)

@@ -156,10 +156,14 @@ The master counts the bursts issued and not yet ended. A burst ends when its
 RLAST beat is in the R register and the table knows its ID, so a beat with an
 unknown ID ends nothing. The count survives a core reset alone. After such a
 reset the master holds ARVALID low and drops R beats until the count is zero, so
-that an old burst is never taken for a new entry with the same ID. The reset
+that an old burst is never taken for a new entry with the same ID. The AR
+register takes no core reset, so an AR on the port at the reset stays until
+ARREADY, as AXI requires, and counts as an old burst when it is taken. The
+drain ends once the count is zero and no such AR waits. The reset
 has emptied the table, so during this drain any RLAST beat ends a burst. The
-count is cleared at power-up: a flop that is set asynchronously while both
-resets are low clears it on the first core clock edges.
+count and the AR register are cleared at power-up: a flop that is set
+asynchronously while both resets are low clears them on the first core clock
+edges and holds ARVALID at 0 until then.
 
 Lookup rules
 ~~~~~~~~~~~~
@@ -356,8 +360,9 @@ handshakes, the burst count and the rest of the core enter reset at one clock
 edge; while it is unlocked the core reset asserts at once. The slices' reset
 asserts with the core reset and is released through registers, so all four
 slices leave reset in the same cycle. The core reset is held until the PLL
-reports lock. Every handshake output is forced inactive while the logic behind
-it is in reset.
+reports lock. Every handshake output but ARVALID is forced inactive while the
+logic behind it is in reset. ARVALID is forced to 0 only at power-up (In-flight
+lookup).
 
 The PLL control register is cleared only when both resets are low, so a fabric
 reset alone does not stop the core clock.

@@ -98,20 +98,25 @@ module tpc_axi_master (
   assign room = (queue_count <= 4'(DEPTH - 4));
 
   // Hold ARVALID low after a core reset until every burst issued before it
-  // has ended, so that an old burst is never taken for a new entry.
+  // has ended, so that an old burst is never taken for a new entry. An AR
+  // still waiting for ARREADY was issued before the reset too.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       draining <= 1'b1;
-    end else if (burst_count == 9'd0) begin
+    end else if (burst_count == 9'd0 && !arvalid_q) begin
       draining <= 1'b0;
     end
   end
 
   // read address register
-  assign queue_pop = (queue_count != 4'd0) & ~draining & (~arvalid_q | arready);
+  // It takes no core reset, because AXI lets ARVALID fall only after
+  // ARREADY and the interconnect runs on through a core reset alone. An AR
+  // on the port at the reset holds until it is taken and then drains as an
+  // old burst. Only the power-up flag clears it.
+  assign queue_pop = rst_n & (queue_count != 4'd0) & ~draining & (~arvalid_q | arready);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (burst_clear) begin
       arvalid_q <= 1'b0;
     end else if (queue_pop) begin
       arvalid_q <= 1'b1;
@@ -127,15 +132,18 @@ module tpc_axi_master (
     end
   end
 
-  assign arvalid = arvalid_q & rst_n;
+  // The power-up flag is set asynchronously, so ARVALID is 0 from the moment
+  // both resets are low, before the first clock edge.
+  assign arvalid = arvalid_q & ~burst_clear;
   assign araddr = {arline_q, 6'd0};
   assign arid = arid_q;
   assign arlen = 8'd1;
   assign arsize = 3'd5;
   assign arburst = 2'd1;
 
+  // an AR taken during the drain is an old burst, unknown to the table
   assign address_done = arvalid & arready;
-  assign issue_valid = address_done;
+  assign issue_valid = address_done & ~draining;
   assign issue_index = arid_q;
 
   // The burst count has no core reset: a core reset alone must not forget

@@ -3,7 +3,7 @@
 module tpc_core_reset (
   input  logic       clk,
   input  logic       core_rst_n,
-  input  logic       fab_rst_n,
+  input  logic       fab_power_up_n,
   input  logic       core_lock,
   input  logic       lock_rst_n,
   output logic       rst_n,
@@ -59,12 +59,15 @@ module tpc_core_reset (
   assign datapath_rst_n = datapath_release;
 
   // record a reset of both domains
-  // The flag is set while both pins are low and falls two core clock edges
-  // after either pin rises, so the burst count is cleared on the first
-  // edges of a running core clock.
+  // The flag is set with the fabric's power-up flag, while both pins are
+  // low, and falls two core clock edges after it, so the burst count and the
+  // AR register are cleared on the first edges of a running core clock. It
+  // follows the fabric's flag and not the pins because a simulation that
+  // starts with both pins low sees no edge on them, while the fabric's flag
+  // still falls at the first fab_clk edge and sets this one.
   tpc_reset_sync u_power_up_flag (
     .clk    (clk),
-    .arst_n (core_rst_n | fab_rst_n),
+    .arst_n (fab_power_up_n),
     .rst_n  (power_up_n)
   );
 

@@ -264,7 +264,7 @@ module tpc_top (
   tpc_core_reset u_core_reset (
     .clk            (core_clock),
     .core_rst_n     (core_rst_n),
-    .fab_rst_n      (fab_rst_n),
+    .fab_power_up_n (fab_power_up_n),
     .core_lock      (core_lock),
     .lock_rst_n     (lock_rst_n),
     .rst_n          (core_reset_n),
@@ -287,7 +287,7 @@ module tpc_top (
     .q   (core_alive)
   );
 
-  // record a reset of both domains for the PLL control
+  // record a reset of both domains for the PLL control and the core
   assign both_resets_n = core_rst_n | fab_rst_n;
 
   tpc_reset_sync u_fab_power_up_flag (

@@ -70,10 +70,10 @@ UNKNOWN_SOURCES := $(sort $(wildcard rtl/*.sv)) model/tpc_pll.sv $(sort $(wildca
 unknown-outputs:
 	SIMULATE="$(SIMULATE)" scripts/unknown_outputs.sh $(CHECKS)/unknown $(UNKNOWN_SOURCES)
 
-# The check must fail on RTL whose axi_arvalid is no longer held low in reset.
+# The check must fail on RTL whose axi_arvalid is no longer held low at power-up.
 unknown-outputs-cases:
 	@mkdir -p $(CHECKS)/cases/unknown
-	sed 's/assign arvalid = arvalid_q & rst_n;/assign arvalid = arvalid_q;/' rtl/tpc_axi_master.sv \
+	sed 's/assign arvalid = arvalid_q & ~burst_clear;/assign arvalid = arvalid_q;/' rtl/tpc_axi_master.sv \
 	  > $(CHECKS)/cases/unknown/tpc_axi_master.sv
 	! cmp -s rtl/tpc_axi_master.sv $(CHECKS)/cases/unknown/tpc_axi_master.sv
 	! SIMULATE="$(SIMULATE)" scripts/unknown_outputs.sh $(CHECKS)/cases/unknown \

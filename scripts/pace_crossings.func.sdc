@@ -7,7 +7,7 @@
 # paths that stay in one domain carry no exception. A register that starts
 # a new crossing must be added here, or its paths are timed as synchronous.
 set fabric_launch [get_pins {u_desc_cdc.request*/CLK u_desc_cdc.held_*/CLK u_status_cdc.ack*/CLK
-  u_ahb_regs.gating_q*/CLK u_ahb_regs.toggle_q*/CLK u_pll/cfg_clk}]
+  u_ahb_regs.gating_q*/CLK u_ahb_regs.toggle_q*/CLK u_fab_power_up_flag.stage2*/CLK u_pll/cfg_clk}]
 set core_launch [get_pins {u_desc_cdc.ack*/CLK u_status_cdc.request*/CLK u_status_cdc.held*/CLK
   u_core_reset_sync.stage2*/CLK}]
 # One core period from the fabric's launching registers to core_clk.

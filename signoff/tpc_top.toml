@@ -114,7 +114,12 @@ reason = "while the PLL runs, the core reset pin asserts the core reset through 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n"]
-reason = "the reset pins clear the fabric reset synchronizer and the power-up flags of both domains at once, and each is released through its two stages"
+reason = "the reset pins clear the fabric reset synchronizer and the fabric's power-up flag at once, and each is released through its two stages"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_fab_power_up_flag.stage2"]
+reason = "the fabric's power-up flag clears the core's power-up flag at once, which is released through its own two stages on the core clock"
 
 [[crossing]]
 scheme = "reset"

@@ -42,6 +42,7 @@ module tpc_axi_memory (
 
   logic [63:0] random_state;
   bit ar_waiting;
+  bit ar_before_reset;
   logic [60:0] ar_held;
   bit r_presenting;
   int r_burst;
@@ -56,6 +57,7 @@ module tpc_axi_memory (
   initial begin
     random_state = 64'h0;
     ar_waiting = 0;
+    ar_before_reset = 0;
     ar_held = '0;
     r_presenting = 0;
     r_burst = 0;
@@ -97,7 +99,7 @@ module tpc_axi_memory (
     if (araddr[5:0] !== 6'd0) begin
       fail($sformatf("AR %010h is not 64-byte aligned", araddr));
     end
-    if (bursts_owed_before_reset > 0) begin
+    if (bursts_owed_before_reset > 0 && !ar_before_reset) begin
       fail($sformatf("AR %010h while %0d bursts from before the core reset are owed",
                      araddr, bursts_owed_before_reset));
     end
@@ -123,7 +125,12 @@ module tpc_axi_memory (
         line_error_reads[line] = line_error_reads[line] - 1;
       end
     end
-    burst.stale = 1'b0;
+    // an AR left on the port at a core reset is a burst from before it
+    burst.stale = ar_before_reset;
+    if (ar_before_reset) begin
+      bursts_owed_before_reset = bursts_owed_before_reset + 1;
+      ar_before_reset = 0;
+    end
     burst.next_beat = 1'b0;
     bursts.push_back(burst);
     id_outstanding[arid] = 1;
@@ -309,8 +316,10 @@ module tpc_axi_memory (
     end
   end
 
-  // Mark every owed burst as issued before a core reset
+  // Mark every owed burst, and an AR still on the port, as issued before a
+  // core reset
   function automatic void mark_reset();
+    ar_before_reset = (arvalid === 1'b1);
     bursts_owed_before_reset = 0;
     for (int index = 0; index < bursts.size(); index++) begin
       bursts[index].stale = 1'b1;
@@ -329,6 +338,7 @@ module tpc_axi_memory (
     bursts_owed_before_reset = 0;
     r_presenting = 0;
     ar_waiting = 0;
+    ar_before_reset = 0;
     rvalid = 1'b0;
     arready = 1'b0;
   endfunction

@@ -18,6 +18,7 @@ module tpc_port_monitor (
   realtime first_change;
   realtime last_change;
   bit changed;
+  bit arvalid_before;
 
   initial begin
     core_edges_low = 0;
@@ -27,6 +28,7 @@ module tpc_port_monitor (
     first_change = 0.0;
     last_change = 0.0;
     changed = 0;
+    arvalid_before = 0;
   end
 
   always @(negedge core_rst_n) begin
@@ -87,11 +89,16 @@ module tpc_port_monitor (
   end
 
   always @(negedge core_clk) begin
-    // in core reset from the fourth edge on, no port may offer a handshake
-    if (!core_rst_n && core_edges_low >= 4 && handshakes !== '0) begin
+    // in core reset from the fourth edge on, no port may offer a handshake,
+    // but an AR on the port when the core entered reset stays until ARREADY
+    if (!core_rst_n && core_edges_low >= 4 && handshakes[16:0] !== '0) begin
       fail($sformatf("handshake output active %0d edges into core reset (ARVALID RREADY req_ready[7:0] rsp_valid[7:0] = %018b)",
                      core_edges_low, handshakes));
     end
+    if (!core_rst_n && core_edges_low >= 5 && handshakes[17] !== 1'b0 && !arvalid_before) begin
+      fail($sformatf("ARVALID rose %0d edges into core reset", core_edges_low));
+    end
+    arvalid_before = handshakes[17] === 1'b1;
 
     // outputs move only at the bench's core clock edges, which shows that
     // the bench samples the ports in step with the block's core clock

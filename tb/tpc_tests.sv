@@ -443,8 +443,9 @@ module tpc_tests (
 
   // Core reset alone in mid-traffic
 
+  // An AR that was on the port at the reset may stay until ARREADY.
   task automatic expect_ports_inactive(string what);
-    if ({tpc_tb.axi_arvalid, tpc_tb.axi_rready, tpc_tb.req_ready, tpc_tb.rsp_valid} !== '0) begin
+    if ({tpc_tb.axi_arvalid & ~tpc_tb.u_memory.ar_before_reset, tpc_tb.axi_rready, tpc_tb.req_ready, tpc_tb.rsp_valid} !== '0) begin
       fail($sformatf("%s: a handshake output is active", what));
     end
   endtask
