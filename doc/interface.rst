@@ -216,9 +216,10 @@ The block issues at most one read of a line at a time: no AR is issued for a lin
 while an earlier read of the same line has not ended. Bursts of different IDs
 may return in any order, and beats of different bursts may interleave. The first
 beat of a burst is beat 0 (bytes 0 to 31), the second beat 1. RREADY is 1 except
-in core reset and for two cycles when a replay has waited 64 cycles for an idle
-multicast cycle. A beat whose ID has no outstanding burst is accepted, dropped
-and counted in STATUS.DROPPED, and ends no burst, even with RLAST.
+in core reset, for two cycles when a replay has waited 64 cycles for an idle
+multicast cycle, and while the top datapath sleeps (Idle). A beat whose ID has
+no outstanding burst is accepted, dropped and counted in STATUS.DROPPED, and
+ends no burst, even with RLAST.
 
 Layer ports (south)
 -------------------
@@ -498,6 +499,15 @@ make any AHB access, to wake the block; the request is taken once the slice runs
 again, within a few cycles, and is answered with the normal latency. A request
 raised at any time around sleep entry is never lost. Lines that the top had kept
 for replay before it slept are read from memory again.
+
+RREADY falls at the rising edge of ``core_clk`` at which the top datapath
+starts to sleep, which is the last edge of its clock, and rises at the first
+edge of that clock after it wakes. If activity in the cycle before that edge
+keeps the top datapath awake, RREADY is 0 for one cycle. An R beat wakes the
+top datapath but not the slices: RVALID held high while the top datapath
+sleeps raises RREADY at the second rising edge after the first edge that
+samples RVALID high, and the beat is taken at the next edge, then dropped and
+counted in STATUS.DROPPED if its ID has no outstanding burst.
 
 Slice partition ports
 ---------------------

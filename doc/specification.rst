@@ -379,6 +379,10 @@ and all its units are empty; otherwise it declines, and the controller counts
 again. The controller closes the slice's root clock gate after ``sleep_ack``.
 The top datapath's gate closes when all four slices sleep and no read is
 outstanding. A ``req_valid`` at a layer port, or an AHB access, opens the gates.
+RVALID, registered on the ungated clock, opens the top datapath's gate alone.
+The master drops RREADY at the last edge before that gate closes, in the cycle
+of ``expire_all``, and raises it at the first edge after the gate opens, so that
+no beat is taken at the pins while no clock edge can register it.
 The always-on logic is the idle controller, the reset synchronizers and the
 crossing receivers. Idle standard-cell power, with the PLL running, must be at
 most 15% of full-load power.

@@ -42,6 +42,9 @@ module tpc_axi_master (
   // two idle cycles for a replay
   input  logic         replay_hold,
 
+  // the datapath clock may stop after the next edge
+  input  logic         expire_all,
+
   output logic [15:0]  dropped_count,
   output logic         bursts_outstanding,
   output logic         address_busy
@@ -162,13 +165,16 @@ module tpc_axi_master (
   end
 
   // RREADY falls for two cycles when a replay asks for room
+  // It also falls at the last edge before the datapath clock stops, so no
+  // beat is taken at the pins that no edge would register, and rises at the
+  // first edge after the clock starts again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rready_q <= 1'b1;
       hold_second <= 1'b0;
     end else begin
       hold_second <= replay_hold;
-      rready_q <= ~(replay_hold | hold_second);
+      rready_q <= ~(replay_hold | hold_second | expire_all);
     end
   end
 

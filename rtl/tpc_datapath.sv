@@ -188,6 +188,7 @@ module tpc_datapath (
     .beat_data(beat_data),
     .beat_known(beat_known),
     .replay_hold(replay_hold),
+    .expire_all(expire_all),
     .dropped_count(dropped_count),
     .bursts_outstanding(bursts_outstanding),
     .address_busy(address_busy)

@@ -14,6 +14,7 @@ module tpc_idle (
   input  logic [3:0] slice_req_valid,
   input  logic [3:0] config_wake,
   input  logic       datapath_busy,
+  input  logic       read_valid,
 
   // sleep handshake and gates
   output logic [3:0] sleep_req,
@@ -47,6 +48,8 @@ module tpc_idle (
   logic access_wake;
   logic [3:0] activity;
   logic any_activity;
+  logic read_wake;
+  logic datapath_activity;
   logic all_asleep;
   logic [3:0] sleep_req_q;
   logic [3:0] slice_gate_q;
@@ -161,6 +164,13 @@ module tpc_idle (
 
   assign all_asleep = &slice_asleep;
 
+  // wake the datapath alone on an R beat
+  always_ff @(posedge clk) begin
+    read_wake <= read_valid;
+  end
+
+  assign datapath_activity = any_activity | read_wake;
+
   // close the datapath gate after every slice
   // expire_all is sent one cycle ahead of the gate, because the gate blocks
   // the edge after the one that closes it.
@@ -172,7 +182,7 @@ module tpc_idle (
     end else begin
       case (datapath_state)
         DATAPATH_OPEN: begin
-          if (all_asleep && !datapath_busy && !any_activity) begin
+          if (all_asleep && !datapath_busy && !datapath_activity) begin
             expire_q       <= 1'b1;
             datapath_state <= DATAPATH_EXPIRE;
           end
@@ -180,7 +190,7 @@ module tpc_idle (
 
         DATAPATH_EXPIRE: begin
           expire_q <= 1'b0;
-          if (any_activity) begin
+          if (datapath_activity) begin
             datapath_state <= DATAPATH_OPEN;
           end else begin
             datapath_gate_q <= 1'b0;
@@ -189,7 +199,7 @@ module tpc_idle (
         end
 
         default: begin
-          if (any_activity) begin
+          if (datapath_activity) begin
             datapath_gate_q <= 1'b1;
             datapath_state  <= DATAPATH_OPEN;
           end

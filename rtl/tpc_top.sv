@@ -390,6 +390,7 @@ module tpc_top (
     .slice_req_valid       (slice_req_valid),
     .config_wake           (config_wake),
     .datapath_busy         (datapath_busy),
+    .read_valid            (axi_rvalid),
     .sleep_req             (sleep_req),
     .sleep_ack             (sleep_ack),
     .slice_clock_enable    (slice_clock_enable),

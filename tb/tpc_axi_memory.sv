@@ -269,8 +269,9 @@ module tpc_axi_memory (
       end
     end
 
-    // RREADY stays high outside reset but for two-cycle pauses
-    if (port.rready !== 1'b1 && !edge_window && edge_running) begin
+    // RREADY stays high outside reset but for two-cycle pauses, and while
+    // the top datapath sleeps, which it does only with no burst owed
+    if (port.rready !== 1'b1 && !edge_window && edge_running && bursts_owed > 0) begin
       r_low_run = r_low_run + 1;
       rready_low_cycles = rready_low_cycles + 1;
       if (r_low_run == 3) begin
