@@ -163,11 +163,18 @@ An error response marks the entry, travels with its beats as ``ret_error``, and
 stops the entry from matching. The entry is freed once both beats and every
 replay already queued for it have been sent, all with the error.
 
-The count of outstanding bursts survives a core reset alone. After such a
+The master counts the bursts issued and not yet ended. A burst ends when its
+RLAST beat is in the R register and the table knows its ID, so a beat with an
+unknown ID ends nothing. The count survives a core reset alone. After such a
 reset the master holds ARVALID low and drops R beats until the count is zero, so
-that an old burst is never taken for a new entry with the same ID. The count is
-cleared at power-up: a flop that is set asynchronously while both resets are
-low clears it on the first core clock edges.
+that an old burst is never taken for a new entry with the same ID. The AR
+register takes no core reset, so an AR on the port at the reset stays until
+ARREADY, as AXI requires, and counts as an old burst when it is taken. The
+drain ends once the count is zero and no such AR waits. The reset
+has emptied the table, so during this drain any RLAST beat ends a burst. The
+count and the AR register are cleared at power-up: a flop that is set
+asynchronously while both resets are low clears them on the first core clock
+edges and holds ARVALID at 0 until then.
 
 Lookup rules
 ~~~~~~~~~~~~
@@ -382,8 +389,9 @@ handshakes, the burst count and the rest of the core enter reset at one clock
 edge; while it is unlocked the core reset asserts at once. The slices' reset
 asserts with the core reset and is released through registers, so all four
 slices leave reset in the same cycle. The core reset is held until the PLL
-reports lock. Every handshake output is forced inactive while the logic behind
-it is in reset.
+reports lock. Every handshake output but ARVALID is forced inactive while the
+logic behind it is in reset. ARVALID is forced to 0 only at power-up (In-flight
+lookup).
 
 The PLL control register is cleared only when both resets are low, so a fabric
 reset alone does not stop the core clock.
@@ -407,9 +415,13 @@ been low at the port for a cycle and all its units are empty; otherwise it
 declines, and the controller counts again. The controller closes the slice's
 root clock gate after ``sleep_ack``. The top datapath's gate closes when all
 four slices sleep and no read is outstanding. A ``req_valid`` at a layer port,
-or an AHB access, opens the gates. The always-on logic is the idle controller,
-the reset synchronizers and the crossing receivers. Idle standard-cell power,
-with the PLL running, must be at most 15% of full-load power.
+or an AHB access, opens the gates. RVALID, registered on the ungated clock,
+opens the top datapath's gate alone. The master drops RREADY at the last edge
+before that gate closes, in the cycle of ``expire_all``, and raises it at the
+first edge after the gate opens, so that no beat is taken at the pins while no
+clock edge can register it. The always-on logic is the idle controller, the
+reset synchronizers and the crossing receivers. Idle standard-cell power, with
+the PLL running, must be at most 15% of full-load power.
 
 Scan
 ----

@@ -42,6 +42,9 @@ module tpc_axi_master (
   // two idle cycles for a replay
   input  logic         replay_hold,
 
+  // the datapath clock may stop after the next edge
+  input  logic         expire_all,
+
   output logic [15:0]  dropped_count,
   output logic         bursts_outstanding,
   output logic         address_busy
@@ -62,6 +65,7 @@ module tpc_axi_master (
   logic [8:0]             burst_count;
   logic                   address_done;
   logic                   burst_done;
+  logic                   beat_last;
   logic                   rready_q;
   logic                   hold_second;
   logic                   r_take;
@@ -97,20 +101,25 @@ module tpc_axi_master (
   assign room = (queue_count <= 4'(DEPTH - 4));
 
   // Hold ARVALID low after a core reset until every burst issued before it
-  // has ended, so that an old burst is never taken for a new entry.
+  // has ended, so that an old burst is never taken for a new entry. An AR
+  // still waiting for ARREADY was issued before the reset too.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       draining <= 1'b1;
-    end else if (burst_count == 9'd0) begin
+    end else if (burst_count == 9'd0 && !arvalid_q) begin
       draining <= 1'b0;
     end
   end
 
   // read address register
-  assign queue_pop = (queue_count != 4'd0) & ~draining & (~arvalid_q | arready);
+  // It takes no core reset, because AXI lets ARVALID fall only after
+  // ARREADY and the interconnect runs on through a core reset alone. An AR
+  // on the port at the reset holds until it is taken and then drains as an
+  // old burst. Only the power-up flag clears it.
+  assign queue_pop = rst_n & (queue_count != 4'd0) & ~draining & (~arvalid_q | arready);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (burst_clear) begin
       arvalid_q <= 1'b0;
     end else if (queue_pop) begin
       arvalid_q <= 1'b1;
@@ -126,21 +135,26 @@ module tpc_axi_master (
     end
   end
 
-  assign arvalid = arvalid_q & rst_n;
+  // The power-up flag is set asynchronously, so ARVALID is 0 from the moment
+  // both resets are low, before the first clock edge.
+  assign arvalid = arvalid_q & ~burst_clear;
   assign araddr = {arline_q, 6'd0};
   assign arid = arid_q;
   assign arlen = 8'd1;
   assign arsize = 3'd5;
   assign arburst = 2'd1;
 
+  // an AR taken during the drain is an old burst, unknown to the table
   assign address_done = arvalid & arready;
-  assign issue_valid = address_done;
+  assign issue_valid = address_done & ~draining;
   assign issue_index = arid_q;
 
   // The burst count has no core reset: a core reset alone must not forget
   // the bursts that memory still owes. Only the power-up flag clears it. A
-  // stray RLAST with no burst counted leaves the count at zero.
-  assign burst_done = rvalid & rready & rlast;
+  // burst ends on the RLAST beat in the R register, and only for an ID that
+  // the in-flight table knows, because a stray beat ends nothing. The table
+  // is cleared by the reset, so during the drain any RLAST ends a burst.
+  assign burst_done = beat_valid & beat_last & (beat_known | draining);
 
   always_ff @(posedge clk) begin
     if (burst_clear) begin
@@ -151,13 +165,16 @@ module tpc_axi_master (
   end
 
   // RREADY falls for two cycles when a replay asks for room
+  // It also falls at the last edge before the datapath clock stops, so no
+  // beat is taken at the pins that no edge would register, and rises at the
+  // first edge after the clock starts again.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rready_q <= 1'b1;
       hold_second <= 1'b0;
     end else begin
       hold_second <= replay_hold;
-      rready_q <= ~(replay_hold | hold_second);
+      rready_q <= ~(replay_hold | hold_second | expire_all);
     end
   end
 
@@ -177,6 +194,7 @@ module tpc_axi_master (
   always_ff @(posedge clk) begin
     if (r_take) begin
       beat_index <= rid;
+      beat_last <= rlast;
       beat_bad <= rresp[1];
       beat_data <= rdata;
     end

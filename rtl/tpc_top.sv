@@ -266,7 +266,7 @@ module tpc_top (
   tpc_core_reset u_core_reset (
     .clk            (core_clock),
     .core_rst_n     (core_rst_n),
-    .fab_rst_n      (fab_rst_n),
+    .fab_power_up_n (fab_power_up_n),
     .core_lock      (core_lock),
     .lock_rst_n     (lock_rst_n),
     .rst_n          (core_reset_n),
@@ -289,7 +289,7 @@ module tpc_top (
     .q   (core_alive)
   );
 
-  // record a reset of both domains for the PLL control
+  // record a reset of both domains for the PLL control and the core
   assign both_resets_n = core_rst_n | fab_rst_n;
 
   tpc_reset_sync u_fab_power_up_flag (
@@ -394,6 +394,7 @@ module tpc_top (
     .slice_waiting         (slice_waiting),
     .config_wake           (config_wake),
     .datapath_busy         (datapath_busy),
+    .read_valid            (axi_rvalid),
     .sleep_req             (sleep_req),
     .sleep_ack             (sleep_ack),
     .slice_clock_enable    (slice_clock_enable),
