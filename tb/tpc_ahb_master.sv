@@ -34,6 +34,7 @@ module tpc_ahb_master (
   bit data_valid;
   bit advance;
   bit waiting;
+  int wait_states;
   logic [31:0] captured;
   int issued;
   int completed;
@@ -48,6 +49,7 @@ module tpc_ahb_master (
     data_valid = 0;
     advance = 0;
     waiting = 0;
+    wait_states = 0;
     captured = '0;
     issued = 0;
     completed = 0;
@@ -151,6 +153,9 @@ module tpc_ahb_master (
     // cycle (interface specification, AHB-Lite port). Time 0 is left out,
     // because the first fall of fab_rst_n comes later in simulation.
     waiting = data_valid && data_operation.trans[1] && fabric_first_cycle;
+    if (waiting) begin
+      wait_states = wait_states + 1;
+    end
     if ($realtime > 0.0 && hreadyout !== !waiting) begin
       fail($sformatf("HREADYOUT is %b, not %b", hreadyout, !waiting));
     end
