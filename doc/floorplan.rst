@@ -6,8 +6,9 @@ abstracted once, and the top, ``tpc_top``, places four copies of it in a row
 along its south edge, with its own logic, two staging SRAMs, the in-flight
 register file and the PLL in the strip above them. The flow scripts in
 ``flow/tpc_slice`` and ``flow/tpc_top`` compute every size below from the
-synthesized netlist and the macros' LEF, so the figures here are those of the
-first synthesis of the full RTL and move with it. You can rebuild them with
+synthesized netlist and the macros' LEF, so the figures here move with it.
+The slice's core size is that of run 054, and the other figures are those of
+the first synthesis of the full RTL. You can rebuild them with
 ``make floorplan-top``.
 
 Slice
@@ -25,7 +26,10 @@ which adds a quarter to each flop.
 
 The first layout (runs 010 to 012) assumed a growth of 1.15 and came out
 at 55.2%: its 4,239 um\ :sup:`2` of scan netlist became 5,100 um\ :sup:`2`
-of cells and taps, a growth of 1.20. The slice is now sized with 1.20.
+of cells and taps, a growth of 1.20. The slice with the header install rule
+(run 054) grows by 1.19, from 4,295 to 5,103 um\ :sup:`2`, and is sized with
+1.19, which keeps its die within the specification's goal of 19,100
+um\ :sup:`2`.
 
 .. list-table::
    :header-rows: 1
@@ -33,19 +37,19 @@ of cells and taps, a growth of 1.20. The slice is now sized with 1.20.
    * - Quantity
      - Value
    * - Synthesized cells (``TRACKER_ENTRIES`` 24)
-     - 25,369 cells, 7,370 flops
+     - 26,106 cells, 7,400 flops
    * - Cell area of the scan netlist
-     - 4,239 um\ :sup:`2`
+     - 4,295 um\ :sup:`2`
    * - SRAM area (``fakeram7_128x64``, ``fakeram_256x128``, two ``fakeram7_64x256``)
      - 4,878 um\ :sup:`2`
-   * - Core area, (1.20 x 4,239 + 4,878) / 0.54
-     - 18,453 um\ :sup:`2`
+   * - Core area, (1.19 x 4,295 + 4,878) / 0.54
+     - 18,498 um\ :sup:`2`
    * - Core height: reorder bank (46.8 um) over header SRAM (84.0 um) and a 10 um channel
      - 140.9 um (522 rows)
    * - Core width
-     - 130.9 um
+     - 131.3 um
    * - Die, with a 1.08 um margin on each side
-     - 133.1 x 143.1 um
+     - 133.4 x 143.1 um
 
 The core is as tall as the west stack of SRAMs needs, and square where the area
 would make it taller. The stack decides.

@@ -10,7 +10,7 @@ set utilization 0.54
 # of scan netlist became 5,100 um2 of cells and taps in the routed slice of
 # run 011, which came out at 55.2% with the 1.15 assumed before it
 # (Floorplan, Core size).
-set cell_growth 1.20
+set cell_growth 1.19
 set edge_margin 1.08
 set macro_gap 10.0
 set halo 2.0
