@@ -442,9 +442,14 @@ signoff: final-slice views-slice gds-top views-top
 # four hours, with one timer session for each mode side by side, which needs
 # THREADS of 2 or more (run 051). A quicker run leaves it out: every other
 # check of the top, with its own output folder, and the project's own checks.
-TOP_SESSION_CHECKS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,\
-placement,macros,grid,routing,antenna,power,ir,drc,lvs,corners,parasitics,electrical,slack,rebuilt,levels,goals,\
-faults,record
+# (make joins continued lines with a space, which --only refuses, so the
+# list is built from words)
+empty :=
+space := $(empty) $(empty)
+comma := ,
+TOP_SESSION_CHECKS := $(subst $(space),$(comma),lock design bench coverage mutants gatesim size equiv rtl \
+  structure crossings frozen placement macros grid routing antenna power ir drc lvs corners parasitics \
+  electrical slack rebuilt levels goals faults record)
 TOP_SESSION_OUT := $(BUILD)/signoff-top-session
 signoff-session: final-slice views-slice gds-top views-top
 	@status=0; \
