@@ -107,7 +107,7 @@ reason = "the slice has no test-mode logic of its own: its clock gates take scan
 # The slice alone at its own pins, as the specification's "Slice ports"
 # section states them: what the top's bench cannot reach through the top
 # (grants held until 23 requests wait, configuration words 6 and 7, a reset
-# of one cycle), with the layer pipes and scoreboard of the top's bench.
+# of one cycle, sleep_req while lines are owed), with the layer pipes and scoreboard of the top's bench.
 [[extra_bench]]
 top = "tpc_slice_tb"
 files = [
@@ -123,5 +123,6 @@ plusargs = [
   "+test=grant_backlog",
   "+test=unused_words",
   "+test=short_reset",
+  "+test=sleep_owed",
 ]
 timescale = "1ns/1ps"

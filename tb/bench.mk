@@ -68,7 +68,7 @@ SLICE_BENCH_SOURCES := $(addprefix rtl/,tpc_ram_sp.sv tpc_shift_queue.sv tpc_sli
   $(addprefix model/sram/,fakeram7_128x64.sv fakeram_256x128.sv fakeram7_64x256.sv) \
   $(addprefix tb/,tpc_tb_pkg.sv tpc_ref_model.sv tpc_scoreboard.sv tpc_layer_agent.sv tpc_slice_tb.sv)
 SLICE_BENCH_BINARY := $(SLICE_BENCH_BUILD)/verilator/Vtpc_slice_tb
-SLICE_BENCH_RUNS := slice_traffic:1 slice_traffic:2 grant_backlog:1 unused_words:1 short_reset:1
+SLICE_BENCH_RUNS := slice_traffic:1 slice_traffic:2 grant_backlog:1 unused_words:1 short_reset:1 sleep_owed:1
 
 $(SLICE_BENCH_BUILD)/sources.f: $(SLICE_BENCH_SOURCES)
 	@mkdir -p $(@D)

@@ -16,6 +16,10 @@
 //                   the slice must then send no line request and give no
 //                   beat until a new span is taken, and serve one after
 //                   its descriptor is loaded again
+//   sleep_owed      sleep_req while a layer is owed a line, its beats held
+//                   north or at the layer port, or while a lone error beat
+//                   is on its way; sleep_ack must wait until every beat is
+//                   delivered and req_ready has been low for a cycle
 
 `timescale 1ns/1ps
 
@@ -188,6 +192,7 @@ module tpc_slice_tb;
   int beat_swap_percent = 0;
   int stray_beat_percent = 0;
   bit hold_grants = 0;
+  bit hold_beats = 0;
   bit hold_ready = 0;
   bit ready_after = 0;
   int ready_limit = 0;
@@ -351,7 +356,7 @@ module tpc_slice_tb;
             chosen = position;
           end
         end
-        if (chosen >= 0) begin
+        if (chosen >= 0 && !hold_beats) begin
           beat_plan_t item;
           line_t line;
           item = planned[chosen];
@@ -362,13 +367,14 @@ module tpc_slice_tb;
           ret_index = item.index;
           ret_beat = item.beat;
           ret_data = beat_data(line, item.beat);
+          ret_error = line_error_beats.exists(line) && line_error_beats[line][item.beat];
           beats_sent = beats_sent + 1;
           inflight_beats[item.index][item.beat] = 1'b1;
           if (inflight_beats[item.index] == 2'b11) begin
             inflight_line.delete(item.index);
             inflight_beats.delete(item.index);
           end
-        end else if (stray_beat_percent > 0 && int'(draw(north_state, 100)) < stray_beat_percent) begin
+        end else if (chosen < 0 && stray_beat_percent > 0 && int'(draw(north_state, 100)) < stray_beat_percent) begin
           ret_valid = 1'b1;
           ret_mask = 1'b0;
           ret_beat = draw(north_state, 2) == 1;
@@ -678,6 +684,195 @@ module tpc_slice_tb;
     note($sformatf("%0d resets of one cycle, %0d requests in all", trials, requests_taken));
   endtask
 
+  // ---------------------------------------------------------------------
+  // Sleep handshake
+
+  // edges in a row that sampled sleep_req high, and points in a row with
+  // req_ready low on both layers
+  int sleep_asked = 0;
+  int ready_low = 0;
+  bit ack_before = 0;
+  longint unsigned sleep_acks = 0;
+  longint unsigned sleep_declines = 0;
+
+  // Check the slice's side at three quarters of each cycle. The north
+  // driver has then already popped the grant and beat that it drives for
+  // the next edge, so those count as owed too.
+  function automatic int north_owed();
+    return waiting.size() + planned.size() + int'(gnt_valid === 1'b1)
+         + int'(ret_valid === 1'b1 && ret_mask === 1'b1);
+  endfunction
+
+  always begin
+    @(negedge clk);
+    #(half_period / 2.0);
+    if (rst_n !== 1'b1 || !north_live) begin
+      sleep_asked = 0;
+      ready_low = 0;
+      ack_before = 0;
+    end else begin
+      if ($isunknown(sleep_ack)) begin
+        fail("sleep_ack unknown");
+      end
+      if (sleep_asked >= 2 && layer_req_ready !== 2'b00) begin
+        fail($sformatf("req_ready %b with sleep_req high for %0d edges", layer_req_ready, sleep_asked));
+      end
+      if (sleep_ack === 1'b1 && sleep_asked >= 1) begin
+        if (!ack_before && ready_low == 0) begin
+          fail("sleep_ack raised before req_ready was low for a cycle");
+        end
+        if (tpc_scoreboard::pending_beats() != 0 || north_owed() != 0 || layer_rsp_valid !== 2'b00) begin
+          fail($sformatf("sleep_ack with beats owed (layer 0 %0d, layer 1 %0d, north %0d, rsp_valid %b)",
+                         tpc_scoreboard::layer_pending_beats(0), tpc_scoreboard::layer_pending_beats(1),
+                         north_owed(), layer_rsp_valid));
+        end
+      end
+      ack_before = sleep_ack === 1'b1;
+      ready_low = (layer_req_ready === 2'b00) ? ready_low + 1 : 0;
+      sleep_asked = sleep_req ? sleep_asked + 1 : 0;
+    end
+  end
+
+  // Ask the slice to sleep as the top does: drop sleep_req after 8 cycles
+  // without sleep_ack, or after hold_cycles with it, then see sleep_ack fall
+  task automatic ask_sleep(int hold_cycles, output bit acked);
+    int waited;
+    sleep_req = 1'b1;
+    acked = 0;
+    waited = 0;
+    while (!acked && waited < 8) begin
+      cycles(1);
+      waited = waited + 1;
+      acked = sleep_ack === 1'b1;
+    end
+    if (acked) begin
+      sleep_acks = sleep_acks + 1;
+      repeat (hold_cycles) begin
+        cycles(1);
+        if (sleep_ack !== 1'b1) begin
+          fail("sleep_ack dropped while sleep_req was high");
+        end
+      end
+    end else begin
+      sleep_declines = sleep_declines + 1;
+    end
+    sleep_req = 1'b0;
+    cycles(3);
+    if (sleep_ack !== 1'b0) begin
+      fail("sleep_ack still high 3 cycles after sleep_req fell");
+    end
+  endtask
+
+  task automatic expect_decline(string what);
+    bit acked;
+    ask_sleep(0, acked);
+    if (acked) begin
+      fail($sformatf("sleep_ack %s", what));
+    end
+  endtask
+
+  task automatic expect_sleep(string what);
+    bit acked;
+    ask_sleep(6, acked);
+    if (!acked) begin
+      fail($sformatf("no sleep_ack %s", what));
+    end
+  endtask
+
+  // Wait until a layer's line is granted and its beats are held north
+  task automatic wait_granted(string what);
+    int waited;
+    waited = 0;
+    while (!(waiting.size() == 0 && planned.size() > 0 && tpc_scoreboard::pending_beats() > 0)) begin
+      cycles(1);
+      waited = waited + 1;
+      if (waited >= 200) begin
+        abort($sformatf("%s: no line granted after 200 cycles", what));
+      end
+    end
+  endtask
+
+  task automatic run_sleep_owed();
+    descriptor_t tiled;
+    descriptor_t packed_surface;
+    line_t header_line;
+    bit acked;
+    longint unsigned acks_before;
+    longint unsigned declines_before;
+    tiled = tiled_surface(TILED_BASE, 512);
+    packed_surface = compressed_surface(BODY_BASE, 64, HEADER_BASE);
+    write_headers(packed_surface, 0, 64 * 4, 3);
+    grant_delay_max = 1;
+    beat_latency_max = 1;
+
+    // sleep with nothing taken
+    load_layer(0, tiled);
+    load_layer(1, tiled);
+    expect_sleep("with nothing owed");
+
+    // one line owed, its beats held north, then at the layer port
+    for (int layer = 0; layer < 2; layer++) begin
+      hold_beats = 1;
+      queue_span(layer, 4 * layer, 8, 1);
+      wait_granted($sformatf("layer %0d line", layer));
+      cycles(4);
+      expect_decline($sformatf("with layer %0d's beats held north", layer));
+      cycles(4);
+      expect_decline($sformatf("again with layer %0d's beats held north", layer));
+      note($sformatf("layer %0d: sleep declined while its line's beats are held north", layer));
+
+      response_block[layer] = 1;
+      hold_beats = 0;
+      while (!north_quiet() || layer_rsp_valid[layer] !== 1'b1) begin
+        cycles(1);
+      end
+      cycles(4);
+      expect_decline($sformatf("with layer %0d's beat held by rsp_ready", layer));
+      note($sformatf("layer %0d: sleep declined while rsp_ready holds its beat", layer));
+
+      response_block[layer] = 0;
+      wait_quiet(400, $sformatf("layer %0d beats after the sleep handshakes", layer));
+      expect_sleep($sformatf("after layer %0d's beats were delivered", layer));
+      note($sformatf("layer %0d: sleep acknowledged once its beats were delivered", layer));
+
+      // serve spans after the handshake
+      queue_span(layer, 8, 32, 4);
+      queue_span(1 - layer, 12, 40, 4);
+      wait_quiet(2000, $sformatf("spans after layer %0d's sleep", layer));
+    end
+
+    // ask at each point of a span's life: a tiled span, and a compressed
+    // one whose header line reads back with an error, so that a lone error
+    // beat is owed after every line has come back
+    header_line = packed_surface.header + 34'd2;
+    set_line_error(header_line, 2'b01, 2'b10);
+    for (int compressed = 0; compressed < 2; compressed++) begin
+      acks_before = sleep_acks;
+      declines_before = sleep_declines;
+      load_layer(0, compressed ? packed_surface : tiled);
+      for (int offset = 0; offset < 32; offset++) begin
+        queue_span(0, 0, compressed ? 8 : 16, 1);
+        wait_taken(0, spans_taken[0] + 1, 200, "span before sleep_req");
+        cycles(offset);
+        ask_sleep(2, acked);
+        wait_quiet(400, $sformatf("span after sleep_req (%0s, offset %0d)",
+                                  compressed ? "header error" : "tiled", offset));
+        expect_sleep($sformatf("after the span at offset %0d was delivered", offset));
+      end
+      note($sformatf("%0s spans: sleep_req at 32 points and after each, %0d acknowledged, %0d declined",
+                     compressed ? "header error" : "tiled", sleep_acks - acks_before,
+                     sleep_declines - declines_before));
+    end
+    clear_line_error(header_line);
+
+    // clear the sticky error of the erred header
+    load_layer(0, tiled);
+    queue_span(0, 0, 48, 8);
+    queue_span(1, 4, 48, 8);
+    wait_quiet(2000, "spans after the sleep trials");
+    note($sformatf("%0d sleep acknowledgements, %0d declines", sleep_acks, sleep_declines));
+  endtask
+
   // Stop a run that hangs
   initial begin
     #(200us);
@@ -736,6 +931,7 @@ module tpc_slice_tb;
       "grant_backlog": run_grant_backlog();
       "unused_words":  run_unused_words();
       "short_reset":   run_short_reset();
+      "sleep_owed":    run_sleep_owed();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     cycles(20);
