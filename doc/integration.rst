@@ -9,9 +9,8 @@ AHB-Lite on the west edge. The core runs at 943 ps from its own PLL, and the
 block drives that clock out on ``core_clk_out`` for the trees of your AXI
 interconnect and layer pipes.
 
-Every figure on this page comes from run 050, the sign-off of release 1.0,
-on the layouts that a clean checkout of commit 520aee7 builds, unless its
-table names another run. Figures that rest on the fakeram SRAM views or the
+Every figure on this page comes from run 054, on the layouts that a clean
+checkout of commit 09bdc3a builds, unless its table names another run. Figures that rest on the fakeram SRAM views or the
 PLL views are marked as estimates.
 
 Hand-off views
@@ -210,51 +209,51 @@ cell shares are those of the clock paths from the test mux output, where
      - Standard deviation
    * - SS
      - AXI
-     - 836
-     - 649.6 ps
-     - 8.5%
-     - 91.5%
-     - -8.6 ps, +24.6 ps
-     - 6.6 ps
+     - 839
+     - 647.1 ps
+     - 7.9%
+     - 92.1%
+     - -8.7 ps, +30.7 ps
+     - 4.3 ps
    * - SS
      - layer
      - 2,360
-     - 645.6 ps
-     - 12.7%
-     - 87.3%
-     - -12.8 ps, +37.6 ps
-     - 7.4 ps
+     - 633.0 ps
+     - 12.1%
+     - 87.9%
+     - -9.6 ps, +43.7 ps
+     - 6.6 ps
    * - TT
      - AXI
-     - 836
-     - 458.9 ps
-     - 12.0%
-     - 88.0%
-     - -6.3 ps, +17.7 ps
-     - 4.6 ps
+     - 839
+     - 454.9 ps
+     - 11.2%
+     - 88.8%
+     - -6.7 ps, +22.2 ps
+     - 3.4 ps
    * - TT
      - layer
      - 2,360
-     - 467.7 ps
-     - 17.4%
-     - 82.6%
-     - -9.7 ps, +15.8 ps
-     - 4.6 ps
+     - 457.3 ps
+     - 16.6%
+     - 83.4%
+     - -7.8 ps, +19.1 ps
+     - 4.1 ps
    * - FF
      - AXI
-     - 836
-     - 351.1 ps
-     - 16.0%
-     - 84.0%
-     - -5.3 ps, +12.2 ps
-     - 3.5 ps
+     - 839
+     - 346.3 ps
+     - 14.9%
+     - 85.1%
+     - -6.0 ps, +17.0 ps
+     - 2.9 ps
    * - FF
      - layer
      - 2,360
-     - 366.9 ps
-     - 22.5%
-     - 77.5%
-     - -13.3 ps, +8.8 ps
+     - 358.3 ps
+     - 21.5%
+     - 78.5%
+     - -8.7 ps, +7.8 ps
      - 3.4 ps
 
 These figures are estimates, from flat timing of the top and its four slices
@@ -307,8 +306,7 @@ with no other load. Their pins are the PLL's own M9 stripes.
 
 The static drop limit is 3% on each core rail, shared as 2% at the top and
 1% in a slice, and 2% on the PLL rail. The figures below are the sign-off's
-of run 053 at each level, summed by ``make ir-drop`` (run 050 read 1.296% at
-the top and 1.717% in all for VDD).
+at each level, summed by ``make ir-drop``.
 
 .. list-table::
    :header-rows: 1
@@ -320,14 +318,14 @@ the top and 1.717% in all for VDD).
      - Both levels
    * - VDD
      - 3%
-     - 0.421%
-     - 1.657%
-     - 2.078%
+     - 0.387%
+     - 1.281%
+     - 1.668%
    * - VSS
      - 3%
-     - 0.387%
-     - 1.517%
-     - 1.904%
+     - 0.393%
+     - 1.527%
+     - 1.920%
    * - VDD_PLL, VSS_PLL
      - 2%
      -
@@ -355,63 +353,60 @@ instances. These figures are estimates.
 .. csv-table::
    :header: "Port", "Dir", "Budget max, min (ps)", "Setup at SS (ps)", "Slice", "Hold at FF (ps)", "Slice"
 
-   ``req_ready``, in, "250, 0", +17.9, 0, +83.5, 2
-   ``gnt_valid``, in, "250, 0", +188.2, 0, +60.2, 2
-   ``gnt_index[7:0]``, in, "250, 0", +236.9, 3, +46.5, 1
-   ``gnt_retry``, in, "250, 0", +277.7, 0, +51.3, 1
-   ``gnt_shared``, in, "250, 0", not laid out, , not laid out,
-   ``ret_valid``, in, "250, 0", +117.9, 0, +90.9, 2
-   ``ret_mask``, in, "250, 0", +110.0, 3, +74.0, 1
-   ``ret_index[7:0]``, in, "250, 0", +149.4, 3, +59.2, 1
-   ``ret_beat``, in, "250, 0", +229.8, 3, +72.8, 1
-   ``ret_error``, in, "250, 0", +244.1, 0, +89.6, 1
-   ``ret_data[255:0]``, in, "250, 0", +78.5, 3, +44.4, 1
-   ``cfg_valid``, in, "250, 0", +324.2, 3, +64.5, 1
-   ``cfg_layer``, in, "250, 0", +153.4, 3, +78.1, 0
-   ``cfg_addr[2:0]``, in, "250, 0", +155.8, 3, +101.7, 0
-   ``cfg_data[31:0]``, in, "250, 0", +120.2, 3, +48.7, 0
-   ``sleep_req``, in, "250, 0", +134.6, 3, +94.5, 1
-   ``rst_n``, in, "160, 0", +68.6, 0, +46.9, 0
-   ``req_valid``, out, "400, -40", +68.6, 0, +122.8, 2
-   ``req_line[33:0]``, out, "200, -40", +49.2, 0, +66.3, 2
+   ``req_ready``, in, "250, 0", +103.3, 0, +75.2, 1
+   ``gnt_valid``, in, "250, 0", +112.0, 0, +72.0, 1
+   ``gnt_index[7:0]``, in, "250, 0", +141.8, 0, +55.0, 1
+   ``gnt_retry``, in, "250, 0", +199.6, 0, +54.7, 1
+   ``gnt_shared``, in, "250, 0", +152.9, 0, +58.1, 1
+   ``ret_valid``, in, "250, 0", +39.0, 0, +97.1, 1
+   ``ret_mask``, in, "250, 0", +171.8, 3, +100.6, 1
+   ``ret_index[7:0]``, in, "250, 0", +121.0, 3, +99.3, 1
+   ``ret_beat``, in, "250, 0", +129.7, 0, +96.3, 2
+   ``ret_error``, in, "250, 0", +152.5, 0, +84.1, 1
+   ``ret_data[255:0]``, in, "250, 0", +82.8, 0, +45.4, 2
+   ``cfg_valid``, in, "250, 0", +144.3, 3, +67.0, 1
+   ``cfg_layer``, in, "250, 0", +166.8, 3, +98.8, 0
+   ``cfg_addr[2:0]``, in, "250, 0", +136.8, 3, +68.3, 0
+   ``cfg_data[31:0]``, in, "250, 0", +126.0, 3, +65.6, 0
+   ``sleep_req``, in, "250, 0", +189.6, 3, +109.5, 0
+   ``rst_n``, in, "160, 0", +77.4, 3, +72.5, 0
+   ``req_valid``, out, "400, -40", +77.4, 3, +110.5, 2
+   ``req_line[33:0]``, out, "200, -40", +116.4, 0, +67.7, 1
    ``req_kind``, out, "200, -40", no path, , no path,
-   ``err[1:0]``, out, "200, -40", +63.4, 3, +139.7, 0
-   ``sleep_ack``, out, "200, -40", +135.4, 3, +96.1, 1
-   ``layer0_req_valid``, in, "490, -30", +25.5, 0, +48.0, 2
-   ``layer0_req_row[11:0]``, in, "490, -30", +24.2, 3, +56.6, 0
-   ``layer0_req_tile[9:0]``, in, "490, -30", +23.1, 3, +56.3, 0
-   ``layer0_req_count[3:0]``, in, "490, -30", +25.7, 2, +57.0, 0
-   ``layer0_rsp_ready``, in, "520, -60", +23.2, 0, +49.0, 2
-   ``layer1_req_valid``, in, "490, -30", +21.7, 2, +48.4, 3
-   ``layer1_req_row[11:0]``, in, "490, -30", +21.0, 3, +54.5, 3
-   ``layer1_req_tile[9:0]``, in, "490, -30", +18.5, 2, +55.5, 2
-   ``layer1_req_count[3:0]``, in, "490, -30", +15.0, 3, +57.4, 3
-   ``layer1_rsp_ready``, in, "520, -60", +41.5, 3, +53.6, 2
-   ``layer0_req_ready``, out, "500, -40", +191.1, 1, +109.2, 3
-   ``layer0_rsp_valid``, out, "500, -40", +122.1, 3, +108.7, 0
-   ``layer0_rsp_data[255:0]``, out, "500, -40", +222.1, 0, +103.6, 1
-   ``layer0_rsp_last``, out, "500, -40", +247.9, 2, +108.4, 0
-   ``layer0_rsp_error``, out, "500, -40", +247.0, 2, +108.8, 0
-   ``layer1_req_ready``, out, "500, -40", +192.0, 1, +106.3, 3
-   ``layer1_rsp_valid``, out, "500, -40", +173.1, 3, +117.2, 1
-   ``layer1_rsp_data[255:0]``, out, "500, -40", +227.7, 3, +103.8, 0
-   ``layer1_rsp_last``, out, "500, -40", +253.6, 2, +106.1, 0
-   ``layer1_rsp_error``, out, "500, -40", +253.3, 2, +105.2, 0
-   ``scan_in[7:0]``, in, "bound of 510 from the pin", +585.7, 3, no check,
-   ``scan_out[7:0]``, out, "bound of 230 to the pin", +348.1, 2, no check,
+   ``err[1:0]``, out, "200, -40", +194.8, 2, +108.2, 0
+   ``sleep_ack``, out, "200, -40", +120.6, 3, +77.3, 1
+   ``layer0_req_valid``, in, "490, -30", +27.5, 3, +60.6, 1
+   ``layer0_req_row[11:0]``, in, "490, -30", +25.0, 3, +61.2, 2
+   ``layer0_req_tile[9:0]``, in, "490, -30", +25.5, 0, +62.2, 2
+   ``layer0_req_count[3:0]``, in, "490, -30", +27.2, 0, +66.4, 1
+   ``layer0_rsp_ready``, in, "520, -60", +24.5, 0, +53.9, 1
+   ``layer1_req_valid``, in, "490, -30", +25.2, 0, +44.0, 1
+   ``layer1_req_row[11:0]``, in, "490, -30", +26.1, 1, +60.1, 0
+   ``layer1_req_tile[9:0]``, in, "490, -30", +25.6, 3, +65.2, 1
+   ``layer1_req_count[3:0]``, in, "490, -30", +26.0, 3, +67.6, 1
+   ``layer1_rsp_ready``, in, "520, -60", +25.6, 3, +51.8, 1
+   ``layer0_req_ready``, out, "500, -40", +208.2, 2, +95.0, 2
+   ``layer0_rsp_valid``, out, "500, -40", +120.9, 1, +100.2, 2
+   ``layer0_rsp_data[255:0]``, out, "500, -40", +235.9, 1, +90.0, 0
+   ``layer0_rsp_last``, out, "500, -40", +265.1, 1, +99.3, 3
+   ``layer0_rsp_error``, out, "500, -40", +266.0, 1, +98.3, 2
+   ``layer1_req_ready``, out, "500, -40", +211.2, 2, +94.8, 2
+   ``layer1_rsp_valid``, out, "500, -40", +81.1, 1, +104.4, 2
+   ``layer1_rsp_data[255:0]``, out, "500, -40", +225.1, 1, +92.1, 2
+   ``layer1_rsp_last``, out, "500, -40", +247.7, 3, +105.2, 2
+   ``layer1_rsp_error``, out, "500, -40", +245.1, 1, +106.7, 2
+   ``scan_in[7:0]``, in, "bound of 510 from the pin", +536.9, 3, no check,
+   ``scan_out[7:0]``, out, "bound of 230 to the pin", +375.2, 2, no check,
 
 The slack is that of the whole flat path through the pin, whose ends can lie
 in either level, and not a margin against the slice budget. The
-tightest are ``layer1_req_count`` of slice 3 (+15.0 ps, from the top's
-``layer7_req_count[2]`` pin to a span count register) and ``req_ready`` of
-slice 0 (+17.9 ps, from the datapath's reset stage to a clock gate enable
-in the slice). The layer inputs are the ports whose flat setup rests most
+tightest is ``layer0_rsp_ready`` of every slice (+24.5 to +25.0 ps, from the
+top's ``layerN_rsp_ready`` pin to the reorder buffer's error register). The layer inputs are the ports whose flat setup rests most
 on your side, since they have no register between the top's pin and the
 slice.
 
 ``req_kind`` has no path, because the top's datapath does not read it and
-synthesis left the slice output without a load. ``gnt_shared`` has no figures
-until both levels are laid out with it. ``layerN_req_row[1:0]`` are
+synthesis left the slice output without a load. ``layerN_req_row[1:0]`` are
 not read in the slice (a span returns whole tiles), and ``clk``, ``scan_en``
 and ``test_mode`` carry no data path in this mode. The scan pins carry a
 bound alone, with no hold check.
@@ -444,28 +439,28 @@ and the PLL's arcs on its views, so every figure is an estimate.
      - Registers timed
    * - ``func``
      - SS
-     - +9.9
-     - +27.7
-     - 36,942 of 36,942
+     - +10.6
+     - +30.2
+     - 37,073 of 37,073
    * - ``func``
      - FF
-     - +209.3
-     - +9.8
-     - 36,942 of 36,942
+     - +210.0
+     - +11.4
+     - 37,073 of 37,073
    * - ``shift``
      - SS
-     - +2,721.7
-     - +19.0
-     - 36,942 of 36,942
+     - +2,537.0
+     - +14.4
+     - 37,073 of 37,073
    * - ``shift``
      - FF
-     - +3,873.2
-     - +9.8
-     - 36,942 of 36,942
+     - +3,785.8
+     - +11.4
+     - 37,073 of 37,073
 
 Every loaded net has parasitics, and the total negative slack is 0 in each
-session. The same sessions give the core clock skew over the 36,030 tree
-sinks of both levels as 54.0 ps at SS and 33.2 ps at FF, against 100 ps.
+session. The same sessions give the core clock skew over the 36,161 tree
+sinks of both levels as 56.5 ps at SS and 32.7 ps at FF, against 100 ps.
 
 ``make idle-power`` simulates the bench's workload run on the final netlists
 of both levels and takes the standard-cell power of an idle window against
@@ -484,18 +479,18 @@ SRAMs and the PLL have abstract views, so the figures are estimates.
      - Macros (mW)
    * - Full load
      - 2,767.9 to 10,857.1
-     - 49.561
-     - 16.484
-     - 20.338
-     - 12.747
-     - 57.197
+     - 49.386
+     - 16.234
+     - 20.434
+     - 12.728
+     - 57.195
    * - Idle
      - 11,998.7 to 14,829.1
-     - 1.796
-     - 0.837
-     - 0.800
-     - 0.160
-     - 2.473
+     - 1.774
+     - 0.823
+     - 0.797
+     - 0.155
+     - 2.472
 
 Idle standard-cell power is 3.6% of full load, against a limit of 15%. Every
 pin of both windows takes its activity from the simulation.
@@ -504,9 +499,9 @@ Timing the core-clock ports
 ---------------------------
 
 The top's Liberty holds arcs on ``fab_clk`` alone, the same at every corner
-(139 arcs on 86 of its 2,810 pins). They are setup and hold on the AHB inputs
+(140 arcs on 87 of its 2,810 pins). They are setup and hold on the AHB inputs
 in use and one scan input, setup alone on the two resets, clock to output on
-the AHB read data and one scan output, and the clock tree path, pulse width
+the AHB read data, HREADYOUT and one scan output, and the clock tree path, pulse width
 and period of ``fab_clk``. It holds none for the AXI and layer ports or for
 ``core_clk_out``, because ``core_clk`` starts on the PLL's inner pin and the
 model writer relates arcs only to clock ports. ``make top-liberty-arcs``
@@ -519,6 +514,9 @@ each slice's netlist and SPEF read at its instance, as the targets above do.
 Open items
 ----------
 
-Both levels are signed off on the layouts of this guide: the slice in runs
-050 and 052 and the top, whole and with its timing audit, in run 051. The
+On the layouts of this guide the slice is signed off (run 054), and every
+check of the top but its timing audit passes (run 054). The top's timing
+audit has not been run on these layouts, so the top is not signed off on
+them; the layouts before run 054 were signed off whole at both levels
+(runs 051 to 053). The
 drop inside the PLL is not modelled (Supplies and static drop).

@@ -283,3 +283,23 @@ reach. Area is standard cells, taps and macros, as
      - -
      - 0 DRC markers
      - -
+   * - `054 <054-port-mends.rst>`_
+     - slice
+     - six port mends laid out again; SIGNOFF PASS
+     - 26,106 synthesized
+     - 0.009 (sign-off)
+     - 0
+     - 0.011 (sign-off, FF)
+     - -
+     - 0 DRC markers
+     - 9,936 um\ :sup:`2` (53.7%)
+   * - `054 <054-port-mends.rst>`_
+     - top
+     - laid out on the mended slice; every check but the timing audit passes
+     - 33,621 synthesized
+     - 0.014 (sign-off)
+     - 0
+     - 0.014 (sign-off, shift mode at FF)
+     - -
+     - 0 DRC markers
+     - -

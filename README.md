@@ -8,47 +8,44 @@ order. It is built in ASAP7 for a 1.06 GHz core clock as a top level,
 four times, with 19 SRAMs and a PLL black box. The core clock leaves the block
 on `core_clk_out`, from which the neighbours build their trees.
 
-![Routed top level with its four slices and the PLL placeholder](runs/050-closure.png)
+![Routed top level with its four slices and the PLL placeholder](runs/054-port-mends.png)
 
-Both levels are signed off on the same layouts: `SIGNOFF PASS tpc_slice`
-(run 050, and run 052 with the bench of the slice alone) and
-`SIGNOFF PASS tpc_top` (run 051, the whole sign-off in one run, its timing
-audit included). Run 053 rebuilt both levels from a clean checkout on a new
-machine, with the same layouts, and `make signoff` gave SIGNOFF PASS at both
-levels, with the project's own checks passing. Nothing stands in
-`signoff/pending`.
+Run 054 mends six defects seen at the ports (AHB writes after a fabric
+reset, header lines installed after a descriptor load, the burst count after
+unknown-ID beats, sleep requests while lines are owed, ARVALID through a core
+reset or loss of lock, and unknown-ID beats while asleep), with a bench test
+for each, and lays both levels out again from commit 09bdc3a. On those
+layouts the slice gives SIGNOFF PASS tpc_slice, and every check of the top but
+its timing audit passes (SIGNOFF PARTIAL, run 054). The top's timing audit
+(sdc, exceptions, clocks, constrained), which takes about four hours, has
+not been run on these layouts, so the top is not signed off at this commit.
+The layouts before the mends were signed off whole at both levels (runs 051,
+052 and 053). Nothing stands in `signoff/pending`, since no check failed.
 
 ## Targets and results
 
-Figures come from run 050 (`runs/050-closure.rst`), on the layouts that a
-clean checkout of commit 520aee7 builds, with the bench of commit cb91120,
-unless a row names another run. Run 051 (`runs/051-top-signoff.rst`) signed
-off the top whole on the same layouts with the same figures, and ran the
-bench, coverage, gate simulation and mutants checks of both levels again
-with the bench of commit 0ea4b29. Run 052 (`runs/052-slice-bench.rst`)
-signed off the slice whole on the same layouts at commit a850a30, with the
-bench of the slice alone as its extra bench. Run 053
-(`runs/053-rebuild-signoff.rst`) gave the same figures from a rebuild at
-commit 2e87c33, but for the top's share of the VDD drop (IR row). Those that rest on the fakeram SRAM views
-(typical corner only) or the PLL views are estimates.
+Figures come from run 054 (`runs/054-port-mends.rst`), on the layouts that a
+clean checkout of commit 09bdc3a builds, unless a row names another run.
+Those that rest on the fakeram SRAM views (typical corner only) or the PLL
+views are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps | slice setup +7.2 ps (SS), hold +10.2 ps (FF); top setup +3.8 ps (SS), scan outputs +30.9 ps (SS), hold +22.2 ps (FF); flat across both levels setup +9.9 ps, hold +9.8 ps (estimate) | sign-off; `make flat-timing` |
-| Scan shift, PLL bypassed | 10 ns | slice met at every corner; top hold +11.4 ps at FF; flat across both levels, every register timed, hold +9.8 ps at FF | sign-off; `make flat-timing` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 943 ps | slice setup +9.4 ps (SS), hold +11.0 ps (FF); top setup +13.5 ps (SS), hold +14.5 ps (FF, shift mode); flat across both levels setup +10.6 ps, hold +11.4 ps (estimate) | sign-off; `make flat-timing` |
+| Scan shift, PLL bypassed | 10 ns | slice and top met at every corner; flat across both levels, every register timed, hold +11.4 ps at FF | sign-off; `make flat-timing` |
 | Read throughput, eight layers | at least 950 beats per 1,000 cycles | 1,000 (one slice alone 418) | bench run `workload` |
-| Outline | 2:1, slices in a row on the south edge; goals 165,500 and 19,100 um2 | top 575.1 x 287.55 um (165,370 um2); slice 133.164 x 143.1 um (19,056 um2) | sign-off goals |
+| Outline | 2:1, slices in a row on the south edge; goals 165,500 and 19,100 um2 | top 575.1 x 287.55 um (165,370 um2); slice 133.434 x 143.1 um (19,094 um2) | sign-off goals |
 | Slice utilization | 54% | 53.7% | `make slice-utilization` |
-| Channels between slices | at most 12 um | 10.3 um | `make slice-channels` |
+| Channels between slices | at most 12 um | 10.4 um | `make slice-channels` |
 | Routing layers | slice M1-M6, top M1-M7 | met (the layer items of the routing check) | sign-off |
-| SLVT share | at most 35% | slice 4.0%, top 9.0%, all 5.8% | `make slvt-share` |
-| Core clock skew | at most 100 ps across both levels | 54.0 ps at SS, 33.2 ps at FF over 36,030 registers of both levels | `make clock-skew` |
-| Static IR drop | core 3% over both levels (slice 1%, top 2%); PLL 2% | slice 0.42%; top VDD 1.66%, VSS 1.52%; summed VDD 2.08%, VSS 1.90% (run 053; run 050 read 1.30% and 1.72% for VDD); PLL 0.0003% at its M9 pins (estimate) | sign-off; `make ir-drop` |
-| Idle power | at most 15% of full load | 1.796 mW against 49.561 mW, 3.6% (estimate) | `make idle-power` |
-| Cells | planned 25,000 a slice and 15,000 of the top's own, corrected to 25,363 and 32,681, 134,133 in all (doc/specification.rst, by unit) | slice 25,354, top own 32,667 (synthesized, buffers and ties aside) | sign-off size check |
-| Mutants | at least 85% of all, 70% of control | slice 30 of 30 and 20 of 20 with both benches (run 052; the top's bench alone, which a release run judges, 28 of 30 and 18 of 20); top 30 of 30 and 20 of 20 (run 051) | sign-off |
-| Coverage | at least 90% of lines and branches | slice 100% and 100% with both benches (run 052; the top's bench alone 100% and 99.7%), top 100% and 99.7% (run 051) | sign-off |
-| Top's constraints | the sign-off's timing audit | 13 exceptions over 368 endpoints, 45,958 endpoints timed, none unconstrained; `core_clk` port registers 38.0 ps from their mean arrival (at most 47.15) | sign-off, run 051 |
+| SLVT share | at most 35% | slice 5.0%, top 7.7%, all 6.0% | `make slvt-share` |
+| Core clock skew | at most 100 ps across both levels | 56.5 ps at SS, 32.7 ps at FF over 36,161 registers of both levels | `make clock-skew` |
+| Static IR drop | core 3% over both levels (slice 1%, top 2%); PLL 2% | slice VDD 0.39%, VSS 0.39%; top VDD 1.28%, VSS 1.53%; summed VDD 1.67%, VSS 1.92%; PLL 0.0003% at its M9 pins (estimate) | sign-off; `make ir-drop` |
+| Idle power | at most 15% of full load | 1.774 mW against 49.386 mW, 3.6% (estimate) | `make idle-power` |
+| Cells | planned 25,000 a slice and 15,000 of the top's own, corrected to 25,363 and 32,681 (doc/specification.rst, by unit) | slice 26,106, top own 33,590 (synthesized, buffers and ties aside) | sign-off size check |
+| Mutants | at least 85% of all, 70% of control | slice 29 of 30 and 20 of 20 with both benches, before the `sleep_owed` run that catches the survivor (see Open); top 30 of 30 and 20 of 20 | sign-off |
+| Coverage | at least 90% of lines and branches | slice 100% and 100% with both benches; top 99.7% and 99.7% | sign-off |
+| Top's constraints | the sign-off's timing audit | not run on run 054's layouts; on the layouts before, 13 exceptions over 368 endpoints, none unconstrained (run 051) | sign-off |
 
 ## Release 1.0
 
@@ -63,7 +60,7 @@ change only the bench, scripts and documents. Its sign-off:
   reported; run 051 ran the whole sign-off in one run on the same layouts.
 - The project's own checks: 11 of 11 pass (run 050).
 
-`doc/integration.rst` is the integrator's guide, with the figures of run 050.
+`doc/integration.rst` is the integrator's guide, with the figures of run 054.
 The commits after the release add two bench checks (run 051) and change
 documents; the layouts are the release's.
 
@@ -86,15 +83,19 @@ Closed:
 - Both levels placed, clock-tree built, routed and streamed; the top GDS holds
   the four slices and the PLL placeholder. `make views` builds the hand-off
   views from a clean checkout.
-- Slice sign-off: the whole run passes (`SIGNOFF PASS tpc_slice`, runs 050,
-  052 and 053; before, runs 040, 042, 046 and 048).
-- Top sign-off: the whole run passes (`SIGNOFF PASS tpc_top`, runs 051 and
-  053), the timing audit (sdc, exceptions, clocks, constrained) included.
+- Slice sign-off: the whole run passes (`SIGNOFF PASS tpc_slice`, run 054
+  on the mended RTL; before, runs 040 to 053).
+- Six defects seen at the ports, mended at their causes with a bench test
+  each that fails on the RTL before the mend (run 054). No ECO script or
+  metal patch was written for them; both levels were laid out again.
+- Top sign-off on the layouts before run 054: the whole run passed
+  (`SIGNOFF PASS tpc_top`, runs 051 and 053), the timing audit (sdc,
+  exceptions, clocks, constrained) included.
   It took 3 h 48 min at `-j 8` in run 051 and 4 h 6 min in run 053, the audit's two modes side by side; in runs 043, 048
   and 050 the audit had not reported within a session, the last of them run
   with one job, which kept its modes one after the other.
-- The project's own checks (`make own-checks`), all passing in runs 050
-  and 053: scan
+- The project's own checks (`make own-checks`), all 11 passing in run 054
+  (and in runs 050 and 053): scan
   shift through all 40 chains of the final netlists, four-state outputs after
   reset, flat timing of both levels in both modes at SS and FF with every
   register timed, core clock skew across both levels, static drop summed over
@@ -102,7 +103,7 @@ Closed:
   the top's constraints against the limits, unconstrained endpoints included.
   Each fails on its bad input (`make own-check-cases`).
 - Tests for three of run 050's survivors, each from a rule now in the
-  specification (run 051): `power_up` checks that the core clock stops within
+  specification (run 051, whose RTL the line numbers name): `power_up` checks that the core clock stops within
   two `fab_clk` edges and one core period of a power-up, which catches
   `tpc_reset_sync.sv:12`; `joins` checks that, when both layers of a slice
   ask for a header lookup in one cycle, the layer not granted last goes
@@ -110,31 +111,52 @@ Closed:
 - A bench of the slice alone (`tb/tpc_slice_tb.sv`, `make bench-slice`),
   driven at the slice's pins as the specification's "Slice ports" section
   states them, which sign-off runs as the slice's extra bench (run 052). It
-  catches the four slice mutants that the top's ports cannot reach:
+  catches the four slice mutants that the top's ports cannot reach (lines of
+  run 052's RTL):
   `tpc_shift_queue.sv:44` (24 requests waiting for grants),
   `tpc_tracker.sv:176` and `tpc_header_cache.sv:117` (a reset of one low
   cycle) and `tpc_slice_ctrl.sv:105` (descriptor words 6 and 7).
 - CI (`.ci/run`, the README's test command) passes in a fresh clone with an
   empty HOME: 9 of 9 steps at the release commit b5a6998 and at commit
   5901fc3, and 10 of 10, the bench of the slice alone included, at commits
-  a850a30 and 2e87c33 (the latter in about 17 minutes).
+  a850a30 and 2e87c33, and at commit cc53a41 with the mended RTL (about 21
+  minutes).
 
 Open:
+- The top's timing audit (sdc, exceptions, clocks, constrained, about four
+  hours) on run 054's layouts; until it passes in a whole run, the top is not
+  signed off at this commit. Every other check of the top passed there
+  (SIGNOFF PARTIAL). The session run's `levels` item failed because the
+  slice's own run had not finished when the top's started; run alone after
+  it, `levels` passes (run 054).
+- The slice's mutant check left one survivor, `tpc_reorder.sv:169` (the idle
+  flag while an erred header's lone beat waits at the head), since the top
+  no longer asks a busy slice to sleep. The slice bench's new `sleep_owed`
+  run catches it in the simulator (run 054), and `make bench-slice` passes
+  12 of 12; a sign-off run of the slice with that run had not finished.
+- The top's bench no longer reaches the idle controller's decline path
+  (`tpc_idle.sv:132` to `135`), since a slice that is owed lines is no longer
+  asked to sleep; coverage stays at 99.7%.
 - The PLL rail's drop covers only the PLL's M9 pins; its inner grid is not in
   its abstract (doc/floorplan.rst).
-- The insertion from `core_clk_out` to the port registers is 650 ps at SS
-  and 351 to 367 ps at FF, mostly in cells; the residual between the
+- The insertion from `core_clk_out` to the port registers is 633 to 647 ps
+  at SS and 346 to 358 ps at FF, mostly in cells; the residual between the
   neighbours' trees and the block's is the parent's to close
   (doc/integration.rst).
 
 ## RTL freeze
 
 The RTL is frozen at commit f248df2. A later RTL change needs a reason from a
-sign-off report, a review finding or a failing test, named in its commit. Two
-changes have come since: commit 64c9be9 holds the slice's assertions off while
-its reset pin is low, because the top's gate simulation failed on them
-(run 041), and commit 69c7a24 adds the core clock output for review case S2
-(doc/design_review.rst).
+sign-off report, a review finding or a failing test, named in its commit.
+Changes since: commit 64c9be9 holds the slice's assertions off while its reset
+pin is low, because the top's gate simulation failed on them (run 041);
+commit 69c7a24 adds the core clock output for review case S2
+(doc/design_review.rst); and six mends of defects seen at the ports, each
+with a bench test that fails without it (run 054): commits 7382e11 (AHB
+transfers after a fabric reset), 0034535 (header lines installed after a
+descriptor load), eb65713 (sleep requests while lines are owed), 6dc8cf5 (the
+burst count and unknown IDs), 842a024 (ARVALID through a core reset or loss
+of lock) and d68616f (unknown-ID beats while asleep).
 
 ## Documents
 
