@@ -10,7 +10,7 @@ block drives that clock out on ``core_clk_out`` for the trees of your AXI
 interconnect and layer pipes.
 
 Every figure on this page comes from run 054, on the layouts that a clean
-checkout of commit 09bdc3a builds, unless its table names another run. Figures that rest on the fakeram SRAM views or the
+checkout of commit 09bdc3a builds, unless its table or section names another run. Figures that rest on the fakeram SRAM views or the
 PLL views are marked as estimates.
 
 Hand-off views
@@ -306,7 +306,8 @@ with no other load. Their pins are the PLL's own M9 stripes.
 
 The static drop limit is 3% on each core rail, shared as 2% at the top and
 1% in a slice, and 2% on the PLL rail. The figures below are the sign-off's
-at each level, summed by ``make ir-drop``.
+at each level, summed by ``make ir-drop`` (run 055, whose top run counts
+each slice with the power of the slice's own run).
 
 .. list-table::
    :header-rows: 1
@@ -319,13 +320,13 @@ at each level, summed by ``make ir-drop``.
    * - VDD
      - 3%
      - 0.387%
-     - 1.281%
-     - 1.668%
+     - 1.655%
+     - 2.042%
    * - VSS
      - 3%
      - 0.393%
-     - 1.527%
-     - 1.920%
+     - 1.532%
+     - 1.925%
    * - VDD_PLL, VSS_PLL
      - 2%
      -
@@ -514,9 +515,5 @@ each slice's netlist and SPEF read at its instance, as the targets above do.
 Open items
 ----------
 
-On the layouts of this guide the slice is signed off (run 054), and every
-check of the top but its timing audit passes (run 054). The top's timing
-audit has not been run on these layouts, so the top is not signed off on
-them; the layouts before run 054 were signed off whole at both levels
-(runs 051 to 053). The
+On the layouts of this guide both levels are signed off whole (run 055). The
 drop inside the PLL is not modelled (Supplies and static drop).

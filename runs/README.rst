@@ -303,3 +303,23 @@ reach. Area is standard cells, taps and macros, as
      - -
      - 0 DRC markers
      - -
+   * - `055 <055-whole-signoff.rst>`_
+     - slice
+     - run 054's layout signed off whole with the sleep_owed run; SIGNOFF PASS, 30 of 30 mutants
+     - 26,106 synthesized
+     - 0.009 (sign-off)
+     - 0
+     - 0.011 (sign-off, FF)
+     - -
+     - 0 DRC markers
+     - 9,936 um\ :sup:`2` (53.7%)
+   * - `055 <055-whole-signoff.rst>`_
+     - top
+     - run 054's layout signed off whole, the timing audit included; SIGNOFF PASS
+     - 33,621 synthesized
+     - 0.014 (sign-off)
+     - 0
+     - 0.014 (sign-off, shift mode at FF)
+     - -
+     - 0 DRC markers
+     - -

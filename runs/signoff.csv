@@ -31,13 +31,13 @@ tpc_top,bench_three_surface_read_beats_per_kcycle,999
 tpc_top,cell_area_um2,8423.52
 tpc_top,core_area_um2,161662
 tpc_top,die_area_um2,165370
-tpc_top,excepted_endpoints,368
+tpc_top,excepted_endpoints,370
 tpc_top,exceptions,13
 tpc_top,hold_slack_ns,0.01445
 tpc_top,max_delays_ns,0.943
 tpc_top,period_ns,26.04
-tpc_top,power_mw,112.341
+tpc_top,power_mw,112.246
 tpc_top,setup_slack_ns,0.013535
 tpc_top,synth_cells,33621
-tpc_top,timed_endpoints,45958
+tpc_top,timed_endpoints,46022
 tpc_top,wire_length_um,733317

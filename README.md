@@ -14,18 +14,17 @@ Run 054 mends six defects seen at the ports (AHB writes after a fabric
 reset, header lines installed after a descriptor load, the burst count after
 unknown-ID beats, sleep requests while lines are owed, ARVALID through a core
 reset or loss of lock, and unknown-ID beats while asleep), with a bench test
-for each, and lays both levels out again from commit 09bdc3a. On those
-layouts the slice gives SIGNOFF PASS tpc_slice, and every check of the top but
-its timing audit passes (SIGNOFF PARTIAL, run 054). The top's timing audit
-(sdc, exceptions, clocks, constrained), which takes about four hours, has
-not been run on these layouts, so the top is not signed off at this commit.
-The layouts before the mends were signed off whole at both levels (runs 051,
-052 and 053). Nothing stands in `signoff/pending`, since no check failed.
+for each, and lays both levels out again from commit 09bdc3a. Run 055 signs
+those layouts off whole, from commit ffe870a: `SIGNOFF PASS tpc_slice` and
+`SIGNOFF PASS tpc_top`, the top's timing audit included, and the project's
+own checks pass 11 of 11. Nothing stands in `signoff/pending`, since no check
+failed.
 
 ## Targets and results
 
-Figures come from run 054 (`runs/054-port-mends.rst`), on the layouts that a
-clean checkout of commit 09bdc3a builds, unless a row names another run.
+Figures come from runs 054 and 055 (`runs/054-port-mends.rst`,
+`runs/055-whole-signoff.rst`), on the layouts that a clean checkout of commit
+09bdc3a builds, which commit ffe870a builds unchanged.
 Those that rest on the fakeram SRAM views (typical corner only) or the PLL
 views are estimates.
 
@@ -40,12 +39,12 @@ views are estimates.
 | Routing layers | slice M1-M6, top M1-M7 | met (the layer items of the routing check) | sign-off |
 | SLVT share | at most 35% | slice 5.0%, top 7.7%, all 6.0% | `make slvt-share` |
 | Core clock skew | at most 100 ps across both levels | 56.5 ps at SS, 32.7 ps at FF over 36,161 registers of both levels | `make clock-skew` |
-| Static IR drop | core 3% over both levels (slice 1%, top 2%); PLL 2% | slice VDD 0.39%, VSS 0.39%; top VDD 1.28%, VSS 1.53%; summed VDD 1.67%, VSS 1.92%; PLL 0.0003% at its M9 pins (estimate) | sign-off; `make ir-drop` |
+| Static IR drop | core 3% over both levels (slice 1%, top 2%); PLL 2% | slice VDD 0.39%, VSS 0.39%; top VDD 1.65%, VSS 1.53%; summed VDD 2.04%, VSS 1.93% (run 055); PLL 0.0003% at its M9 pins (estimate) | sign-off; `make ir-drop` |
 | Idle power | at most 15% of full load | 1.774 mW against 49.386 mW, 3.6% (estimate) | `make idle-power` |
 | Cells | planned 25,000 a slice and 15,000 of the top's own, corrected to 25,363 and 32,681 (doc/specification.rst, by unit) | slice 26,106, top own 33,590 (synthesized, buffers and ties aside) | sign-off size check |
-| Mutants | at least 85% of all, 70% of control | slice 29 of 30 and 20 of 20 with both benches, before the `sleep_owed` run that catches the survivor (see Open); top 30 of 30 and 20 of 20 | sign-off |
+| Mutants | at least 85% of all, 70% of control | slice 30 of 30 and 20 of 20 with both benches (run 055); top 30 of 30 and 20 of 20 | sign-off |
 | Coverage | at least 90% of lines and branches | slice 100% and 100% with both benches; top 99.7% and 99.7% | sign-off |
-| Top's constraints | the sign-off's timing audit | not run on run 054's layouts; on the layouts before, 13 exceptions over 368 endpoints, none unconstrained (run 051) | sign-off |
+| Top's constraints | the sign-off's timing audit | 13 exceptions over 370 endpoints, none unconstrained; port skew at the core clock's port registers 34.8 ps (at most 47.15) (run 055) | sign-off |
 
 ## Release 1.0
 
@@ -60,7 +59,7 @@ change only the bench, scripts and documents. Its sign-off:
   reported; run 051 ran the whole sign-off in one run on the same layouts.
 - The project's own checks: 11 of 11 pass (run 050).
 
-`doc/integration.rst` is the integrator's guide, with the figures of run 054.
+`doc/integration.rst` is the integrator's guide, with the figures of runs 054 and 055.
 The commits after the release add two bench checks (run 051) and change
 documents; the layouts are the release's.
 
@@ -83,19 +82,21 @@ Closed:
 - Both levels placed, clock-tree built, routed and streamed; the top GDS holds
   the four slices and the PLL placeholder. `make views` builds the hand-off
   views from a clean checkout.
-- Slice sign-off: the whole run passes (`SIGNOFF PASS tpc_slice`, run 054
-  on the mended RTL; before, runs 040 to 053).
+- Slice sign-off: the whole run passes (`SIGNOFF PASS tpc_slice`, run 055
+  on the mended RTL with the slice bench's `sleep_owed` run, which catches
+  every mutant; runs 054 and, before the mends, 040 to 053).
 - Six defects seen at the ports, mended at their causes with a bench test
   each that fails on the RTL before the mend (run 054). No ECO script or
   metal patch was written for them; both levels were laid out again.
-- Top sign-off on the layouts before run 054: the whole run passed
-  (`SIGNOFF PASS tpc_top`, runs 051 and 053), the timing audit (sdc,
-  exceptions, clocks, constrained) included.
-  It took 3 h 48 min at `-j 8` in run 051 and 4 h 6 min in run 053, the audit's two modes side by side; in runs 043, 048
+- Top sign-off: the whole run passes (`SIGNOFF PASS tpc_top`, run 055 on
+  the mended RTL; runs 051 and 053 on the layouts before), the timing audit
+  (sdc, exceptions, clocks, constrained) included.
+  It took 3 h 48 min at `-j 8` in run 051, 4 h 6 min in run 053 and 4 h
+  17 min in run 055, the audit's two modes side by side; in runs 043, 048
   and 050 the audit had not reported within a session, the last of them run
   with one job, which kept its modes one after the other.
-- The project's own checks (`make own-checks`), all 11 passing in run 054
-  (and in runs 050 and 053): scan
+- The project's own checks (`make own-checks`), all 11 passing in runs 054
+  and 055 (and in runs 050 and 053): scan
   shift through all 40 chains of the final netlists, four-state outputs after
   reset, flat timing of both levels in both modes at SS and FF with every
   register timed, core clock skew across both levels, static drop summed over
@@ -119,21 +120,10 @@ Closed:
 - CI (`.ci/run`, the README's test command) passes in a fresh clone with an
   empty HOME: 9 of 9 steps at the release commit b5a6998 and at commit
   5901fc3, and 10 of 10, the bench of the slice alone included, at commits
-  a850a30 and 2e87c33, and at commit cc53a41 with the mended RTL (about 21
-  minutes).
+  a850a30 and 2e87c33, and at commits cc53a41 and ffe870a with the mended
+  RTL (about 21 and 25 minutes).
 
 Open:
-- The top's timing audit (sdc, exceptions, clocks, constrained, about four
-  hours) on run 054's layouts; until it passes in a whole run, the top is not
-  signed off at this commit. Every other check of the top passed there
-  (SIGNOFF PARTIAL). The session run's `levels` item failed because the
-  slice's own run had not finished when the top's started; run alone after
-  it, `levels` passes (run 054).
-- The slice's mutant check left one survivor, `tpc_reorder.sv:169` (the idle
-  flag while an erred header's lone beat waits at the head), since the top
-  no longer asks a busy slice to sleep. The slice bench's new `sleep_owed`
-  run catches it in the simulator (run 054), and `make bench-slice` passes
-  12 of 12; a sign-off run of the slice with that run had not finished.
 - The top's bench no longer reaches the idle controller's decline path
   (`tpc_idle.sv:132` to `135`), since a slice that is owed lines is no longer
   asked to sleep; coverage stays at 99.7%.
