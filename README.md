@@ -10,21 +10,14 @@ on `core_clk_out`, from which the neighbours build their trees.
 
 ![Routed top level with its four slices and the PLL placeholder](runs/054-port-mends.png)
 
-Run 054 mends six defects seen at the ports (AHB writes after a fabric
-reset, header lines installed after a descriptor load, the burst count after
-unknown-ID beats, sleep requests while lines are owed, ARVALID through a core
-reset or loss of lock, and unknown-ID beats while asleep), with a bench test
-for each, and lays both levels out again from commit 09bdc3a. Run 055 signs
-those layouts off whole, from commit ffe870a: `SIGNOFF PASS tpc_slice` and
-`SIGNOFF PASS tpc_top`, the top's timing audit included, and the project's
-own checks pass 11 of 11. Nothing stands in `signoff/pending`, since no check
-failed.
+The layouts that this README describes are those that a clean checkout of
+commit 09bdc3a builds (run 054); run 055 signed them off whole:
+`SIGNOFF PASS tpc_slice` and `SIGNOFF PASS tpc_top`.
 
 ## Targets and results
 
 Figures come from runs 054 and 055 (`runs/054-port-mends.rst`,
-`runs/055-whole-signoff.rst`), on the layouts that a clean checkout of commit
-09bdc3a builds, which commit ffe870a builds unchanged.
+`runs/055-whole-signoff.rst`), on those layouts.
 Those that rest on the fakeram SRAM views (typical corner only) or the PLL
 views are estimates.
 
@@ -60,8 +53,8 @@ change only the bench, scripts and documents. Its sign-off:
 - The project's own checks: 11 of 11 pass (run 050).
 
 `doc/integration.rst` is the integrator's guide, with the figures of runs 054 and 055.
-The commits after the release add two bench checks (run 051) and change
-documents; the layouts are the release's.
+Release 1.0 predates the six port mends in the RTL of the layouts above, so
+its views are not those that this README describes.
 
 ## Closed and open
 
@@ -82,21 +75,14 @@ Closed:
 - Both levels placed, clock-tree built, routed and streamed; the top GDS holds
   the four slices and the PLL placeholder. `make views` builds the hand-off
   views from a clean checkout.
-- Slice sign-off: the whole run passes (`SIGNOFF PASS tpc_slice`, run 055
-  on the mended RTL with the slice bench's `sleep_owed` run, which catches
-  every mutant; runs 054 and, before the mends, 040 to 053).
-- Six defects seen at the ports, mended at their causes with a bench test
-  each that fails on the RTL before the mend (run 054). No ECO script or
-  metal patch was written for them; both levels were laid out again.
-- Top sign-off: the whole run passes (`SIGNOFF PASS tpc_top`, run 055 on
-  the mended RTL; runs 051 and 053 on the layouts before), the timing audit
-  (sdc, exceptions, clocks, constrained) included.
-  It took 3 h 48 min at `-j 8` in run 051, 4 h 6 min in run 053 and 4 h
-  17 min in run 055, the audit's two modes side by side; in runs 043, 048
-  and 050 the audit had not reported within a session, the last of them run
-  with one job, which kept its modes one after the other.
-- The project's own checks (`make own-checks`), all 11 passing in runs 054
-  and 055 (and in runs 050 and 053): scan
+- Slice sign-off: `SIGNOFF PASS tpc_slice` (run 055), with the slice
+  bench's `sleep_owed` run, which catches every mutant.
+- Top sign-off: `SIGNOFF PASS tpc_top` (run 055), the timing audit (sdc,
+  exceptions, clocks, constrained) included. The whole run takes about 4 h
+  17 min at `-j 8`, the audit's two modes side by side.
+- Nothing stands in `signoff/pending`; the locked limits are copied
+  unchanged.
+- The project's own checks (`make own-checks`), all 11 passing (run 055): scan
   shift through all 40 chains of the final netlists, four-state outputs after
   reset, flat timing of both levels in both modes at SS and FF with every
   register timed, core clock skew across both levels, static drop summed over
@@ -117,15 +103,12 @@ Closed:
   `tpc_shift_queue.sv:44` (24 requests waiting for grants),
   `tpc_tracker.sv:176` and `tpc_header_cache.sv:117` (a reset of one low
   cycle) and `tpc_slice_ctrl.sv:105` (descriptor words 6 and 7).
-- CI (`.ci/run`, the README's test command) passes in a fresh clone with an
-  empty HOME: 9 of 9 steps at the release commit b5a6998 and at commit
-  5901fc3, and 10 of 10, the bench of the slice alone included, at commits
-  a850a30 and 2e87c33, and at commits cc53a41 and ffe870a with the mended
-  RTL (about 21 and 25 minutes).
+- CI (`.ci/run`, the README's test command) passes 10 of 10 steps in a
+  fresh clone with an empty HOME at commit 53096ee (about 14 minutes).
 
 Open:
-- The top's bench no longer reaches the idle controller's decline path
-  (`tpc_idle.sv:132` to `135`), since a slice that is owed lines is no longer
+- The top's bench does not reach the idle controller's decline path
+  (`tpc_idle.sv:132` to `135`), since a slice that is owed lines is not
   asked to sleep; coverage stays at 99.7%.
 - The PLL rail's drop covers only the PLL's M9 pins; its inner grid is not in
   its abstract (doc/floorplan.rst).
